@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was read against the requirements for faults in normal operation,
+at limits, errors and mode changes, and against its budgets. A second
+reading worked five further cases through it. Each finding below held for
+the plan as it was then. The table keeps the failing case, its severity,
+the fix now in the specification and the test or run that covers it. Bench
+cases are the files of ``tests/cases`` and the runs of
+``tb/palermo_peq_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - F(n) and U(n-1) read 17 samples, and the last update of an epoch
+       runs after the next epoch's first filter pass. A 16-entry line, or
+       one cleared at the epoch boundary, gets tap 15 and 11 updates a
+       pulse wrong.
+     - serious
+     - 17-entry delay line. F treats samples before its own epoch as zero,
+       the last U of an epoch keeps its samples, and a closing U follows the
+       last epoch.
+     - model against RTL bit for bit over 12 epochs (case ``workload``) and
+       2 epochs (most other cases)
+   * - R2
+     - At three lanes a pass is 6 cycles, so a 7-cycle update path lands
+       one cycle after F(n+2) reads the taps.
+     - serious
+     - The update path is at most P - 1 cycles and is built to 5 for every
+       lane count.
+     - assertion in ``peq_lms_solver``, and ``tb/run_lanes.sh`` at
+       LANES 1 and 3
+   * - R3
+     - A reset of one side of a FIFO looks empty or full to the other side,
+       so the array stalls for the whole reset, or samples are lost with no
+       flag and later gates land in the wrong bins.
+     - serious
+     - Reset exchange in each FIFO, far-side reset levels, a cut and resync
+       in the decoder, full-rate discard in the formatter, a loss mark on
+       the first word after a loss, and flags in the next header.
+     - cases ``resets_a``, ``resets_b``, ``resets_c``, run ``resets``
+   * - R4
+     - The first solve is seeded from a tap set never written, so every
+       later line is unknown. Shift writes the RAMs.
+     - serious
+     - Valid bits for seed sets and target banks, unit impulse seed,
+       ``A_MEN`` gated by ``scan_mode``, all resets across the fall of
+       ``scan_mode``.
+     - cases ``seeds`` and ``seeds_after``, the four-state simulation and
+       the scan shift simulation
+   * - R5
+     - A long burst spills into the target, an echo with no burst pairs
+       with another pulse's taps, and a release mid-burst gives a short
+       burst with the wrong reference.
+     - serious
+     - The decoder owns the framing, with stated counts, drops, resync and
+       flags.
+     - case ``malformed``
+   * - R6
+     - An overloaded or stalled array lets a new pulse overwrite a line in
+       use.
+     - serious
+     - Owner bits on windows and line buffers, whole-pulse drop with a
+       count and a flag, and an EPOCHS bound for each lane count.
+     - case ``overrun``
+   * - R7
+     - A 100 um channel with 40 um halos cannot hold the 560 wrapper flops,
+       hold cells and ties, and spilled flops miss the RAM read path.
+     - serious
+     - 160 um channel, 10 um halos on the channel side, 60 um gap between
+       the upper RAMs.
+     - placed run: channel density and the slack of every ``A_DOUT`` path
+   * - R8
+     - A rectangular LEF overlaps the DDC and puts the notch pins inside
+       the block.
+     - serious
+     - Box as the working die, empty notch, notch pins by coordinates,
+       hand-off LEF with the L footprint.
+     - floorplan rule script and the integration notes
+   * - R9
+     - A solve can start before its phasor exists.
+     - minor
+     - A phasor per window with a valid bit, and a solve is ready only when
+       it is valid.
+     - case ``solver`` (reference at the last word after a long stall)
+   * - R10
+     - The figure of the workload is latency, not busy time.
+     - minor
+     - Budgets kept apart. ``pulse_cycles`` is latency over at least six
+       pulses, limit 48,000.
+     - run ``workload``
+   * - R11
+     - A target write during a stalled solve splits it across two targets.
+     - minor
+     - Settings recorded per pulse, two target banks, writes to a bank in
+       use refused and flagged.
+     - case ``solver``
+   * - R12
+     - RAM input hold needs about 0.8 ns at slow and 0.35 ns at fast per
+       data pin, on a fast RAM model at -55 C.
+     - minor
+     - Budgeted, and fast-corner RAM hold figures marked as estimates.
+     - hold-fixing area script, per corner and mode
+   * - R13
+     - A Gray pointer bounded at the destination period can be sampled as a
+       code never written.
+     - minor
+     - Every crossing bounded at 8.333 ns.
+     - sign-off timing of the constraints
+   * - S1
+     - A reset of one domain clears the other side of a FIFO asynchronously
+       near the running clock's edge, so running flops can capture a partly
+       cleared word or go metastable.
+     - serious
+     - No reset clears another domain's flops. The reset side requests, the
+       far side stops on its own edge and acknowledges, and only then is the
+       reset side's pointer cleared.
+     - cases ``resets_a`` and ``resets_b`` (resets stepped through FIFO
+       transfers) and the crossing check
+   * - S2
+     - A pulse whose echo never comes keeps its line buffer, so half of all
+       later pulses are dropped.
+     - serious
+     - A pulse with a cut burst or no gates is lost. Its window and line
+       buffer are released and the next header flags it.
+     - cases ``short`` and ``resets_a``
+   * - S3
+     - A line shorter than 2,048 gates has no end, so it leaves only at the
+       next burst, after its PRT.
+     - serious
+     - GATES register recorded with each pulse. The line completes at that
+       count, or is cut by the next burst.
+     - cases ``short`` and ``malformed``
+   * - S4
+     - A short burst is solved with samples left by an earlier pulse in the
+       same window.
+     - serious
+     - The burst length is recorded with the window. Samples at or beyond
+       it are zero and give no update.
+     - case ``short`` (bursts of 20 and 37 words in windows that held 64)
+   * - S5
+     - The host can load a target bank that a pending solve still uses.
+     - serious
+     - Already handled by the R11 fix once "in use" runs from the pulse's
+       first word to the end of its solve. The in-use bits are readable in
+       STATUS.
+     - case ``solver``
