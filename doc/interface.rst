@@ -72,7 +72,8 @@ bursts. The framing rules are:
   stored and then the line is complete. Later echo words are dropped words.
 - A burst word that opens a pulse while the previous pulse's line is still
   short of its count closes that line as cut. The cut line is equalized with
-  the gates it has, and its header sets ``LINE_CUT``.
+  the gates it has, and its header sets ``LINE_CUT``. A burst word whose
+  pulse is dropped closes the line in the same way.
 - An echo word with no line open is a dropped word.
 - After any reset of ``clk_core`` or ``clk_smp``, and after a word that the
   sample port marks as following a loss, the decoder resynchronizes. It
@@ -80,9 +81,13 @@ bursts. The framing rules are:
   and only a later burst word can open a pulse. Configuration words are
   executed during resynchronization. Note that a burst whose first word is
   the first word after a reset is dropped whole, so after a reset the DDC
-  must send an echo or configuration word before the first burst.
+  must send an echo or configuration word before the first burst. A word
+  that the decoder takes in the cycle in which it first sees the ``clk_smp``
+  reset counts as the first word after that reset.
 - Dropped words set ``DROPPED_WORDS`` in the next header, and words dropped
-  during resynchronization set ``RESYNC``.
+  during resynchronization set ``RESYNC``. Each dropped word sets one flag.
+  The words of a dropped pulse set only ``PULSE_DROPPED``, and burst words
+  past 64 set only ``BURST_LONG``.
 
 A pulse is usable when its burst ended normally (by an echo word) with more
 than ``REF_INDEX`` words. A usable pulse is always solved. A pulse is lost
@@ -90,7 +95,9 @@ when its burst is cut by a reset of ``clk_smp``, when its burst is too short
 for its reference sample, or when its line gets no gate. A lost pulse sends
 no line, releases its window and line buffer, is counted in ``LOST`` and sets
 ``PULSE_LOST`` in the next header. A lost pulse whose burst was usable is
-still solved, so its taps seed the next solve.
+still solved, so its taps seed the next solve. A pulse whose burst is too
+short is lost when its burst ends and releases its buffers then. Its echo
+words are still taken as its line, so they are not dropped words.
 
 Configuration words
 -------------------
@@ -108,7 +115,9 @@ op name    action
 == ======= ===================================================================
 
 Writes to read-only or unused addresses are ignored. Reads of unused
-addresses reply with 0.
+addresses reply with 0. EPOCHS and GATES compare the whole 16-bit data with
+their bounds, and the other registers keep the bits of their field and
+ignore the rest.
 
 Registers
 ---------
@@ -232,7 +241,9 @@ bit  flag           meaning
 
 "Since the last line header" events are collected from the moment that the
 previous line header was written into the gate FIFO, and cleared when this
-one is.
+one is. An event in the cycle that a header is written goes into the next
+header. A header discarded during a ``clk_mom`` reset clears nothing, so its
+events go into the next header that is written.
 
 Throughput
 ~~~~~~~~~~
@@ -275,6 +286,14 @@ Other places where requests can meet:
   that opens after its owner bit clears.
 - Jobs on the MAC array run one at a time in the order they became ready. A
   solve and an equalize job ready in the same cycle run solve first.
+- A job that ends and a pulse that opens on its buffer in the same cycle:
+  the buffer is still owned, so the pulse is dropped.
+- A target commit in the cycle that the last solve on its bank ends is
+  refused.
+- A register read in the cycle that a counter or status bit changes returns
+  the value from before the change.
+- A status read that finds the queue full is dropped, even when a reply
+  leaves in the same cycle.
 
 Resets
 ------
@@ -295,10 +314,10 @@ A reset of one domain never clears a register of another domain
 asynchronously. Each FIFO side that is reset sends a request through a
 two-flop synchronizer to the far side. The far side stops its handshake on
 its own clock edge, holds its own pointers clear and returns an acknowledge,
-and only then does the reset side clear its own pointer. Both sides leave
-this state when the reset has ended and the far side has seen it end. The
-minimum lengths cover that exchange, and the exchange completes even when a
-reset is shorter.
+and only then does the reset side clear its own pointer. The reset side
+leaves this state when its reset has ended and the exchange is done, and the
+far side leaves it when it sees the request fall. The minimum lengths cover
+that exchange, and the exchange completes even when a reset is shorter.
 
 - ``rst_smp_n`` alone: the sample port drops words. The decoder closes the
   open packet as cut (a cut burst loses its pulse, a cut line is equalized
@@ -306,16 +325,35 @@ reset is shorter.
 - ``rst_mom_n`` alone: ``gate_valid`` is low. The formatter discards the rest
   of the current packet and every later packet at full rate until the reset
   has ended, and the next line header sets ``OUTPUT_LOST``. Lines that leave
-  after the release are whole.
+  after the release are whole. ``OUTPUT_LOST`` is set only when the formatter
+  discards a word, and words already in the gate FIFO are cleared with it
+  without a flag.
 - ``rst_core_n`` alone: all processing stops and every word in flight is
   lost. The sample port drops words, ``gate_valid`` falls, and the first line
   header after the release sets ``RESTART``.
 
 No port accepts a transfer while the logic behind it is in reset. Each
-reset is released through a two-flop synchronizer, so a word on ``smp_data``
-is accepted from the third rising ``clk_smp`` edge after ``rst_smp_n`` rises,
-and words on the first two edges are dropped. ``gate_valid`` is low for at
-least the first two ``clk_mom`` cycles after ``rst_mom_n`` rises.
+reset is released through a two-flop synchronizer, so after ``rst_smp_n``
+alone a word on ``smp_data`` is accepted from the third rising ``clk_smp``
+edge after ``rst_smp_n`` rises, and words on the first two edges are
+dropped. ``gate_valid`` is low for at least the first two ``clk_mom`` cycles
+after ``rst_mom_n`` rises.
+
+The far side of a FIFO sees a release later than the reset side:
+
+- After ``rst_core_n`` alone, a word on ``smp_data`` is accepted from the
+  fifth rising ``clk_smp`` edge after ``rst_core_n`` rises. Whether a word on
+  an earlier edge is accepted is free.
+- When ``rst_core_n`` and ``rst_smp_n`` overlap, a word is accepted from the
+  tenth rising ``clk_smp`` edge after the later of the two rises, and whether
+  a word on an earlier edge is accepted is free.
+- After ``rst_mom_n`` alone, the formatter keeps discarding for up to 12
+  ``clk_core`` cycles after ``rst_mom_n`` rises.
+
+These bounds hold for resets of at least their minimum length that begin
+after the previous exchange of the same FIFO has finished, which is at most
+ten ``clk_smp`` cycles (250 ns) after the later release. The first word
+accepted after any reset carries the loss mark.
 
 Scan shift
 ----------

@@ -140,6 +140,7 @@ unit                  function
 ===================== =====================================================
 peq_sample_port       ``smp_*`` registers, loss marking, sample FIFO write
 peq_async_fifo        Gray-pointer FIFO with the reset exchange
+peq_reset_exchange    one side of a FIFO's reset exchange
 peq_stream_decoder    framing, pulse open and close, dropped words
 peq_config_regs       registers, target writes, status requests
 peq_scheduler         owner bits, pulse records, job order, seed choice
@@ -162,3 +163,106 @@ peq_sram_512x64       line RAM wrapper
 peq_sram_256x32       burst RAM wrapper
 peq_sram_64x64        tap RAM wrapper
 ===================== =====================================================
+
+Crossings and resets
+--------------------
+
+Only two FIFOs cross between clocks. The sample FIFO carries 35-bit words
+(``smp_data`` and the loss mark) from ``clk_smp`` to ``clk_core`` in 8
+entries, and the gate FIFO carries 36-bit words from ``clk_core`` to
+``clk_mom`` in 16 entries. Both are ``peq_async_fifo``. Each side keeps a
+binary pointer and a Gray pointer with one wrap bit, and the Gray pointer
+crosses through a two-flop ``peq_sync``. The entries are flops written on the
+write clock and read at the read pointer without a register, so the word at
+the head is valid whenever ``empty`` is low.
+
+A side that is halted reports ``full`` or ``empty``, so the units on either
+side need no gating of their own. Each side also gets its halted level as a
+port (``read_side_reset`` on the write side, ``write_side_reset`` on the read
+side). The sample port, the decoder, the formatter and the gate port use it
+to mark, cut or discard, as the interface describes.
+
+Reset exchange
+~~~~~~~~~~~~~~
+
+The pointers and their synchronizers carry no reset. A pointer cleared
+asynchronously would jump by several bits while the far side samples it,
+and the far side could read words that were never written. Instead each
+side clears its own pointer on its own clock at a time when the far side is
+known to have stopped. Each side holds one ``peq_reset_exchange``.
+
+A side that is reset raises ``pending`` at once, which halts it. It then
+runs a four-phase handshake with the far side:
+
+========= ======= ======= ====================================== ==================================
+state     pending request leaves when                            own pointer
+========= ======= ======= ====================================== ==================================
+idle      0       0       own reset asserted                     moves
+wait      1       0       far acknowledge seen low               held
+request   1       1       far acknowledge seen high              held
+cleared   1       1       two cycles later, once own reset ended cleared on entry, then held at 0
+========= ======= ======= ====================================== ==================================
+
+The far side answers on its own clock. As soon as it sees the request it
+halts, clears its own pointer and returns the request as its acknowledge one
+cycle later. It clears again on every cycle that it sees the request, which
+changes nothing because its pointer cannot move while it is halted. It stays
+halted until it sees the request fall. Both sides can be in both roles at
+once when both resets are asserted.
+
+- A new request waits in the wait state for the acknowledge of the previous
+  exchange to fall. Otherwise a stale acknowledge could let a side clear its
+  pointer while the far side is running.
+- The reset side leaves two cycles after it cleared its pointer. The request
+  and the pointer reach the far side on separate paths that may differ by up
+  to the 8.333 ns crossing bound, and the two cycles make sure that the far
+  side samples the settled pointer before it sees the request fall.
+- The reset side resumes as soon as its reset has ended and its exchange is
+  done, without waiting for the far side to see the request fall. Its pointer
+  is already zero, and the far side's pointer cannot jump again, because the
+  far side stays halted until it sees the request fall.
+- The acknowledge flop is cleared by its own side's reset, and nothing else
+  in the exchange carries a reset. This gives every exchange flop a known
+  value after the power-up reset, which the four-state simulation needs.
+  The cost is that a side cannot acknowledge during its own reset, so when
+  both resets of a FIFO overlap, both exchanges finish after the later
+  release.
+
+Timing and minimum lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let S be the period of the reset side and F that of the far side, and count
+each synchronizer as three cycles (two flops and one for a metastable first
+flop), plus up to one crossing bound of 8.333 ns per crossing. The request
+rises within S and is acknowledged within 4F plus one bound. The reset side
+sees the acknowledge within 3S plus one bound, and needs 2S more for the
+lead. It leaves on the third edge after its own reset input rises, which is
+when its reset synchronizer has released, if the exchange finished in time.
+So a reset of length 3S + 4F + 16.7 ns lets the side accept a transfer on that
+third edge.
+
+============================ ======== ======== ========== ===============
+reset (side)                 S        F        needed     minimum
+============================ ======== ======== ========== ===============
+``rst_smp_n`` (sample FIFO)  25 ns    8.333 ns 125 ns     200 ns
+``rst_core_n`` (sample FIFO) 8.333 ns 25 ns    142 ns     200 ns
+``rst_core_n`` (gate FIFO)   8.333 ns 10 ns    82 ns      200 ns
+``rst_mom_n`` (gate FIFO)    10 ns    8.333 ns 80 ns      160 ns
+============================ ======== ======== ========== ===============
+
+The minimum lengths of the interface therefore hold. They also cover the
+three cycles that the far side's synchronizers need to forget an earlier
+request. After the release the far side needs up to 3F plus one bound to see
+the request fall:
+
+- after ``rst_core_n`` alone, the sample port resumes within five
+  ``clk_smp`` cycles,
+- after ``rst_mom_n`` alone, the formatter sees the release within 12
+  ``clk_core`` cycles,
+- when ``rst_core_n`` and ``rst_smp_n`` overlap, the acknowledges wait for
+  both releases, and the sample port resumes within ten ``clk_smp`` cycles
+  of the later one.
+
+A reset that comes while the previous exchange of the same FIFO is still in
+its wait state finishes that much later. A reset shorter than its minimum
+still completes the exchange.

@@ -1,0 +1,267 @@
+// Line packets, status replies and header flags into the gate FIFO.
+module peq_output_formatter (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // LINE DESCRIPTOR
+  input  logic        line_start,
+  input  logic [7:0]  line_pulse,
+  input  logic [11:0] line_flags,
+  input  logic [11:0] line_gate_count,
+  input  logic [15:0] line_phase,
+  input  logic [6:0]  line_burst_length,
+
+  // EQUALIZER GATES
+  input  logic        gate_valid,
+  input  logic [31:0] gate_data,
+  output logic        gate_ready,
+
+  // STATUS REPLIES
+  input  logic        reply_valid,
+  input  logic [7:0]  reply_address,
+  input  logic [15:0] reply_data,
+
+  // EVENTS
+  input  logic        pulse_dropped,
+  input  logic        dropped_word,
+  input  logic        resync_word,
+  input  logic        pulse_lost,
+  input  logic        config_refused,
+
+  // GATE FIFO
+  output logic        fifo_write,
+  output logic [35:0] fifo_data,
+  input  logic        fifo_full,
+  input  logic        mom_side_reset
+);
+
+  localparam logic [3:0] TAG_HEADER = 4'd1;
+  localparam logic [3:0] TAG_INFO = 4'd2;
+  localparam logic [3:0] TAG_GATE = 4'd3;
+  localparam logic [3:0] TAG_REPLY = 4'd4;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    INFO,
+    GATES
+  } packet_t;
+
+  // DESCRIPTOR
+  logic        line_waiting;
+  logic [7:0]  pulse;
+  logic [11:0] pulse_flags;
+  logic [11:0] gate_count;
+  logic [15:0] phase;
+  logic [6:0]  burst_length;
+
+  // PACKET STATE
+  packet_t     state;
+  logic [11:0] gates_left;
+  logic        discard;          // rest of the current packet goes nowhere
+  logic        dropping;
+  logic        produce;
+  logic [35:0] produced;
+  logic        push;
+  logic        reply_take;
+  logic        header_take;
+  logic        info_take;
+  logic        gate_take;
+  logic        room;
+
+  // STATUS QUEUE
+  logic [23:0] replies [4];
+  logic [1:0]  reply_head;
+  logic [1:0]  reply_tail;
+  logic [2:0]  reply_count;
+  logic        reply_full;
+  logic        reply_waiting;
+  logic [23:0] reply_word;
+  logic [35:0] reply_packet;
+
+  // OUTPUT QUEUE
+  logic [35:0] slot0;
+  logic [35:0] slot1;
+  logic [1:0]  out_count;
+  logic [3:0]  head_tag;
+  logic        header_written;
+
+  // FLAGS
+  logic [11:0] sticky;
+  logic [11:0] events;
+  logic        output_lost;
+  logic        status_lost;
+  logic [7:0]  dropped_count;
+  logic [7:0]  dropped_snapshot;
+
+  // DESCRIPTOR LATCH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_waiting <= 1'b0;
+    end else if (line_start) begin
+      line_waiting <= 1'b1;
+    end else if (header_take) begin
+      line_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_start) begin
+      pulse <= line_pulse;
+      pulse_flags <= line_flags;
+      gate_count <= line_gate_count;
+      phase <= line_phase;
+      burst_length <= line_burst_length;
+    end
+  end
+
+  // STATUS QUEUE
+  assign reply_full = reply_count[2];
+  assign reply_waiting = (reply_count != 3'd0);
+  assign status_lost = reply_valid & reply_full;
+  assign reply_word = replies[reply_head];
+  assign reply_packet = {TAG_REPLY, reply_word[23:16], 8'd0, reply_word[15:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_head <= 2'd0;
+      reply_tail <= 2'd0;
+      reply_count <= 3'd0;
+    end else begin
+      if (reply_valid && !reply_full) begin
+        reply_tail <= reply_tail + 2'd1;
+      end
+      if (reply_take) begin
+        reply_head <= reply_head + 2'd1;
+      end
+      reply_count <= reply_count + {2'd0, reply_valid & ~reply_full} - {2'd0, reply_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_valid && !reply_full) begin
+      replies[reply_tail] <= {reply_address, reply_data};
+    end
+  end
+
+  // PACKET SEQUENCE
+  // Words wait for room in the output queue, except while discarding at full rate.
+  assign room = (out_count != 2'd2) | mom_side_reset;
+  assign gate_ready = (state == GATES) & (discard | (out_count != 2'd2));
+
+  assign reply_take = (state == IDLE) & reply_waiting & room;
+  assign header_take = (state == IDLE) & ~reply_waiting & line_waiting & room;
+  assign info_take = (state == INFO) & (room | discard);
+  assign gate_take = (state == GATES) & gate_valid & gate_ready;
+  assign produce = reply_take | header_take | info_take | gate_take;
+
+  always_comb begin
+    if (reply_take) begin
+      produced = reply_packet;
+    end else if (header_take) begin
+      produced = {TAG_HEADER, pulse, pulse_flags, gate_count};
+    end else if (info_take) begin
+      produced = {TAG_INFO, 8'd0, phase, burst_length, 1'b0};
+    end else begin
+      produced = {TAG_GATE, gate_data};
+    end
+  end
+
+  assign dropping = mom_side_reset | ((state != IDLE) & discard);
+  assign push = produce & ~dropping;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      gates_left <= 12'd0;
+      discard <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (header_take) begin
+            state <= INFO;
+            discard <= mom_side_reset;
+          end
+        end
+        INFO: begin
+          discard <= discard | mom_side_reset;
+          gates_left <= gate_count;
+          if (info_take) begin
+            state <= GATES;
+          end
+        end
+        default: begin
+          discard <= discard | mom_side_reset;
+          if (gate_take) begin
+            gates_left <= gates_left - 12'd1;
+            if (gates_left == 12'd1) begin
+              state <= IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // OUTPUT QUEUE
+  // The FIFO takes no word while its far side is in reset, so queued words are discarded.
+  assign fifo_write = (out_count != 2'd0) & ~fifo_full & ~mom_side_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_count <= 2'd0;
+    end else if (mom_side_reset) begin
+      out_count <= 2'd0;
+    end else begin
+      out_count <= out_count + {1'b0, push} - {1'b0, fifo_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_write || out_count == 2'd0) begin
+      slot0 <= (out_count == 2'd2) ? slot1 : produced;
+    end
+    if (push) begin
+      slot1 <= produced;
+    end
+  end
+
+  // HEADER FLAGS
+  // Event flags and the dropped count are merged as the header leaves, so events are collected up
+  // to the FIFO write.
+  assign output_lost = (mom_side_reset & (out_count != 2'd0)) | (produce & dropping);
+  assign events = {1'b0,
+                   status_lost,
+                   config_refused,
+                   output_lost,
+                   resync_word,
+                   pulse_lost,
+                   1'b0,
+                   dropped_word,
+                   2'b00,
+                   pulse_dropped,
+                   1'b0};
+  assign header_written = fifo_write & (head_tag == TAG_HEADER);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky <= 12'h800;
+      dropped_count <= 8'd0;
+      dropped_snapshot <= 8'd0;
+    end else begin
+      sticky <= events | (header_written ? 12'd0 : sticky);
+      if (header_written) begin
+        dropped_snapshot <= dropped_count;
+        dropped_count <= {7'd0, pulse_dropped};
+      end else if (pulse_dropped && dropped_count != 8'hff) begin
+        dropped_count <= dropped_count + 8'd1;
+      end
+    end
+  end
+
+  assign head_tag = slot0[35:32];
+  assign fifo_data[35:32] = head_tag;
+  assign fifo_data[31:24] = (head_tag == TAG_INFO) ? dropped_snapshot : slot0[31:24];
+  assign fifo_data[23:12] = (head_tag == TAG_HEADER) ? (slot0[23:12] | sticky) : slot0[23:12];
+  assign fifo_data[11:0] = slot0[11:0];
+
+endmodule
