@@ -78,7 +78,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=resets_step",
+      "+test=seeds",
+      "+test=malformed",
+      "+test=overrun",
+      "+test=solver",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=short",
+      "+test=resets +seed=2",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

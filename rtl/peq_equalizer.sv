@@ -10,7 +10,6 @@ module peq_equalizer #(
   input  logic                line,
   input  logic [11:0]         gates,
   input  logic [1:0]          tap_set,
-  output logic                busy,
   output logic                done,
 
   output logic                line_req,
@@ -72,6 +71,8 @@ module peq_equalizer #(
   logic        accept;
 
   assign accept = start && state == IDLE;
+  logic busy;
+
   assign busy = state != IDLE;
   assign done = state == FINISH;
 

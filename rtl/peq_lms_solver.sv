@@ -16,7 +16,6 @@ module peq_lms_solver #(
   input  logic                seed_valid,
   input  logic [1:0]          seed_set,
   input  logic [1:0]          out_set,
-  output logic                busy,
   output logic                done,
 
   output logic                burst_req,
@@ -69,7 +68,7 @@ module peq_lms_solver #(
   localparam logic [1:0] MODE_SAMPLE = 2'd2;
   localparam logic [1:0] MODE_TAP = 2'd3;
 
-  // ARITHMETIC HELPERS
+  // ARITHMETIC FUNCTIONS
 
   // sat16(rnd(w, 8)) of a tap register, given bits 23 to 7
   function automatic logic [15:0] round_tap(input logic [16:0] value);
@@ -150,6 +149,8 @@ module peq_lms_solver #(
       job_out_set <= out_set;
     end
   end
+
+  logic busy;
 
   assign busy = state != IDLE;
   assign done = state == FINISH;

@@ -36,8 +36,33 @@ module peq_mac_lane (
 
   // STAGE 1: HALF PRODUCTS
 
-  // Each 16x16 product is taken as two 16x8 products on the upper (signed)
-  // and lower (unsigned) byte of b. Every half fits 24 bits.
+  // Each 16x16 product is taken as two 16x9 products on the upper (signed)
+  // and lower (zero-extended) byte of b. Each half is a radix-4 Booth sum of
+  // five partial products. A negative digit uses the inverted multiple, and
+  // its +1 is collected in one extra term. Every half fits 24 bits.
+  function automatic logic signed [23:0] booth_half(input logic signed [15:0] multiplicand,
+                                                    input logic signed [8:0] multiplier);
+    logic [10:0]        digits;
+    logic signed [17:0] multiple;
+    logic signed [23:0] total;
+    logic [23:0]        increments;
+    digits = {multiplier[8], multiplier, 1'b0};
+    total = '0;
+    increments = '0;
+    for (int digit = 0; digit < 5; digit++) begin
+      case (digits[2*digit +: 3])
+        3'b001, 3'b010: multiple = 18'(multiplicand);
+        3'b011: multiple = 18'(multiplicand) <<< 1;
+        3'b100: multiple = ~(18'(multiplicand) <<< 1);
+        3'b101, 3'b110: multiple = ~18'(multiplicand);
+        default: multiple = '0;
+      endcase
+      total = total + (24'(multiple) <<< (2 * digit));
+      increments[2*digit] = digits[2*digit+2] && !(digits[2*digit+1] && digits[2*digit]);
+    end
+    return total + signed'(increments);
+  endfunction
+
   logic signed [8:0]  b_real_high;
   logic signed [8:0]  b_real_low;
   logic signed [8:0]  b_imag_high;
@@ -68,14 +93,14 @@ module peq_mac_lane (
       imag_real_high <= '0;
       imag_real_low <= '0;
     end else begin
-      real_real_high <= 24'(a_real * b_real_high);
-      real_real_low <= 24'(a_real * b_real_low);
-      imag_imag_high <= 24'(a_imag * b_imag_high);
-      imag_imag_low <= 24'(a_imag * b_imag_low);
-      real_imag_high <= 24'(a_real * b_imag_high);
-      real_imag_low <= 24'(a_real * b_imag_low);
-      imag_real_high <= 24'(a_imag * b_real_high);
-      imag_real_low <= 24'(a_imag * b_real_low);
+      real_real_high <= booth_half(a_real, b_real_high);
+      real_real_low <= booth_half(a_real, b_real_low);
+      imag_imag_high <= booth_half(a_imag, b_imag_high);
+      imag_imag_low <= booth_half(a_imag, b_imag_low);
+      real_imag_high <= booth_half(a_real, b_imag_high);
+      real_imag_low <= booth_half(a_real, b_imag_low);
+      imag_real_high <= booth_half(a_imag, b_real_high);
+      imag_real_low <= booth_half(a_imag, b_real_low);
     end
   end
 

@@ -1,0 +1,55 @@
+include = "signoff/palermo_peq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/palermo_peq/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/palermo_peq/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/palermo_peq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched after global placement; scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_gate_fifo.write_gray", "u_gate_fifo.read_gray",
+        "u_sample_fifo.u_write_exchange.request", "u_sample_fifo.u_write_exchange.acknowledge",
+        "u_sample_fifo.u_read_exchange.request", "u_sample_fifo.u_read_exchange.acknowledge",
+        "u_gate_fifo.u_write_exchange.request", "u_gate_fifo.u_write_exchange.acknowledge",
+        "u_gate_fifo.u_read_exchange.request", "u_gate_fifo.u_read_exchange.acknowledge"]
+reason = "Gray pointers and the reset exchange handshake, each through a two-flop peq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.memory", "u_gate_fifo.memory"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n", "rst_mom_n"]
+modes = ["func"]
+reason = "raw domain resets, asserted asynchronously and released through peq_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_smp_n", "rst_mom_n"]
+modes = ["shift"]
+reason = "in shift every reset synchronizer is bypassed to inactive by scan_mode"

@@ -1,0 +1,1324 @@
+`timescale 1ns/1ps
+
+module palermo_peq_tb;
+
+  // BENCH CONSTANTS
+  localparam int STIM_DEPTH = 32768;
+  localparam int GATE_DEPTH = 32768;
+  localparam logic [47:0] STIM_END = 48'hFFFF_FFFF_FFFF;
+  localparam logic [35:0] GATE_END = 36'hF_FFFF_FFFF;
+
+  localparam logic [11:0] SINCE_FLAGS = 12'hFD2;   // flags that collect events since the last header
+  localparam logic [11:0] OUTPUT_LOST = 12'h100;
+  localparam int PULSE_CYCLES_LIMIT = 48000;
+
+  // The DDC and moment processor clocks are detuned inside 1% of their nominal periods, so that
+  // their phases against clk_core drift and every crossing sees every phase.
+  localparam real SMP_PERIOD = 25.02;
+  localparam real MOM_PERIOD = 10.007;
+
+  localparam int MON_STRUCT = 0;
+  localparam int MON_CASE = 1;
+
+  localparam int KIND_NONE = 0;
+  localparam int KIND_BURST = 1;
+  localparam int KIND_ECHO = 2;
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic clk_smp = 1'b0;
+  logic clk_mom = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic rst_mom_n = 1'b0;
+  logic smp_valid = 1'b0;
+  logic [33:0] smp_data = '0;
+  logic gate_ready = 1'b0;
+  wire gate_valid;
+  wire [35:0] gate_data;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  palermo_peq dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_smp    (clk_smp),
+    .rst_smp_n  (rst_smp_n),
+    .smp_valid  (smp_valid),
+    .smp_data   (smp_data),
+    .clk_mom    (clk_mom),
+    .rst_mom_n  (rst_mom_n),
+    .gate_valid (gate_valid),
+    .gate_ready (gate_ready),
+    .gate_data  (gate_data),
+    .scan_clk   (scan_clk),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  real core_period = 8.333;
+  int unsigned seed = 1;
+  real watchdog_ns = 3.0e6;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+  end
+
+  // CLOCKS
+  initial begin
+    #0.4;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #(SMP_PERIOD / 2.0);
+      clk_smp = ~clk_smp;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      #(MOM_PERIOD / 2.0);
+      clk_mom = ~clk_mom;
+    end
+  end
+
+  longint unsigned core_cycles = 0;
+
+  always @(posedge clk_core)
+    core_cycles <= core_cycles + 1;
+
+  // RANDOM NUMBERS
+  // Local xorshift generators keep the streams equal in every simulator. gate_ready has its own,
+  // so that the order in which processes run within a time step cannot shift the stimulus.
+  logic [31:0] random_state = 32'h2545_F491;
+  logic [31:0] ready_state = 32'h6C07_8965;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next;
+    next = value;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_state = xorshift(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // ERRORS AND END OF RUN
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // $finish lets the time step complete, so the caller is parked to keep it from going on.
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+    #1000.0;
+  endtask
+
+  task automatic fail(input string message);
+    if (finished)
+      return;
+    errors = errors + 1;
+    $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors >= 25) begin
+      finished = 1'b1;
+      $display("BENCH FAIL (stopped after %0d errors)", errors);
+      $finish;
+    end
+  endtask
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH ERROR at %0.3f ns: watchdog expired", $realtime);
+      $display("BENCH FAIL (watchdog)");
+      $finish;
+    end
+  end
+
+  // CASE FILES
+  logic [47:0] stim_mem [0:STIM_DEPTH-1];
+  logic [35:0] gate_mem [0:GATE_DEPTH-1];
+
+  logic [35:0] line_word [0:GATE_DEPTH-1];
+  logic [31:0] line_mask [0:GATE_DEPTH-1];
+  logic [35:0] status_word [0:255];
+  logic [31:0] status_mask [0:255];
+  int line_count;
+  int status_count;
+  int line_optional_from;
+  int status_optional_from;
+  int expected_lines;
+  bit pulse_has_line [0:255];
+  string case_name = "";
+
+  function automatic int packet_words(input int index);
+    return 2 + int'(line_word[index][11:0]);
+  endfunction
+
+  task automatic load_case(input string name);
+    string stim_path;
+    string gate_path;
+    int descriptor;
+    int index;
+    logic [31:0] next_mask;
+    logic [35:0] word;
+    bit ended;
+
+    case_name = name;
+    stim_path = {"tests/cases/", name, ".stim.hex"};
+    gate_path = {"tests/cases/", name, ".gate.hex"};
+
+    descriptor = $fopen(stim_path, "r");
+    if (descriptor == 0) begin
+      fail({"cannot open ", stim_path});
+      finish_run();
+    end
+    $fclose(descriptor);
+    descriptor = $fopen(gate_path, "r");
+    if (descriptor == 0) begin
+      fail({"cannot open ", gate_path});
+      finish_run();
+    end
+    $fclose(descriptor);
+
+    for (index = 0; index < STIM_DEPTH; index++)
+      stim_mem[index] = '0;
+    for (index = 0; index < GATE_DEPTH; index++)
+      gate_mem[index] = '0;
+    $readmemh(stim_path, stim_mem);
+    $readmemh(gate_path, gate_mem);
+
+    // split the expected output into line and status streams
+    line_count = 0;
+    status_count = 0;
+    line_optional_from = -1;
+    status_optional_from = -1;
+    expected_lines = 0;
+    next_mask = '1;
+    ended = 1'b0;
+    for (index = 0; index < 256; index++)
+      pulse_has_line[index] = 1'b0;
+    for (index = 0; index < GATE_DEPTH && !ended; index++) begin
+      word = gate_mem[index];
+      case (word[35:32])
+        4'h1, 4'h2, 4'h3: begin
+          if (word[35:32] == 4'h1) begin
+            expected_lines++;
+            pulse_has_line[word[31:24]] = 1'b1;
+          end
+          line_word[line_count] = word;
+          line_mask[line_count] = next_mask;
+          line_count++;
+          next_mask = '1;
+        end
+        4'h4: begin
+          status_word[status_count] = word;
+          status_mask[status_count] = next_mask;
+          status_count++;
+          next_mask = '1;
+        end
+        4'hC: begin
+          line_optional_from = line_count;
+          status_optional_from = status_count;
+        end
+        4'hD:
+          next_mask = word[31:0];
+        4'hF:
+          ended = (word == GATE_END);
+        default: ;
+      endcase
+      if (!ended && (word[35:32] == 4'h0 || (word[35:32] >= 4'h5 && word[35:32] <= 4'hB) ||
+                     word[35:32] == 4'hE || word[35:32] == 4'hF)) begin
+        fail($sformatf("%s line %0d: bad expected word %09h", gate_path, index, word));
+        finish_run();
+      end
+    end
+    if (!ended) begin
+      fail({gate_path, " has no end word"});
+      finish_run();
+    end
+    if (line_optional_from < 0) begin
+      line_optional_from = line_count;
+      status_optional_from = status_count;
+    end
+    $display("case %s: %0d expected lines, %0d expected status replies", name, expected_lines, status_count);
+  endtask
+
+  // MONITOR STATE
+  int monitor_mode = MON_STRUCT;
+  int packet_state = 0;                 // 0 between packets, 1 line info next, 2 gates
+  int gates_expected;
+  int gates_seen;
+  int header_index;
+  int line_index;
+  int status_index;
+  bit compare_packet;
+  logic [7:0] packet_pulse;
+  int lines_received = 0;
+  int case_lines = 0;
+  int case_words = 0;
+  realtime header_time;
+  realtime previous_gate_time;
+  realtime ready_low_time = 0.0;
+  bit interval_line;
+  int gate_period_cycles = 8;
+  logic [15:0] lanes_value;
+  bit mom_skip = 1'b0;
+  bit status_skip = 1'b0;
+  bit output_lost_due = 1'b0;
+  int carried_dropped;
+  logic [11:0] carried_flags;
+  bit started = 1'b0;
+  bit core_fresh = 1'b0;
+  bit case_ended = 1'b0;
+  bit check_line_before_next = 1'b0;
+  bit line_done [0:255];
+  longint unsigned open_cycle [0:255];
+  int opens = 0;
+  longint unsigned pulse_cycles_max = 0;
+  int interval_checks = 0;
+
+  int reply_count = 0;
+  logic [7:0] reply_address [0:255];
+  logic [15:0] reply_data [0:255];
+
+  task automatic clear_replies();
+    reply_count = 0;
+  endtask
+
+  task automatic reset_case_monitor();
+    int index;
+    packet_state = 0;
+    line_index = 0;
+    status_index = 0;
+    case_lines = 0;
+    case_words = 0;
+    interval_checks = 0;
+    compare_packet = 1'b0;
+    mom_skip = 1'b0;
+    status_skip = 1'b0;
+    output_lost_due = 1'b0;
+    opens = 0;
+    for (index = 0; index < 256; index++)
+      line_done[index] = 1'b0;
+  endtask
+
+  // LINE PACKETS
+  task automatic start_line(input logic [31:0] payload, input realtime now);
+    logic [11:0] expect_flags;
+    logic [11:0] got_flags;
+    logic [11:0] required;
+    logic [11:0] allowed;
+    logic [31:0] mask;
+    logic [35:0] expect_word;
+    int index;
+
+    packet_pulse = payload[31:24];
+    got_flags = payload[23:12];
+    gates_expected = int'(payload[11:0]);
+    gates_seen = 0;
+    packet_state = 1;
+    header_time = now;
+    interval_line = (now - ready_low_time) > 2000.0;
+    compare_packet = 1'b0;
+    if (monitor_mode != MON_CASE)
+      return;
+
+    carried_flags = '0;
+    carried_dropped = 0;
+    if (mom_skip) begin
+      // Lines that a clk_mom reset discarded are passed over, and their events carry on.
+      index = line_index;
+      while (index < line_count && line_word[index][31:24] != packet_pulse) begin
+        carried_flags = carried_flags | (line_word[index][23:12] & SINCE_FLAGS);
+        carried_dropped = carried_dropped + int'(line_word[index + 1][31:24]);
+        index = index + packet_words(index);
+      end
+      line_index = index;
+    end
+    if (line_index >= line_count) begin
+      fail($sformatf("case %s: line packet of pulse %0d beyond the expected lines", case_name, packet_pulse));
+      return;
+    end
+    if (line_word[line_index][35:32] != 4'h1) begin
+      fail($sformatf("case %s: expected stream out of step at line word %0d", case_name, line_index));
+      return;
+    end
+
+    header_index = line_index;
+    compare_packet = 1'b1;
+    expect_word = line_word[header_index];
+    mask = line_mask[header_index];
+    expect_flags = expect_word[23:12];
+    if (payload[31:24] != expect_word[31:24] || ((payload[11:0] ^ expect_word[11:0]) & mask[11:0]) != 0)
+      fail($sformatf("case %s: line header %08h, expected %08h (pulse, gate count)", case_name, payload, expect_word[31:0]));
+    if (mom_skip) begin
+      required = (expect_flags & SINCE_FLAGS) | (output_lost_due ? OUTPUT_LOST : 12'h000);
+      allowed = required | carried_flags | OUTPUT_LOST;
+      if (((got_flags ^ expect_flags) & ~SINCE_FLAGS & mask[23:12]) != 0 ||
+          ((got_flags & SINCE_FLAGS) & ~allowed) != 0 || (required & ~got_flags) != 0)
+        fail($sformatf("case %s: pulse %0d after a clk_mom reset has flags %03h, expected %03h plus at most %03h",
+                       case_name, packet_pulse, got_flags, required | (expect_flags & ~SINCE_FLAGS), allowed));
+    end else if (((got_flags ^ expect_flags) & mask[23:12]) != 0) begin
+      fail($sformatf("case %s: pulse %0d flags %03h, expected %03h", case_name, packet_pulse, got_flags, expect_flags));
+    end
+  endtask
+
+  task automatic line_info(input logic [31:0] payload);
+    logic [35:0] expect_word;
+    logic [31:0] mask;
+    int dropped;
+
+    packet_state = (gates_expected == 0) ? 0 : 2;
+    if (!compare_packet)
+      return;
+    expect_word = line_word[header_index + 1];
+    mask = line_mask[header_index + 1];
+    if (expect_word[35:32] != 4'h2) begin
+      fail($sformatf("case %s: expected stream has no line info after header %0d", case_name, header_index));
+      compare_packet = 1'b0;
+      return;
+    end
+    if (mom_skip) begin
+      dropped = int'(payload[31:24]);
+      if (dropped < int'(expect_word[31:24]) || dropped > int'(expect_word[31:24]) + carried_dropped ||
+          ((payload[23:0] ^ expect_word[23:0]) & mask[23:0]) != 0)
+        fail($sformatf("case %s: pulse %0d line info %08h, expected %08h with up to %0d more dropped",
+                       case_name, packet_pulse, payload, expect_word[31:0], carried_dropped));
+    end else if (((payload ^ expect_word[31:0]) & mask) != 0) begin
+      fail($sformatf("case %s: pulse %0d line info %08h, expected %08h", case_name, packet_pulse, payload, expect_word[31:0]));
+    end
+    mom_skip = 1'b0;
+    output_lost_due = 1'b0;
+    if (gates_expected == 0)
+      end_line($realtime);
+  endtask
+
+  task automatic line_gate(input logic [31:0] payload, input realtime now);
+    int index;
+    real interval;
+    real nominal;
+
+    if (compare_packet) begin
+      index = header_index + 2 + gates_seen;
+      if (index >= line_count || line_word[index][35:32] != 4'h3 || gates_seen >= int'(line_word[header_index][11:0])) begin
+        fail($sformatf("case %s: pulse %0d has more gates than expected", case_name, packet_pulse));
+        compare_packet = 1'b0;
+      end else if (((payload ^ line_word[index][31:0]) & line_mask[index]) != 0) begin
+        fail($sformatf("case %s: pulse %0d gate %0d is %08h, expected %08h",
+                       case_name, packet_pulse, gates_seen, payload, line_word[index][31:0]));
+      end
+    end
+
+    // gate spacing at the port, on lines that gate_ready never held back
+    if (ready_low_time >= header_time)
+      interval_line = 1'b0;
+    if (monitor_mode == MON_CASE && gates_seen > 0 && interval_line) begin
+      interval = now - previous_gate_time;
+      nominal = gate_period_cycles * core_period;
+      interval_checks++;
+      if (interval <= nominal - MOM_PERIOD || interval >= nominal + MOM_PERIOD)
+        fail($sformatf("case %s: pulse %0d gate %0d came %0.2f ns after the previous, expected %0.2f within one clk_mom period",
+                       case_name, packet_pulse, gates_seen, interval, nominal));
+    end
+    previous_gate_time = now;
+    gates_seen++;
+    if (gates_seen == gates_expected)
+      end_line(now);
+  endtask
+
+  task automatic end_line(input realtime now);
+    longint unsigned cycles;
+
+    packet_state = 0;
+    lines_received++;
+    if (monitor_mode != MON_CASE)
+      return;
+    case_lines++;
+    if (compare_packet) begin
+      if (gates_seen != int'(line_word[header_index][11:0]))
+        fail($sformatf("case %s: pulse %0d has %0d gates, expected %0d", case_name, packet_pulse,
+                       gates_seen, line_word[header_index][11:0]));
+      line_index = header_index + packet_words(header_index);
+      line_done[packet_pulse] = 1'b1;
+      if (int'(packet_pulse) < opens) begin
+        cycles = core_cycles - open_cycle[packet_pulse];
+        if (cycles > pulse_cycles_max)
+          pulse_cycles_max = cycles;
+      end
+    end
+    compare_packet = 1'b0;
+  endtask
+
+  // STATUS REPLIES
+  task automatic status_reply(input logic [31:0] payload);
+    logic [35:0] expect_word;
+    bit match;
+    int index;
+
+    if (reply_count < 256) begin
+      reply_address[reply_count] = payload[31:24];
+      reply_data[reply_count] = payload[15:0];
+      reply_count++;
+    end
+    if (payload[23:16] != 8'h00)
+      fail($sformatf("status reply %08h has nonzero bits 23:16", payload));
+    if (monitor_mode != MON_CASE)
+      return;
+
+    if (status_index >= status_count) begin
+      fail($sformatf("case %s: status reply %08h beyond the expected replies", case_name, payload));
+      return;
+    end
+    expect_word = status_word[status_index];
+    if (payload[31:24] == 8'h0E)
+      match = (expect_word[31:24] == 8'h0E) && (payload[15:0] == lanes_value);
+    else
+      match = ((payload ^ expect_word[31:0]) & status_mask[status_index]) == 0;
+    if (!match && status_skip) begin
+      // replies that a clk_mom reset discarded are passed over
+      for (index = status_index + 1; index < status_count && index <= status_index + 4 && !match; index++) begin
+        if (((payload ^ status_word[index][31:0]) & status_mask[index]) == 0) begin
+          match = 1'b1;
+          status_index = index;
+        end
+      end
+    end
+    if (!match)
+      fail($sformatf("case %s: status reply %0d is %08h, expected %08h", case_name, status_index, payload,
+                     status_word[status_index][31:0]));
+    status_index++;
+    status_skip = 1'b0;
+  endtask
+
+  task automatic take_word(input logic [35:0] word, input realtime now);
+    logic [3:0] tag;
+
+    tag = word[35:32];
+    case_words++;
+    case (packet_state)
+      0: begin
+        if (tag == 4'h1)
+          start_line(word[31:0], now);
+        else if (tag == 4'h4)
+          status_reply(word[31:0]);
+        else
+          fail($sformatf("word %09h with tag %0d outside a packet", word, tag));
+      end
+      1: begin
+        if (tag == 4'h2)
+          line_info(word[31:0]);
+        else begin
+          fail($sformatf("word %09h where the line info of pulse %0d belongs", word, packet_pulse));
+          packet_state = 0;
+        end
+      end
+      default: begin
+        if (tag == 4'h3)
+          line_gate(word[31:0], now);
+        else if (tag == 4'h4) begin
+          fail($sformatf("status reply %09h inside the line packet of pulse %0d", word, packet_pulse));
+        end else begin
+          fail($sformatf("word %09h inside the gates of pulse %0d", word, packet_pulse));
+          packet_state = 0;
+        end
+      end
+    endcase
+  endtask
+
+  // RESET HOOKS
+  realtime core_fall_time = 0.0;
+  bit reset_since_edge = 1'b0;
+  int mom_edges_released = 0;
+  event mom_cut_fire;
+  bit mom_cut_armed = 1'b0;
+  int mom_cut_gate = 0;
+
+  // the bench's reset drivers call these just before the reset falls
+  task automatic mom_reset_hook();
+    int remaining;
+    if (packet_state != 0) begin
+      // Words already in the gate FIFO are cleared without a flag, so OUTPUT_LOST is certain only
+      // when more of the packet is left than the FIFO and the port register can hold.
+      remaining = gates_expected + 2 - ((packet_state == 1) ? 1 : 2 + gates_seen);
+      if (monitor_mode == MON_CASE && compare_packet) begin
+        line_index = header_index + packet_words(header_index);
+        output_lost_due = remaining > 20;
+      end
+      packet_state = 0;
+      compare_packet = 1'b0;
+    end
+    mom_skip = 1'b1;
+    status_skip = 1'b1;
+    reset_since_edge = 1'b1;
+  endtask
+
+  task automatic core_reset_hook();
+    core_fall_time = $realtime;
+    reset_since_edge = 1'b1;
+  endtask
+
+  // PORT CHECKS
+  // Ports are sampled at the falling clk_mom edge, where every value that the next rising edge
+  // uses has settled, and gate_ready changes 2 ns after the rising edge. This keeps the bench
+  // free of races against the design's own flops.
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  logic [35:0] previous_data;
+  realtime smp_release_time = 0.0;
+
+  always @(posedge clk_mom) begin
+    if (rst_mom_n !== 1'b1)
+      mom_edges_released = 0;
+    else if (mom_edges_released < 1000)
+      mom_edges_released = mom_edges_released + 1;
+  end
+
+  always @(negedge clk_mom) begin
+    realtime edge_time;
+    edge_time = $realtime + MOM_PERIOD / 2.0;
+    if (started) begin
+      if (rst_mom_n !== 1'b1) begin
+        if (gate_valid !== 1'b0)
+          fail("gate_valid is not low during rst_mom_n");
+      end else begin
+        if (gate_valid !== 1'b0 && gate_valid !== 1'b1)
+          fail("gate_valid is unknown");
+        else if (gate_valid === 1'b1 && ^gate_data === 1'bx)
+          fail($sformatf("gate_data %09h has unknown bits while gate_valid is high", gate_data));
+        if (mom_edges_released < 2 && gate_valid !== 1'b0)
+          fail($sformatf("gate_valid is high at clk_mom edge %0d after rst_mom_n rose", mom_edges_released + 1));
+        if (rst_core_n !== 1'b1 && ($realtime - core_fall_time) > 4.0 * MOM_PERIOD && gate_valid !== 1'b0)
+          fail("gate_valid is high during rst_core_n");
+        if (previous_valid && !previous_ready && !reset_since_edge && rst_core_n === 1'b1) begin
+          if (gate_valid !== 1'b1)
+            fail("gate_valid fell while gate_ready was low");
+          else if (gate_data !== previous_data)
+            fail($sformatf("gate_data changed from %09h to %09h while gate_ready was low", previous_data, gate_data));
+        end
+      end
+
+      if (gate_ready !== 1'b1)
+        ready_low_time = edge_time;
+      if (rst_mom_n === 1'b1 && rst_core_n === 1'b1 && gate_valid === 1'b1 && gate_ready === 1'b1) begin
+        take_word(gate_data, edge_time);
+        if (mom_cut_armed && packet_state == 2 && gates_seen == mom_cut_gate + 1) begin
+          mom_cut_armed = 1'b0;
+          -> mom_cut_fire;
+        end
+      end
+    end
+
+    previous_valid = (gate_valid === 1'b1) && rst_mom_n === 1'b1;
+    previous_ready = (gate_ready === 1'b1);
+    previous_data = gate_data;
+    reset_since_edge = 1'b0;
+  end
+
+  always @(posedge rst_smp_n)
+    smp_release_time = $realtime;
+
+  // clk_mom reset fired from the gate stream, just after the edge that takes the chosen gate
+  initial begin
+    forever begin
+      @(mom_cut_fire);
+      #(MOM_PERIOD / 2.0 + 3.0);
+      $display("case %s: rst_mom_n after gate %0d of pulse %0d", case_name, mom_cut_gate, packet_pulse);
+      mom_reset_hook();
+      rst_mom_n = 1'b0;
+      #(16 * MOM_PERIOD);
+      rst_mom_n = 1'b1;
+    end
+  end
+
+  // GATE_READY
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  always @(posedge clk_mom) begin
+    #2.0;
+    case (ready_mode)
+      0: gate_ready = 1'b1;
+      1: gate_ready = 1'b0;
+      default: begin
+        ready_state = xorshift(ready_state);
+        gate_ready = (ready_state % 100) < ready_percent;
+      end
+    endcase
+  end
+
+  // SAMPLE STREAM
+  int last_kind = KIND_NONE;
+  bit resync = 1'b0;
+
+  // Follows the framing as far as the bench needs it: which word opens a pulse.
+  task automatic word_taken(input logic [33:0] word);
+    logic [1:0] kind;
+    int pulse;
+
+    // words while rst_smp_n is low and on the first two edges after it are dropped at the port
+    if (rst_smp_n !== 1'b1 || $realtime - smp_release_time < 2.0 * SMP_PERIOD)
+      return;
+    kind = word[33:32];
+    if (resync) begin
+      if (kind != 2'b01) begin
+        resync = 1'b0;
+        last_kind = (kind == 2'b10) ? KIND_ECHO : KIND_NONE;
+      end
+      return;
+    end
+    if (kind == 2'b01) begin
+      if (last_kind != KIND_BURST) begin
+        pulse = opens % 256;
+        if (check_line_before_next && pulse > 0 && pulse_has_line[pulse - 1] && !line_done[pulse - 1])
+          fail($sformatf("case %s: line of pulse %0d is not out when pulse %0d opens", case_name, pulse - 1, pulse));
+        open_cycle[pulse] = core_cycles;
+        opens++;
+      end
+      last_kind = KIND_BURST;
+    end else if (kind == 2'b10) begin
+      last_kind = KIND_ECHO;
+    end
+  endtask
+
+  // The word is taken on the gap-th rising clk_smp edge from the last one. Inputs change 1 ns
+  // after an edge, so the design never sees them change on its own edge.
+  task automatic send_word(input logic [33:0] word, input int gap);
+    if (gap > 1)
+      repeat (gap - 1) @(posedge clk_smp);
+    #1.0;
+    smp_valid = 1'b1;
+    smp_data = word;
+    @(posedge clk_smp);
+    word_taken(word);
+    #1.0;
+    smp_valid = 1'b0;
+    smp_data[33:32] = random_word();
+    smp_data[31:0] = random_word();
+  endtask
+
+  function automatic logic [33:0] config_word(input logic [1:0] op, input logic [7:0] address, input logic [15:0] data);
+    return {2'b11, op, 6'b000000, address, data};
+  endfunction
+
+  function automatic logic [33:0] read_word(input logic [7:0] address);
+    return config_word(2'b10, address, 16'h0000);
+  endfunction
+
+  function automatic logic [33:0] write_word(input logic [7:0] address, input logic [15:0] data);
+    return config_word(2'b01, address, data);
+  endfunction
+
+  // RESET DRIVERS
+  task automatic assert_resets(input logic [2:0] which);
+    if (which[2])
+      mom_reset_hook();
+    if (which[0])
+      core_reset_hook();
+    if (which[1])
+      resync = 1'b1;
+    if (which[0])
+      rst_core_n = 1'b0;
+    if (which[1])
+      rst_smp_n = 1'b0;
+    if (which[2])
+      rst_mom_n = 1'b0;
+  endtask
+
+  // Each reset is held for its own minimum unless a length in clk_smp cycles is given.
+  task automatic reset_pulse(input logic [2:0] which, input int length);
+    real long_hold;
+    real mom_hold;
+
+    long_hold = ((length == 0) ? 8 : length) * SMP_PERIOD;
+    mom_hold = (length == 0) ? 16 * MOM_PERIOD : length * SMP_PERIOD;
+    assert_resets(which);
+    if (which[1:0] == 2'b00) begin
+      #(mom_hold);
+      rst_mom_n = 1'b1;
+    end else if (which[2] && mom_hold < long_hold) begin
+      #(mom_hold);
+      rst_mom_n = 1'b1;
+      #(long_hold - mom_hold);
+      rst_core_n = 1'b1;
+      rst_smp_n = 1'b1;
+    end else begin
+      #(long_hold);
+      rst_core_n = 1'b1;
+      rst_smp_n = 1'b1;
+      rst_mom_n = 1'b1;
+    end
+  endtask
+
+  task automatic reset_after(input logic [2:0] which, input int delay, input int length);
+    repeat (delay) @(posedge clk_smp);
+    #(SMP_PERIOD / 2.0);
+    if (which[0])
+      core_cut_check();
+    reset_pulse(which, length);
+  endtask
+
+  task automatic all_resets();
+    @(posedge clk_smp);
+    #(SMP_PERIOD * 0.37);
+    reset_pulse(3'b111, 0);
+    @(posedge clk_smp);
+  endtask
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_mom_n = 1'b0;
+    #500.0;
+    started = 1'b1;
+    #37.0;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_mom_n = 1'b1;
+    repeat (40) @(posedge clk_smp);
+    core_fresh = 1'b1;
+  endtask
+
+  // Words before the optional marker must be out when a core reset ends the case.
+  task automatic core_cut_check();
+    int done_index;
+    if (monitor_mode != MON_CASE)
+      return;
+    done_index = (packet_state == 0) ? line_index : header_index;
+    if (done_index < line_optional_from)
+      fail($sformatf("case %s: core reset with line word %0d of %0d still due", case_name, done_index, line_optional_from));
+    if (status_index < status_optional_from)
+      fail($sformatf("case %s: core reset with status reply %0d of %0d still due", case_name, status_index, status_optional_from));
+    $display("case %s: core reset after %0d lines", case_name, case_lines);
+    monitor_mode = MON_STRUCT;
+    packet_state = 0;
+    case_ended = 1'b1;
+  endtask
+
+  // WAITS
+  task automatic wait_reply(input logic [7:0] address, input int edges, output bit found, output logic [15:0] data);
+    int count;
+    int index;
+    found = 1'b0;
+    data = '0;
+    for (count = 0; count < edges && !found; count++) begin
+      @(posedge clk_smp);
+      for (index = 0; index < reply_count; index++) begin
+        if (reply_address[index] == address) begin
+          found = 1'b1;
+          data = reply_data[index];
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_lines(input int count, input int edges, output bit reached);
+    int waited;
+    reached = 1'b0;
+    for (waited = 0; waited < edges && !reached; waited++) begin
+      @(posedge clk_smp);
+      reached = case_lines >= count;
+    end
+  endtask
+
+  // CASE PLAYER
+
+  task automatic case_prologue();
+    bit found;
+    logic [15:0] data;
+    int lanes;
+
+    if (!core_fresh)
+      all_resets();
+    core_fresh = 1'b0;
+    repeat (40) @(posedge clk_smp);
+    monitor_mode = MON_STRUCT;
+    ready_mode = 0;
+    clear_replies();
+    send_word(read_word(8'h0E), 4);
+    wait_reply(8'h0E, 800, found, data);
+    if (!found) begin
+      fail("no reply to the LANES read");
+      finish_run();
+    end
+    lanes_value = data;
+    lanes = int'(data[1:0]);
+    gate_period_cycles = int'(data[15:8]);
+    if (lanes < 1 || gate_period_cycles != (16 + lanes - 1) / lanes || data[7:2] != 0)
+      fail($sformatf("LANES reads %04h", data));
+    reset_case_monitor();
+    last_kind = KIND_NONE;
+    resync = 1'b0;
+    case_ended = 1'b0;
+    monitor_mode = MON_CASE;
+  endtask
+
+  task automatic command(input logic [3:0] opcode, input logic [29:0] argument);
+    bit reached;
+    case (opcode)
+      4'h1: begin
+        if (argument[3]) begin
+          fork
+            reset_after(argument[2:0], int'(argument[15:4]), int'(argument[29:16]));
+          join_none
+        end else begin
+          reset_after(argument[2:0], int'(argument[15:4]), int'(argument[29:16]));
+          @(posedge clk_smp);
+        end
+      end
+      4'h2: begin
+        mom_cut_armed = 1'b1;
+        mom_cut_gate = int'(argument[11:0]);
+      end
+      4'h3: begin
+        ready_mode = int'(argument[1:0]);
+        ready_percent = int'(argument[15:8]);
+      end
+      4'h4: begin
+        wait_lines(int'(argument[11:0]), 200000, reached);
+        if (!reached) begin
+          fail($sformatf("case %s: %0d lines not received (%0d so far)", case_name, argument[11:0], case_lines));
+          finish_run();
+        end
+      end
+      4'h5:
+        repeat (int'(argument)) @(posedge clk_smp);
+      default: begin
+        fail($sformatf("case %s: unknown command %0h", case_name, opcode));
+        finish_run();
+      end
+    endcase
+  endtask
+
+  task automatic play_case(input string name);
+    int index;
+    int waited;
+    logic [47:0] entry;
+    bit done;
+
+    load_case(name);
+    case_prologue();
+    index = 0;
+    while (stim_mem[index] != STIM_END && !case_ended) begin
+      entry = stim_mem[index];
+      if (entry[47:34] != 0)
+        send_word(entry[33:0], int'(entry[47:34]));
+      else
+        command(entry[33:30], entry[29:0]);
+      index++;
+      if (index >= STIM_DEPTH) begin
+        fail({"stimulus of ", name, " has no end word"});
+        finish_run();
+      end
+    end
+
+    if (case_ended) begin
+      #(SMP_PERIOD);
+      wait (rst_core_n === 1'b1);
+      repeat (40) @(posedge clk_smp);
+      core_fresh = 1'b1;
+      return;
+    end
+
+    // all expected output, then a quiet time
+    done = 1'b0;
+    for (waited = 0; waited < 100000 && !done && errors == 0; waited++) begin
+      @(posedge clk_smp);
+      done = line_index >= line_count && status_index >= status_count && packet_state == 0;
+    end
+    repeat (800) @(posedge clk_smp);
+    if (line_index < line_count || status_index < status_count)
+      fail($sformatf("case %s: received %0d of %0d line words and %0d of %0d status replies",
+                     name, line_index, line_count, status_index, status_count));
+    $display("case %s: %0d lines, %0d words, %0d interval checks, %0d errors so far",
+             name, case_lines, case_words, interval_checks, errors);
+    monitor_mode = MON_STRUCT;
+  endtask
+
+  // DIRECTED RESET CHECKS
+  task automatic expect_replies(input string label, input int count, input logic [7:0] address0, input logic [15:0] data0,
+                                input logic [7:0] address1, input logic [15:0] data1);
+    if (reply_count != count)
+      fail($sformatf("%s: %0d status replies, expected %0d", label, reply_count, count));
+    else begin
+      if (count > 0 && (reply_address[0] != address0 || reply_data[0] != data0))
+        fail($sformatf("%s: reply %02h %04h, expected %02h %04h", label, reply_address[0], reply_data[0], address0, data0));
+      if (count > 1 && (reply_address[1] != address1 || reply_data[1] != data1))
+        fail($sformatf("%s: reply %02h %04h, expected %02h %04h", label, reply_address[1], reply_data[1], address1, data1));
+    end
+  endtask
+
+  task automatic settle(input int edges);
+    repeat (edges) @(posedge clk_smp);
+  endtask
+
+  task automatic smp_reset_release_checks();
+    int edge_number;
+
+    // words during rst_smp_n and on the first two edges after it are dropped
+    for (edge_number = 1; edge_number <= 3; edge_number++) begin
+      clear_replies();
+      @(posedge clk_smp);
+      #(SMP_PERIOD / 2.0);
+      assert_resets(3'b010);
+      send_word(write_word(8'h02, 16'h0007), 4);
+      send_word(read_word(8'h03), 4);
+      #(SMP_PERIOD / 2.0);
+      rst_smp_n = 1'b1;
+      send_word(read_word(8'h00), edge_number);
+      settle(120);
+      if (edge_number < 3)
+        expect_replies($sformatf("word on edge %0d after rst_smp_n", edge_number), 0, 8'h00, 16'h0, 8'h00, 16'h0);
+      else
+        expect_replies("word on edge 3 after rst_smp_n", 1, 8'h00, 16'h5045, 8'h00, 16'h0);
+    end
+    clear_replies();
+    send_word(read_word(8'h02), 40);
+    settle(120);
+    expect_replies("MU_SHIFT after writes during rst_smp_n", 1, 8'h02, 16'h0004, 8'h00, 16'h0);
+  endtask
+
+  task automatic mom_reset_release_checks();
+    int index;
+    int position;
+    logic [7:0] addresses [0:2];
+    logic [15:0] values [0:2];
+
+    addresses[0] = 8'h00;
+    values[0] = 16'h5045;
+    addresses[1] = 8'h01;
+    values[1] = 16'd12;
+    addresses[2] = 8'h02;
+    values[2] = 16'd4;
+
+    // replies held at the port by gate_ready low, then rst_mom_n
+    clear_replies();
+    ready_mode = 1;
+    for (index = 0; index < 3; index++)
+      send_word(read_word(addresses[index]), 4);
+    settle(80);
+    @(posedge clk_mom);
+    #2.0;
+    ready_mode = 0;
+    gate_ready = 1'b1;
+    reset_pulse(3'b100, 0);
+    settle(120);
+    position = 0;
+    for (index = 0; index < reply_count; index++) begin
+      while (position < 3 && (reply_address[index] != addresses[position] || reply_data[index] != values[position]))
+        position++;
+      if (position >= 3)
+        fail($sformatf("reply %02h %04h after rst_mom_n is not one of the requested, in order", reply_address[index], reply_data[index]));
+      position++;
+    end
+    $display("rst_mom_n with 3 replies waiting: %0d delivered", reply_count);
+
+    // plain rst_mom_n, then reads on the first and the fifth clk_smp edge after it
+    clear_replies();
+    @(posedge clk_mom);
+    #4.1;
+    reset_pulse(3'b100, 0);
+    send_word(read_word(8'h03), 1);
+    send_word(read_word(8'h02), 4);
+    settle(120);
+    if (reply_count == 2)
+      expect_replies("reads after rst_mom_n", 2, 8'h03, 16'h0000, 8'h02, 16'd4);
+    else
+      expect_replies("read on the fifth edge after rst_mom_n", 1, 8'h02, 16'd4, 8'h00, 16'h0);
+  endtask
+
+  task automatic core_reset_release_checks();
+    int first;
+
+    clear_replies();
+    send_word(write_word(8'h01, 16'd7), 4);
+    send_word(read_word(8'h01), 4);
+    settle(120);
+    expect_replies("EPOCHS before rst_core_n", 1, 8'h01, 16'd7, 8'h00, 16'h0);
+
+    // writes and reads during rst_core_n are not accepted
+    clear_replies();
+    @(posedge clk_smp);
+    #(SMP_PERIOD / 2.0);
+    assert_resets(3'b001);
+    send_word(write_word(8'h02, 16'd9), 4);
+    send_word(read_word(8'h00), 4);
+    #(SMP_PERIOD / 2.0);
+    rst_core_n = 1'b1;
+    send_word(read_word(8'h01), 1);
+    settle(120);
+    first = reply_count;
+    if (first > 1 || (first == 1 && (reply_address[0] != 8'h01 || reply_data[0] != 16'd12)))
+      fail($sformatf("read on the first edge after rst_core_n: %0d replies, first %02h %04h", first, reply_address[0], reply_data[0]));
+    $display("read on the first clk_smp edge after rst_core_n: %0d replies", first);
+    clear_replies();
+    send_word(read_word(8'h02), 4);
+    send_word(read_word(8'h01), 4);
+    settle(120);
+    expect_replies("registers after rst_core_n", 2, 8'h02, 16'd4, 8'h01, 16'd12);
+
+    // a word on the fifth edge after rst_core_n alone is accepted
+    clear_replies();
+    @(posedge clk_smp);
+    #(SMP_PERIOD / 2.0);
+    reset_pulse(3'b001, 0);
+    send_word(read_word(8'h00), 5);
+    settle(120);
+    expect_replies("word on edge 5 after rst_core_n", 1, 8'h00, 16'h5045, 8'h00, 16'h0);
+
+    // and on the tenth edge after overlapping rst_core_n and rst_smp_n
+    clear_replies();
+    @(posedge clk_smp);
+    #(SMP_PERIOD / 2.0);
+    reset_pulse(3'b111, 0);
+    send_word(read_word(8'h00), 10);
+    settle(120);
+    expect_replies("word on edge 10 after all resets", 1, 8'h00, 16'h5045, 8'h00, 16'h0);
+  endtask
+
+  // RANDOM TRAFFIC
+  bit random_stop = 1'b0;
+
+  // Each draw has its own statement, because the order in which a simulator evaluates
+  // arguments is not fixed.
+  task automatic random_packet(input logic [1:0] kind, input int length);
+    int index;
+    int gap;
+    logic [1:0] word_kind;
+    logic [31:0] payload;
+    for (index = 0; index < length && !random_stop; index++) begin
+      word_kind = (random_below(40) == 0) ? 2'b00 : kind;
+      payload = random_word();
+      gap = 4 + random_below(3);
+      send_word({word_kind, payload}, gap);
+    end
+  endtask
+
+  task automatic random_traffic();
+    int choice;
+    int gap;
+    logic [7:0] address;
+    logic [31:0] operation;
+    logic [31:0] data;
+    while (!random_stop) begin
+      choice = random_below(10);
+      if (choice < 3) begin
+        address = random_word();
+        if (random_below(4) != 0)
+          address = address % 16;
+        operation = random_word();
+        data = random_word();
+        gap = 4 + random_below(3);
+        send_word(config_word(operation[1:0], address, data[15:0]), gap);
+      end else if (choice < 6) begin
+        random_packet(2'b01, 1 + random_below(72));
+      end else begin
+        random_packet(2'b10, 1 + random_below(100));
+      end
+    end
+  endtask
+
+  // RESET STEPPING
+  realtime reply_latency;
+
+  // The reset falls at offset ns from the edge that takes an ID read.
+  task automatic step_one(input logic [2:0] which, input real offset, input string label);
+    bit found;
+    logic [15:0] data;
+    int lead;
+
+    clear_replies();
+    lead = 2;
+    while (lead * SMP_PERIOD + offset < 0.5)
+      lead++;
+    @(posedge clk_smp);
+    fork
+      send_word(read_word(8'h00), lead);
+      begin
+        #(lead * SMP_PERIOD + offset);
+        reset_pulse(which, 0);
+      end
+    join
+    settle(48);
+    send_word(read_word(8'h02), 4);
+    wait_reply(8'h02, 400, found, data);
+    settle(8);
+    if (!(reply_count == 1 && reply_address[0] == 8'h02 && reply_data[0] == 16'd4) &&
+        !(reply_count == 2 && reply_address[0] == 8'h00 && reply_data[0] == 16'h5045 &&
+          reply_address[1] == 8'h02 && reply_data[1] == 16'd4))
+      fail($sformatf("%s at %0.2f ns: %0d replies, first %02h %04h", label, offset, reply_count, reply_address[0], reply_data[0]));
+  endtask
+
+  task automatic measure_latency();
+    bit found;
+    logic [15:0] data;
+    realtime sent;
+    int waited;
+    clear_replies();
+    @(posedge clk_smp);
+    sent = $realtime + 2.0 * SMP_PERIOD;
+    send_word(read_word(8'h00), 2);
+    found = 1'b0;
+    for (waited = 0; waited < 4000 && !found; waited++) begin
+      @(posedge clk_mom);
+      found = reply_count > 0;
+    end
+    if (!found) begin
+      fail("no reply to an ID read");
+      finish_run();
+    end
+    reply_latency = $realtime - sent;
+    settle(40);
+    $display("status read to reply at the port: %0.1f ns", reply_latency);
+  endtask
+
+  // RUNS
+  task automatic run_resets();
+    int traffic_edges;
+    real reset_offset;
+
+    power_on();
+    monitor_mode = MON_STRUCT;
+
+    // random start state
+    ready_mode = 2;
+    ready_percent = 70;
+    random_stop = 1'b0;
+    traffic_edges = 1600 + random_below(800);
+    reset_offset = random_below(25000) / 1000.0;
+    fork
+      random_traffic();
+      begin
+        repeat (traffic_edges) @(posedge clk_smp);
+        #(reset_offset);
+        random_stop = 1'b1;
+        reset_pulse(3'b111, 0);
+      end
+    join
+    ready_mode = 0;
+    $display("random traffic: %0d lines before the resets", lines_received);
+    settle(80);
+
+    // directed checks, one domain at a time
+    lines_received = 0;
+    smp_reset_release_checks();
+    mom_reset_release_checks();
+    core_reset_release_checks();
+    if (lines_received != 0)
+      fail($sformatf("%0d line packets during the directed reset checks", lines_received));
+    core_fresh = 1'b1;
+
+    play_case("resets_a");
+    play_case("resets_b");
+    play_case("resets_c");
+  endtask
+
+  task automatic run_resets_step();
+    int step;
+    real start;
+    real increment;
+
+    power_on();
+    monitor_mode = MON_STRUCT;
+    ready_mode = 0;
+    settle(40);
+    measure_latency();
+    increment = core_period / 2.0;
+
+    // through a sample FIFO transfer
+    for (step = 0; step < 21; step++) begin
+      start = -5.0 + step * increment;
+      step_one(3'b010, start, "rst_smp_n across a sample FIFO transfer");
+      step_one(3'b001, start, "rst_core_n across a sample FIFO transfer");
+      step_one(3'b111, start, "all resets across a sample FIFO transfer");
+    end
+
+    // through a gate FIFO transfer
+    for (step = 0; step < 24; step++) begin
+      start = reply_latency - 90.0 + step * increment;
+      step_one(3'b001, start, "rst_core_n across a gate FIFO transfer");
+      step_one(3'b100, start, "rst_mom_n across a gate FIFO transfer");
+      step_one(3'b111, start, "all resets across a gate FIFO transfer");
+    end
+    if (lines_received != 0)
+      fail($sformatf("%0d line packets while stepping resets", lines_received));
+  endtask
+
+  initial begin
+    #0.2;
+    random_state = random_state ^ (seed * 32'h9E37_79B9);
+    ready_state = ready_state ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 32'h1;
+    if (ready_state == 0)
+      ready_state = 32'h1;
+    if (test_name == "workload" || test_name == "overrun")
+      watchdog_ns = 4.0e6;
+    $display("run %s, clk_core %0.3f ns, seed %0d", test_name, core_period, seed);
+
+    if (test_name == "workload") begin
+      power_on();
+      play_case("workload");
+      $display("FIGURE pulse_cycles %0d", pulse_cycles_max);
+      if (pulse_cycles_max == 0)
+        fail("no pulse latency measured");
+      if (pulse_cycles_max > PULSE_CYCLES_LIMIT)
+        fail($sformatf("pulse_cycles %0d is above %0d", pulse_cycles_max, PULSE_CYCLES_LIMIT));
+    end else if (test_name == "resets") begin
+      run_resets();
+    end else if (test_name == "resets_step") begin
+      run_resets_step();
+    end else if (test_name == "seeds") begin
+      power_on();
+      play_case("seeds");
+      play_case("seeds_after");
+    end else if (test_name == "short") begin
+      power_on();
+      check_line_before_next = 1'b1;
+      play_case("short");
+    end else if (test_name == "malformed" || test_name == "overrun" || test_name == "solver" ||
+                 test_name == "registers" || test_name == "backpressure") begin
+      power_on();
+      play_case(test_name);
+    end else begin
+      fail({"unknown run ", test_name});
+    end
+    finish_run();
+  end
+
+endmodule
