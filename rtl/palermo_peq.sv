@@ -1,6 +1,6 @@
 // Chirp-and-droop equalizer for one magnetron receiver channel.
 module palermo_peq #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

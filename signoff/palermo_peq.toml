@@ -21,6 +21,33 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# PORT BUDGETS OF OUR OWN
+# Scan ports have no budget in the specification. In func they are timed on
+# their chain's clock with scan_en held low, in shift on scan_clk, where the
+# functional ports are timed too.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = "gate_*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]

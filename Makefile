@@ -1,0 +1,94 @@
+LANES        ?= 1
+NUM_CORES    ?= 8
+FLOW_VARIANT ?= base
+BUILD        ?= build
+
+FLOW_WORK   = $(CURDIR)/$(BUILD)/flow
+RESULTS     = $(FLOW_WORK)/results/ihp-sg13g2/palermo_peq/$(FLOW_VARIANT)
+LOGS        = $(FLOW_WORK)/logs/ihp-sg13g2/palermo_peq/$(FLOW_VARIANT)
+REPORTS     = $(FLOW_WORK)/reports/ihp-sg13g2/palermo_peq/$(FLOW_VARIANT)
+ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+              FLOW_VARIANT=$(FLOW_VARIANT) LANES=$(LANES) NUM_CORES=$(NUM_CORES)
+OPENROAD    = openroad -no_init -no_splash -threads 4 -exit
+export TMPDIR = /tmp
+
+include flow/config.mk
+
+.PHONY: ci model-test bench synth floorplan place global-place cts route final views \
+        ci-flow early check-floorplan utilization cell-count lanes-count place-report \
+        layout-image signoff own-checks
+
+# CI
+# The README's test command. Model, cases and bench first, then the flow
+# through global placement with its constraint and floorplan checks.
+ci: model-test bench ci-flow
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	python3 model/make_cases.py --check
+
+bench:
+	signoff run signoff/palermo_peq.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+
+# FLOW STAGES
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+views: final
+	$(ORFS) generate_abstract
+
+# CI
+# Through global placement, then the constraints and taps by signoff's early
+# run, then the floorplan and scan rules.
+ci-flow: global-place
+	$(MAKE) --no-print-directory early PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+
+early:
+	signoff run signoff/palermo_peq.toml --early $(PLACED_ODB)
+
+# PROJECT CHECKS
+check-floorplan:
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+utilization:
+	ODB=$(PLACED_ODB) $(OPENROAD) scripts/utilization.tcl
+
+cell-count:
+	ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/cell_count.tcl
+
+place-report:
+	ODB=$(PLACED_ODB) $(OPENROAD) scripts/placed_report.tcl > $(REPORTS)/placed_timing.txt
+	tail -n 12 $(REPORTS)/placed_timing.txt
+
+LAYOUT_PNG ?= $(REPORTS)/placed_layout.png
+layout-image:
+	ODB=$(PLACED_ODB) PNG=$(LAYOUT_PNG) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+
+# Each lane count is synthesized once in a flow variant of its own.
+lanes-count:
+	for lanes in 1 2 3; do \
+	  $(MAKE) --no-print-directory synth cell-count LANES=$$lanes FLOW_VARIANT=lanes$$lanes || exit 1; \
+	done

@@ -1,0 +1,72 @@
+# DESIGN
+export DESIGN_NAME     = palermo_peq
+export DESIGN_NICKNAME = palermo_peq
+export PLATFORM        = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR
+export FLOW_DIR        = $(PROJECT_DIR)/flow
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+export LANES ?= 1
+ifeq ($(origin RTL_FILES),undefined)
+  RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+endif
+ifeq ($(strip $(RTL_FILES)),)
+  $(error design.json names no RTL files)
+endif
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE           = $(CONSTRAINTS_DIR)/flow.sdc
+
+include $(FLOW_DIR)/libraries.mk
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_MEMORY_MAX_BITS  = 4096
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTIL_TARGET   = 52
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO   = 40 40
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/rows.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SCAN
+export SCAN_CHAINS                 = 8
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# PLACE
+export PLACE_DENSITY        = 0.60
+export GPL_TIMING_DRIVEN    = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# CTS
+# The kit's fanout limit of 8 holds on clock nets too. Timing repair after the
+# tree runs in the POST hook, once the constraints see propagated clocks.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ROUTE AND FINISH
+# Decap cells break the kit's rule M1.b, so the fill is fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

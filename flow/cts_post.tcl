@@ -1,0 +1,70 @@
+# RAM CLOCK PINS
+# Each RAM gets a clock buffer of its own beside the leaf buffer that clocks
+# its address flops, fed from the same net, so that the macro, the flops that
+# drive it and those that capture it share one branch of the tree.
+set block [ord::get_db_block]
+foreach { pin old_net } $::ram_clock_pins {
+  set ram [$pin getInst]
+
+  # First register on the RAM's pins, from its address inputs on
+  set leaf_net ""
+  foreach iterm [$ram getITerms] {
+    set net [$iterm getNet]
+    if { $leaf_net ne "" || $net eq "NULL" || ![string match A_ADDR* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set clock_pin [[$other getInst] findITerm CLK]
+      if { $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" } {
+        set leaf_net [$clock_pin getNet]
+        break
+      }
+    }
+  }
+  if { $leaf_net eq "" } {
+    utl::error FLW 943 "No register drives an address pin of [$ram getName]"
+  }
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if { $leaf_buffer eq "" || [[$leaf_buffer getMaster] isSequential] } {
+    utl::error FLW 944 "[$ram getName]: no leaf clock buffer on [$leaf_net getName]"
+  }
+  set feed_net ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      set feed_net [$iterm getNet]
+    }
+  }
+
+  set name "[$ram getName]_clock_buffer"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set ram_net [odb::dbNet_create $block "[$ram getName]_clock"]
+  $ram_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $feed_net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $ram_net
+    }
+  }
+  $pin connect $ram_net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 945 "[$ram getName]: clocked from [$feed_net getName] beside [$leaf_buffer getName]"
+}
+global_connect
+
+# PROPAGATED CLOCKS
+# Port delays follow the built tree, so the constraints are read again with
+# the tree in place before timing repair.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/flow.sdc
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

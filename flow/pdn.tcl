@@ -1,0 +1,26 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal1 straps are the block's supply pins and drop to the Metal1 rails
+# through via stacks. The notch obstructions keep them out of the notch.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers { Metal1 TopMetal1 }
+
+# RAM GRID
+# Metal5 stripes cross the upright Metal4 pins VDD!, VDDARRAY! and VSS! of
+# each RAM and meet the TopMetal1 straps above.
+define_pdn_grid -macro -name rams -voltage_domains CORE -grid_over_boundary \
+  -cells { RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist }
+add_pdn_stripe -grid rams -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid rams -layers { Metal4 Metal5 }
+add_pdn_connect -grid rams -layers { Metal5 TopMetal1 }
