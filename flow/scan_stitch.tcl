@@ -50,9 +50,14 @@ proc serpentine { flops } {
 set core_flops [serpentine [scan_flops_of clk_core]]
 set core_chains [expr { $::env(SCAN_CHAINS) - 2 }]
 set chains [list [serpentine [scan_flops_of clk_smp]] [serpentine [scan_flops_of clk_mom]]]
-set size [expr { int(ceil(double([llength $core_flops]) / $core_chains)) }]
+# Core chains differ in length by one flop at most.
+set size [expr { [llength $core_flops] / $core_chains }]
+set longer [expr { [llength $core_flops] % $core_chains }]
+set first 0
 for { set i 0 } { $i < $core_chains } { incr i } {
-  lappend chains [lrange $core_flops [expr { $i * $size }] [expr { ($i + 1) * $size - 1 }]]
+  set length [expr { $size + ($i < $longer) }]
+  lappend chains [lrange $core_flops $first [expr { $first + $length - 1 }]]
+  incr first $length
 }
 
 set total 0

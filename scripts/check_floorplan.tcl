@@ -475,6 +475,50 @@ set expected_domain { 0 clk_smp 1 clk_mom }
 for { set i 2 } { $i < 8 } { incr i } {
   dict set expected_domain $i clk_core
 }
+# Repair puts buffers into chain links and behind ports, so links are
+# followed through buffers and delay cells.
+proc buffer_output { iterm } {
+  set inst [$iterm getInst]
+  if { ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] || ![$iterm isInputSignal] } {
+    return "NULL"
+  }
+  foreach term [$inst getITerms] {
+    if { [$term isOutputSignal] } {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Nets reached from a net through buffers and delay cells, the net first
+proc buffered_nets { net } {
+  set found [list $net]
+  for { set k 0 } { $k < [llength $found] && $k < 4096 } { incr k } {
+    foreach iterm [[lindex $found $k] getITerms] {
+      set out [buffer_output $iterm]
+      if { $out ne "NULL" && $out ni $found } {
+        lappend found $out
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_load { net } {
+  foreach reached [buffered_nets $net] {
+    foreach iterm [$reached getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SCD" } {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches_port { net port } {
+  return [expr { [$port getNet] in [buffered_nets $net] }]
+}
+
 set seen {}
 set chain_faults {}
 set core_lengths {}
@@ -486,12 +530,7 @@ for { set i 0 } { $i < 8 } { incr i } {
   set last ""
   set domains {}
   while { 1 } {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SCD" } {
-        set next [$iterm getInst]
-      }
-    }
+    set next [scan_load $net]
     if { $next eq "" || [dict exists $seen [$next getName]] } {
       break
     }
@@ -504,7 +543,7 @@ for { set i 0 } { $i < 8 } { incr i } {
       break
     }
   }
-  set ends_at_port [expr { $last ne "" && $net ne "NULL" && [$output getNet] eq $net }]
+  set ends_at_port [expr { $last ne "" && $net ne "NULL" && [reaches_port $net $output] }]
   set ends_on_sync 0
   if { $last ne "" } {
     set source [source_inst [$last findITerm D]]

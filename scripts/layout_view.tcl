@@ -11,4 +11,6 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 set height [expr { [[[ord::get_db_block] getDieArea] dy] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
-save_image -resolution [expr { $height / 900.0 }] $::env(PNG)
+# Image height in pixels, 600 unless given
+set pixels [expr { [info exists ::env(PIXELS)] ? $::env(PIXELS) : 600 }]
+save_image -resolution [expr { $height / double($pixels) }] $::env(PNG)

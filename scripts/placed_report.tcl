@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   if { $y > $lower_top && $y < $upper_bottom && $x < $right } {
-    set cell_area [expr { $cell_area + double([$box dx]) * [$box dy] }]
+    set cell_area [expr { $cell_area + double([$box getDX]) * [$box getDY] }]
     incr cells
   }
 }
