@@ -142,8 +142,10 @@ address name         type reset   function
 0x0E    LANES        RO   -       [15:8] cycles per pass P, [1:0] LANES
 ======= ============ ==== ======= ==============================================================
 
-EPOCHS is bounded so that busy time stays inside a 400 us PRT at every lane
-count.
+EPOCHS is bounded so that the MAC array's busy time for one pulse (its solve
+and a full line) stays inside the PRT of the highest sustained PRF at each
+lane count: 500 us (2 kHz) at one lane and 400 us (2.5 kHz) at two and
+three.
 
 ===== ===== ============
 LANES P     EPOCHS bound

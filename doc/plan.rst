@@ -115,16 +115,16 @@ entries. The last U pass of the last epoch follows it alone.
 Memory map
 ----------
 
-=================== =========================== ===================================
-RAM                 address                     word
-=================== =========================== ===================================
-u_line_ram0..3      line l gate g: RAM 2l +     {gate 2a+1, gate 2a}, each {I, Q}
+=================== ============================== ===================================
+RAM                 address                        word
+=================== ============================== ===================================
+u_line_ram0..3      line l gate g: RAM 2l +        {gate 2a+1, gate 2a}, each {I, Q}
                     (g >= 1024), word (g mod
                     1024) / 2
-u_burst_ram         window w: 64w + n;          {I, Q}
+u_burst_ram         window w: 64w + n;             {I, Q}
                     target bank b: 128 + 64b + n
-u_tap_ram           set s, word t: 8s + t       {tap 2t+1, tap 2t}, each {I, Q}
-=================== =========================== ===================================
+u_tap_ram           set s, word t: 8s + t          {tap 2t+1, tap 2t}, each {I, Q}
+=================== ============================== ===================================
 
 Units
 -----
@@ -266,3 +266,486 @@ the request fall:
 A reset that comes while the previous exchange of the same FIFO is still in
 its wait state finishes that much later. A reset shorter than its minimum
 still completes the exchange.
+
+Lane count
+----------
+
+The lane count sets the size of the MAC array and of the datapaths that feed
+it. We synthesized the design at each accepted count, each in a flow variant
+of its own (``make lanes-count``, ORFS synthesis with ``ABC_AREA=1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - logic
+     - buffers
+     - ties
+     - logic area (um²)
+   * - 1
+     - 48,899
+     - 37,025
+     - 11,872
+     - 2
+     - 590,600
+   * - 2
+     - 97,540
+     - 45,716
+     - 51,822
+     - 2
+     - 698,662
+   * - 3
+     - 117,410
+     - 55,374
+     - 62,034
+     - 2
+     - 812,955
+
+These are from the runs synthesis lanes1, lanes2 and lanes3 at commit
+4b1bb23. The buffers are ABC's and the floorplan stage removes them, so the
+logic count is the better guide. One lane is nearest the estimate of about
+31,000 cells by either count, and ``LANES`` = 1 is the design's value in the
+RTL and in the flow.
+
+One lane gives the array half the rate of two, so the area saved costs PRF:
+
+- The array is busy about 57,600 cycles a pulse, more than the 48,000 cycles
+  of a 400 us PRT. The highest sustained PRF is therefore 2 kHz.
+- The line takes 32,768 cycles after its last echo word, which arrives
+  25,344 cycles after the first burst word. ``pulse_cycles`` therefore
+  exceeds the interface's limit of 48,000 cycles at a 400 us PRT for every
+  EPOCHS value. That limit is stated for two lanes and is not met at one
+  lane. It is listed under Open items.
+
+Cycle and latency budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget follows the LMS schedule. A solve of E epochs takes 128P·E cycles
+and the closing pass P more, and a line takes one gate every P cycles. The
+rest of a pulse's work on the array is the in-place rotation, the seed and
+tap transfers, the tap rotation, the headers and the pipeline drains. We
+estimate it at about 250 cycles at every lane count, from the state sequences
+of the solver and the equalizer. It has not been measured, and the rows that
+include it are rounded to 100 cycles.
+
+Latency runs from a pulse's first burst word at ``smp_data`` to the last gate
+of its line at ``gate_data``, with full bursts and lines, 12 epochs and
+``gate_ready`` high. Words arrive every 12 cycles, so the burst is complete
+and its phasor valid about 800 cycles after the first word, and the line is
+complete after 25,344 cycles (2,112 words). The equalizer starts at the later
+of the line's completion and the end of the solve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles of ``clk_core``
+     - LANES 1
+     - LANES 2
+     - LANES 3
+   * - pass, P
+     - 16
+     - 8
+     - 6
+   * - update deadline 4P, and path limit P - 1
+     - 64 and 15
+     - 32 and 7
+     - 24 and 5
+   * - epoch, 128P
+     - 2,048
+     - 1,024
+     - 768
+   * - solve of 12 epochs with the closing pass
+     - 24,592
+     - 12,296
+     - 9,222
+   * - line of 2,048 gates
+     - 32,768
+     - 16,384
+     - 12,288
+   * - array busy per pulse
+     - 57,600
+     - 28,900
+     - 21,800
+   * - solve ends, after the first burst word
+     - 25,600
+     - 13,300
+     - 10,200
+   * - line complete, after the first burst word
+     - 25,344
+     - 25,344
+     - 25,344
+   * - last gate leaves (latency)
+     - 58,400
+     - 41,800
+     - 37,700
+   * - highest PRF with the line inside its own PRT
+     - 2.05 kHz
+     - 2.87 kHz
+     - 3.18 kHz
+   * - PRF that the design is rated for
+     - 2 kHz
+     - 2.5 kHz
+     - 2.5 kHz
+   * - EPOCHS bound
+     - 12
+     - 24
+     - 31
+
+We checked the interface's EPOCHS bounds against this budget, with
+``gate_ready`` high:
+
+- Two lanes at 24 epochs. The solve ends about 25,600 cycles after the first
+  burst word, just after the line is complete. The latency is about 42,000
+  cycles and the array is busy about 41,200, which leaves about 6,000 cycles
+  of a 400 us PRT for ``gate_ready`` low time.
+- Three lanes at 31 epochs, the largest value of the 5-bit field. The solve
+  ends about 24,800 cycles after the first burst word, before the line is
+  complete, so the latency stays about 37,700 cycles and the array is busy
+  about 36,300.
+- One lane at 12 epochs. The latency of about 58,400 cycles fits a 500 us
+  PRT, and 13 epochs (about 60,500) would not. No epoch count fits a 400 us
+  PRT at one lane, so there the bound holds busy time inside a 500 us PRT.
+
+Floorplan
+---------
+
+The block is an L. Its box is 1.5 times as wide as it is tall, and the DDC's
+notch takes the upper-right 35% of the width and 45% of the height.
+``flow/floorplan_size.tcl`` derives the outline from the synthesized netlist
+on every run, so the sizes below move with the netlist until the outline is
+frozen. They are from the flow run base at commit 4b1bb23, floorplan stage,
+or derived from it where this is said.
+
+Outline
+~~~~~~~
+
+We size the L's core so that standard cells and macros fill 52% of it. The
+cells are counted as the floorplan stage will leave them.
+
+============================================================ ============
+area                                                         um²
+============================================================ ============
+standard cells, with ABC buffers (98,954 um²) removed        590,614
+tie cells, one for every load                                23,711
+scan flops, extra area over plain flops                      91,925
+macros                                                       700,387
+placed area                                                  1,406,637
+============================================================ ============
+
+Let H be the box height, so the width is 1.5H, and let the core margins be
+m_x = 21 sites (10.08 um) and m_y = 3 rows (11.34 um). The notch is cut from
+the core rectangle at its size in the box, so the L core is::
+
+   A(H) = (1.5 H - 2 m_x) (H - 2 m_y) - (0.35 · 1.5 H) (0.45 H)
+        = 1.26375 H² - (3 m_y + 2 m_x) H + 4 m_x m_y
+
+Setting A(H) to 1,406,637 / 0.52 = 2,705,071 um² gives H = 1,484.52 um. The
+script rounds H up to whole rows and the width up to whole sites, puts the
+notch corner on the site and row grid, and adds rows until the target holds.
+
+============================ ===============================================
+quantity                     value
+============================ ===============================================
+box                          2,228.64 x 1,485.54 um (1.5 : 1)
+notch                        780.00 x 669.06 um (35.0% x 45.0%)
+notch corner                 x = 1,448.64 um, y = 816.48 um
+core margins                 10.08 um (21 sites), 11.34 um (3 rows)
+L core                       2,708,830 um²
+utilization over the L core  51.93%
+============================ ===============================================
+
+Macros
+~~~~~~
+
+Every signal pin of these RAMs is on the bottom edge of the macro, so R0
+faces the pins down and MX faces them up. ``flow/macros.tcl`` finds the
+macros by master and places them at these lower-left corners, derived from
+the outline above.
+
+================ =============================== ================= ======================= ===========
+instance         macro                           size (um)         lower-left corner (um)  orientation
+================ =============================== ================= ======================= ===========
+u_line_ram0      RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34   (10.08, 11.34)          MX
+u_line_ram1      RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34   (854.56, 11.34)         MX
+u_line_ram2      RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34   (10.08, 362.68)         R0
+u_line_ram3      RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34   (854.56, 362.68)        R0
+u_burst_ram      RM_IHPSG13_1P_256x32_c2_bm_bist 416.64 x 118.78   (10.08, 1,355.42)       R0
+u_tap_ram        RM_IHPSG13_1P_64x64_c2_bm_bist  784.48 x 64.36    (654.08, 1,409.84)      R0
+================ =============================== ================= ======================= ===========
+
+- The line RAMs stand in two rows of two against the left and bottom core
+  edges. The lower row (line 0) is mirrored, so both rows face a channel of
+  160 um between them, which opens to the right. Their halos are 10 um on
+  the channel side and 40 um elsewhere.
+- A 60 um gap between the two columns lets vertical wires and the clock
+  reach the channel from above.
+- The stack and its upper halo reach y = 594 um, which leaves about 210 um of
+  rows between it and the notch keep-out.
+- The burst RAM sits in the top-left corner and the tap RAM at the inner
+  corner of the arm, against the notch keep-out. Both are flush with the top
+  edge, face their pins down and keep 40 um halos.
+- The kit LEF obstructs Metal1 to Metal3 over the whole macro and Metal4 over
+  about 44% of it, so most wires that cross a RAM use Metal5.
+
+Line RAM channel
+~~~~~~~~~~~~~~~~
+
+The channel holds the wrapper flops of the four line RAMs, their tie cells
+and the hold cells at their inputs. The 160 um less the two 10 um halos leaves
+140 um, in which 36 whole rows (136.08 um) are placed from y = 215.46 um.
+Over the 1,628.96 um of the two columns and their gap this gives 221,669 um²
+of rows, derived from ``flow/macros.tcl`` and ``flow/rows.tcl``.
+
+Each line RAM wrapper registers the address (9 bits), the write data (64
+bits), the enable and the write, and captures the read data (64 bits). That
+is 139 flops a RAM, or 556 for the four. Synthesis merges the four wrappers'
+write-data registers into one, because all four take the same data, so
+the netlist keeps 364 (flow run base at commit 4b1bb23). Each of the 64
+merged flops then drives ``A_DIN`` of all four line RAMs across the channel.
+
+================================================================ =========== ===============
+content of the channel, um²                                      RTL count   netlist, base
+================================================================ =========== ===============
+wrapper flops, sg13g2_sdfrbpq_1 (63.50 um²)                      35,308      23,115
+ties on the tied RAM pins, 207 a RAM (byte masks, A_DLY, BIST)   6,009       6,009
+ties on the reset pins of flops without reset                    3,977       2,584
+hold cells at the 304 line RAM inputs, lower estimate            6,713       6,713
+total                                                            52,007      38,421
+share of the channel's rows                                      23.5%       17.3%
+================================================================ =========== ===============
+
+Notch and rows
+~~~~~~~~~~~~~~
+
+The notch keeps no shape of ours:
+
+- A hard placement blockage covers the notch, widened by the core margins to
+  start at x = 1,438.56 um and y = 805.14 um, so that it also covers the
+  strip between the notch and the rows.
+- Routing obstructions on Metal1 to TopMetal1 cover the notch, which also
+  keeps the supply straps out.
+- ``flow/rows.tcl`` cuts every row out of the widened notch and out of each
+  macro with its halo, and drops pieces shorter than 10 sites.
+
+Signals are routed on Metal2 to Metal5, with Metal1 inside the cells.
+TopMetal1 carries the supply and TopMetal2 is left to the chip.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places the pins by interface and edge, on tracks, with
+each pin's centre half a pin length (0.4 um) inside its edge. The positions
+are derived from the outline of run base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - position (um)
+   * - left
+     - ``clk_core``
+     - Metal3
+     - y = 816.48, the height of the junction of the two legs
+   * - left
+     - ``scan_clk``
+     - Metal3
+     - y = 796.32
+   * - left
+     - ``rst_core_n``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - Metal3
+     - y = 836.6 to 926.5, 5 um pitch
+   * - notch, upright edge at x = 1,448.64
+     - ``clk_smp``, ``rst_smp_n``, ``smp_valid``, ``smp_data[15:0]``
+     - Metal3
+     - y = 822.4 to 894.6, 4 um pitch
+   * - notch, level edge at y = 816.48
+     - ``smp_data[33:16]``
+     - Metal2
+     - x = 1,454.9 to 1,522.6, 4 um pitch
+   * - bottom
+     - ``gate_data[17:0]``, ``gate_valid``, ``clk_mom``, ``rst_mom_n``,
+       ``gate_ready``, ``gate_data[35:18]``
+     - Metal2
+     - x = 1,837.0 to 2,070.7, 6 um pitch
+
+The sample pins fan out from the inner corner of the notch. The gate pins are
+centred between the right halo of the line RAMs (x = 1,679.04 um) and the
+right edge, with ``clk_mom`` in the middle of the group. The line RAMs are
+flush with the left edge below the junction, so no pin on that edge sits
+lower than ``scan_clk``.
+
+Power grid
+~~~~~~~~~~
+
+``flow/pdn.tcl`` builds one grid for the core and one over each RAM:
+
+- Metal1 rails, 0.44 um wide, follow the rows.
+- TopMetal1 straps run vertically over the whole L, 2.2 um wide at a 75.6 um
+  pitch. They are the block's VDD and VSS pins and drop to the rails through
+  via stacks.
+- Over each RAM, horizontal Metal5 stripes 2.0 um wide at a 20 um pitch cross
+  the macro's Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and connect up
+  to TopMetal1. ``VDD!`` and ``VDDARRAY!`` both join VDD.
+
+There is no Metal5 over the logic. Static IR drop has not been analyzed, so
+the strap pitch is not yet shown to meet the limit of 3% per rail.
+
+Clocking
+--------
+
+Each functional clock enters through its own ``peq_clock_mux``, which selects
+``scan_clk`` in shift. The clock-tree stage builds the trees with clusters of
+8 sinks, which is the kit's fanout limit, and buffers at most 100 um apart.
+
+For ``clk_core``:
+
+- The pin is on the left edge at the height of the junction of the two legs.
+- Before the tree is built, ``flow/cts_pre.tcl`` moves the mux
+  ``u_core_clock_mux`` to the centroid of its sinks. The wire from the pin to
+  the mux is then the trunk, and the tree grows from the middle of the
+  registers.
+- The RAM clock pins are taken out of the tree builder's sinks, which would
+  otherwise put the macros on a tree of their own. After the tree is built,
+  ``flow/cts_post.tcl`` gives each RAM a clock buffer of the same cell as the
+  leaf buffer of its address flops, fed from the same net as that leaf buffer
+  and placed at the RAM's clock pin. The RAM and the flops that drive it are
+  then clocked at about the same time, which keeps fast-corner hold at the
+  RAM inputs and slow-corner setup on the read path in one clock window.
+- Timing repair runs after the tree in the same hook, once the constraints
+  are read again with propagated clocks, because the port delays count from
+  the mean clock arrival at the port registers.
+
+``clk_smp`` and ``clk_mom`` have small trees from their own muxes, near the
+sample port at the inner corner and near the gate port on the bottom edge.
+
+At the slow corner every clock must keep its skew under 0.6 ns and its
+insertion under 2.7 ns, in both modes. In shift ``scan_clk`` enters on the
+left edge, 20 um below ``clk_core``, and reaches all three trees through the
+muxes, so its skew over every flop must also stay under 0.6 ns. With the
+muxes beside their ports, ``scan_clk`` runs about 1,450 um to the ``clk_smp``
+mux and about 2,700 um to the ``clk_mom`` mux (Manhattan distance), and the
+two small trees are much shallower than that of ``clk_core``.
+We plan root delay in front of the ``clk_smp`` and ``clk_mom`` trees, so that
+their ``scan_clk`` arrival matches that of ``clk_core`` while their functional
+insertion stays under 2.7 ns. The clock scripts do not add this delay yet,
+and the project's clock report, which is to check skew and insertion per
+clock and mode, is not written. Both are open.
+
+Timing budgets
+--------------
+
+Setup at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``clk_core`` path between two scan flops has this budget. The flop figures
+are from the kit Liberty at 1.08 V and 125 C, with 0.1 ns clock slew, 0.15 ns
+data slew and a 5 fF load.
+
+======================================================== ==========
+item                                                     ns
+======================================================== ==========
+clock period                                             8.333
+setup uncertainty, 3% of the period                      -0.25
+late derate of 5% on cells and nets, about               -0.42
+clock-to-output, sg13g2_sdfrbpq_1                        -0.35
+setup, sg13g2_sdfrbpq_1                                  -0.36
+logic and wire                                           6.95
+======================================================== ==========
+
+The scan mux inside the flop costs about 0.18 ns of this against a plain
+sg13g2_dfrbpq_1 (0.13 ns more setup and 0.04 ns more clock-to-output). That
+leaves about 7 ns of logic and wire in each pipeline stage.
+
+RAM read path
+~~~~~~~~~~~~~
+
+The 512x64's clock-to-``A_DOUT`` is 6.47 ns at the slow corner (kit Liberty,
+0.11 ns clock slew, 5 fF), or 6.79 ns with the late derate. After 0.25 ns of
+uncertainty and 0.36 ns of setup at the read flop, 0.93 ns is left for the
+wire from ``A_DOUT`` to the flop and for any skew between the RAM's clock and
+the flop's. The read flops must therefore sit in the channel at the
+``A_DOUT`` pins. The 256x32 and 64x64 reads take 5.18 and 5.20 ns, which
+leaves about 2.3 ns.
+
+Hold fixing
+~~~~~~~~~~~
+
+Hold-fixing cells must stay under 10% of the standard-cell area, over all
+corners and modes. At the floorplan the standard cells cover 706,250 um²
+(590,614 + 23,711 + 91,925 um², flow run base at commit 4b1bb23, floorplan
+stage), which gives a budget of about 70,600 um². The clock trees and repair
+buffers will raise both the area and the budget, so the limit is judged on
+the routed database, per corner and mode, by the project's hold-area script
+(``scripts/hold_area.tcl``). That script is not written yet.
+
+We expect most hold cells at the RAM inputs, because the kit's RAMs need
+their inputs held long after the clock. The RAM's clock and its driving flop's
+clock come from one net, so the delay to add at an input is the RAM's hold
+time plus the 0.05 ns hold uncertainty, less the flop's clock-to-output with
+the early derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``A_DIN`` hold, 512x64
+     - ``A_ADDR`` hold
+     - clock-to-output, early
+     - delay to add at ``A_DIN``
+     - delay to add at ``A_ADDR``
+   * - slow, 1.08 V, 125 C
+     - 1.03 ns
+     - 0.89 ns
+     - 0.32 ns
+     - 0.76 ns
+     - 0.62 ns
+   * - typical, 1.20 V, 25 C
+     - 0.63 ns
+     - 0.55 ns
+     - 0.21 ns
+     - 0.46 ns
+     - 0.39 ns
+   * - fast, 1.32 V, -40 C
+     - 0.40 ns
+     - 0.36 ns
+     - 0.15 ns
+     - 0.30 ns
+     - 0.27 ns
+
+The RAM hold times are for rising data at 0.11 ns clock slew and 0.06 ns data
+slew. The kit has its fast RAM model only at -55 C, so the fast row is an
+estimate.
+
+The slow corner sets the size. An sg13g2_dlygate4sd3_1 gives about 0.58 ns
+there with the early derate, so each of the 352 data inputs needs one and a
+buffer or a second delay cell (23.6 to 32.7 um²), each of the 50 address
+inputs one delay cell (16.3 um²), and each of the 18 enable, write and read
+inputs at most a buffer. Over the 420 RAM inputs that is about 9,200 to
+12,400 um², or 13% to 18% of the budget, as an estimate. The 64 merged
+write-data nets of the line RAMs each fan out to four RAMs, so their delay
+cells go on the branches. The remaining 58,000 to 61,000 um² cover scan hops
+and short functional paths. Each chain stays inside one clock domain, so no
+hop crosses between trees in shift.
+
+Open items
+----------
+
+- At one lane ``pulse_cycles`` is about 58,400 cycles, against the
+  interface's limit of 48,000 at a 400 us PRT, for every EPOCHS value. The
+  interface also states that the EPOCHS bounds keep busy time inside a
+  400 us PRT at every lane count, which at one lane holds only for a 500 us
+  PRT.
+- The array overhead of about 250 cycles a pulse is an estimate.
+- Root delay on ``clk_smp`` and ``clk_mom`` for shift skew is not built into
+  the flow, and the clock report that checks skew and insertion per clock
+  and mode is not written.
+- The hold-area script that measures hold-fixing cells per corner and mode
+  on the routed database is not written.
+- Static IR drop has not been analyzed.
+- The hand-off LEF with the L footprint, a timing model per mode and the
+  export of the constraints are not built. The integration notes give the
+  state of each view.
