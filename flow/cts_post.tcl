@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 foreach { pin old_net } $::ram_clock_pins {
   set ram [$pin getInst]
 
-  # First register on the RAM's pins, from its address inputs on
+  # Register that drives the RAM's first address pin
   set leaf_net ""
   foreach iterm [$ram getITerms] {
     set net [$iterm getNet]
@@ -14,6 +14,9 @@ foreach { pin old_net } $::ram_clock_pins {
       continue
     }
     foreach other [$net getITerms] {
+      if { ![$other isOutputSignal] } {
+        continue
+      }
       set clock_pin [[$other getInst] findITerm CLK]
       if { $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" } {
         set leaf_net [$clock_pin getNet]
@@ -37,6 +40,28 @@ foreach { pin old_net } $::ram_clock_pins {
   foreach iterm [$leaf_buffer getITerms] {
     if { [$iterm isInputSignal] } {
       set feed_net [$iterm getNet]
+    }
+  }
+
+  # The RAM's own clock is never gated, so its branch must not pass a clock gate.
+  set net $feed_net
+  for { set hop 0 } { $hop < 32 && [llength [$net getBTerms]] == 0 } { incr hop } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || [string match *lgcp* [[$driver getMaster] getName]] } {
+      utl::error FLW 946 "[$ram getName]: [$feed_net getName] is not an ungated branch of the tree"
+    }
+    if { [string match sg13g2_mux2* [[$driver getMaster] getName]] } {
+      break
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
     }
   }
 

@@ -1,7 +1,8 @@
 Placed timing
 =============
 
-Runs ``place-3`` and ``place-4`` at commit ``4b1bb23`` placed the full design
+Run ``place-4``, at commit ``4b1bb23``, and ``place-3``, on the same files
+without the three fixes below, placed the full design
 at one lane on the L floorplan: scan flops in, clock gates in, 5% derates,
 3% setup uncertainty, the slow corner (1.08 V, 125 C) with placement
 parasitics and ideal clocks (``make place-report``, which writes
