@@ -92,3 +92,31 @@ lanes-count:
 	for lanes in 1 2 3; do \
 	  $(MAKE) --no-print-directory synth cell-count LANES=$$lanes FLOW_VARIANT=lanes$$lanes || exit 1; \
 	done
+
+# OWN TIMING CHECKS
+# One session for each corner and mode. The final database is read with its
+# SPEF, earlier ones with wire RC estimated from placement.
+TIMING_ODB     ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
+TIMING_SPEF    ?= $(if $(filter %/6_final.odb,$(TIMING_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+OWN_REPORTS     = $(REPORTS)/own
+TIMING_CORNERS  = slow typ fast
+TIMING_MODES    = func shift
+
+.PHONY: hold-area typical-hold clock-report
+
+hold-area: CHECK_CORNERS = $(TIMING_CORNERS)
+clock-report: CHECK_CORNERS = $(TIMING_CORNERS)
+typical-hold: CHECK_CORNERS = typ
+
+hold-area typical-hold clock-report:
+	@mkdir -p $(OWN_REPORTS)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  for mode in $(TIMING_MODES); do \
+	    report=$(OWN_REPORTS)/$(subst -,_,$@)_$${corner}_$${mode}.txt; \
+	    CORNER=$$corner MODE=$$mode ODB=$(TIMING_ODB) SPEF=$(TIMING_SPEF) \
+	      $(OPENROAD) scripts/$(subst -,_,$@).tcl > $$report 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|Error)' $$report || { echo "$$report: no verdict"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status

@@ -37,3 +37,20 @@ set_input_delay {*}$scan_clock -max 10.0 [get_ports {smp_valid smp_data[*] gate_
 set_input_delay {*}$scan_clock -min 1.0 [get_ports {smp_valid smp_data[*] gate_ready}]
 set_output_delay {*}$scan_clock -max 10.0 [get_ports {gate_valid gate_data[*]}]
 set_output_delay {*}$scan_clock -min 0.0 [get_ports {gate_valid gate_data[*]}]
+
+# CROSSINGS
+# Every flop takes SCD in this mode, so the functional paths between the
+# three trees carry no data. They keep the 8.333 ns bound of func and no hold
+# check, because scan_clk reaches the trees at different times and these D
+# pins would otherwise be held to that skew.
+foreach { fifo reader } { u_sample_fifo u_stream_decoder u_gate_fifo u_gate_port } {
+  set first_stages [get_pins "$fifo.u_write_pointer_sync.stage*/D $fifo.u_read_pointer_sync.stage*/D \
+    $fifo.u_write_exchange.u_request_sync.stage*/D $fifo.u_write_exchange.u_acknowledge_sync.stage*/D \
+    $fifo.u_read_exchange.u_request_sync.stage*/D $fifo.u_read_exchange.u_acknowledge_sync.stage*/D"]
+  set_max_delay 8.333 -ignore_clock_latency -to $first_stages
+  set_false_path -hold -to $first_stages
+
+  set words [get_cells $fifo.memory*]
+  set_max_delay 8.333 -ignore_clock_latency -from $words -to [get_cells $reader.*]
+  set_false_path -hold -from $words -to [get_cells $reader.*]
+}

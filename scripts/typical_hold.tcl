@@ -4,6 +4,9 @@ if { $mode ni { func shift } } {
 }
 set database $::env(ODB)
 set spef [expr { [info exists ::env(SPEF)] ? $::env(SPEF) : "" }]
+if { $database eq "" } {
+  error "ODB names no database"
+}
 foreach file [concat $database $spef] {
   if { ![file exists $file] } {
     error "$file does not exist"
@@ -31,7 +34,8 @@ read_db $database
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] in { CORE_SPACER CORE_WELLTAP ENDCAP } } {
+  set type [$master getType]
+  if { $type in { CORE_SPACER CORE_WELLTAP } || [string match ENDCAP* $type] } {
     continue
   }
   if { [sta::find_liberty_cell [$master getName]] eq "NULL" } {
@@ -54,7 +58,7 @@ if { $spef eq "" } {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set parasitics "estimated wire RC from placement (no SPEF given)"
 } else {
-  set parasitics "extracted, [file tail $spef]"
+  set parasitics "read from [file tail $spef]"
 }
 load_parasitics $spef
 set ::clock_tree_built 1
@@ -62,27 +66,53 @@ read_sdc [file dirname [info script]]/../constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 load_parasitics $spef
 
+# SPEF ANNOTATION
+# A driver that has no net, such as a dummy clock load, carries no
+# parasitics and is left out.
 if { $spef ne "" } {
   utl::redirectStringBegin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [utl::redirectStringEnd]
-  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
+  set counted 0
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count] } {
+      incr counted
+    } elseif { [regexp {^\s+(\S+)$} $line -> pin_name] } {
+      set pin [sta::find_pin $pin_name]
+      if { $pin eq "NULL" } {
+        error "annotation report names $pin_name, which is no pin"
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if { $db_pin eq "NULL" || [$db_pin getNet] ne "NULL" } {
+        lappend unannotated $pin_name
+      }
+    } elseif { [string trim $line] ne "" } {
+      error "could not read this line of the annotation report: $line"
+    }
+  }
+  if { $counted != 2 } {
     error "could not read the parasitic annotation report:\n$annotation"
   }
-  if { $unannotated + $partial > 0 } {
-    error "$spef leaves $unannotated drivers unannotated and $partial partly annotated"
+  if { [llength $unannotated] > 0 } {
+    error "$spef leaves [llength $unannotated] connected drivers without full parasitics, such as [lindex $unannotated 0]"
   }
 }
 
 # CLOCK TREE
+# A database from before clock tree synthesis has no buffer on any register
+# clock net, and its hold figures mean nothing.
 foreach clock [all_clocks] {
-  set buffered 0
+  set clock_nets {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if { $driver ne "" } {
-      set cell [get_property [get_cells -of_objects $driver] liberty_cell]
-      if { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set clock_nets [$net getName] $net
+  }
+  set buffered 0
+  foreach net [dict values $clock_nets] {
+    foreach iterm [$net getITerms] {
+      set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+      if { [$iterm isOutputSignal] && $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter]) } {
         incr buffered
       }
     }
@@ -154,7 +184,8 @@ foreach {endpoint slack} [lrange $ranked 0 39] {
   puts [format "%8.3f   %s -> %s" $slack [get_full_name [get_property $path startpoint]] $endpoint]
 }
 puts ""
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields { slew cap }
+report_checks -path_delay min -to [get_property [dict get $endpoints $worst_endpoint] endpoint] \
+  -format full_clock_expanded -fields { slew cap }
 
 if { $violations > 0 } {
   puts [format "FAIL typical hold, %s: %d endpoints with negative slack, worst %.3f ns" $mode $violations $worst_slack]
