@@ -91,7 +91,6 @@ module peq_cordic (
       y <= '0;
       z <= '0;
       phase <= '0;
-      phasor <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -136,7 +135,6 @@ module peq_cordic (
           step <= step + 4'd1;
           if (step == 4'd13) begin
             state <= FINISH;
-            phasor <= {saturate16(x_next), saturate16(y_next)};
           end
         end
 
@@ -149,5 +147,9 @@ module peq_cordic (
 
   assign busy = state != IDLE;
   assign done = state == FINISH;
+
+  // The phasor is saturated from x and y, which hold still in FINISH, so the
+  // last micro-rotation ends in x and y rather than in a phasor register.
+  assign phasor = {saturate16(x), saturate16(y)};
 
 endmodule

@@ -112,7 +112,7 @@ module peq_equalizer #(
 
   assign tap_req = state == RUN && tap_request != 4'd8;
   assign tap_addr = {1'b1, job_tap_set, tap_request[2:0]};
-  assign taps_loaded = tap_count == 4'd8;
+  assign taps_loaded = tap_count[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,49 +196,84 @@ module peq_equalizer #(
   logic [11:0]           gate_number;       // gate being issued
   logic [11:0]           gates_started;
   logic [11:0]           gates_taken;
-  logic [11:0]           gates_open;
+  logic [1:0]            gates_open;        // started and not yet taken
+  logic                  gates_left;        // gates_started != job_gates
+  logic                  gate_final;        // gates_started == job_gates - 1
   logic                  gate_taken;
   logic                  gate_boundary;
   logic                  gate_start;
   logic [31:0]           next_sample;
 
+  // The start condition comes from flags kept a cycle ahead, because it
+  // follows gate_ready within the cycle.
   assign gate_taken = gate_valid && gate_ready;
-  assign gates_open = gates_started - gates_taken - {11'd0, gate_taken};
-  assign gate_boundary = !gate_active || slot_group == GROUP_BITS'(PASS - 1);
-  assign gate_start = state == RUN && taps_loaded && gate_boundary && gates_started != job_gates
-                      && word_count != 2'd0 && gates_open < 12'd2;
+  assign gate_start = state == RUN && taps_loaded && gate_boundary && gates_left
+                      && word_count != 2'd0 && (!gates_open[1] || gate_taken);
   assign next_sample = gates_started[0] ? word_fifo[word_head][63:32] : word_fifo[word_head][31:0];
-  assign word_pop = gate_start && (gates_started[0] || gates_started == job_gates - 12'd1);
+  assign word_pop = gate_start && (gates_started[0] || gate_final);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_active <= 1'b0;
+      gate_boundary <= 1'b1;
       slot_group <= '0;
       gate_number <= '0;
       gates_started <= '0;
+      gates_left <= 1'b0;
+      gate_final <= 1'b0;
     end else if (accept) begin
       gate_active <= 1'b0;
+      gate_boundary <= 1'b1;
       slot_group <= '0;
       gates_started <= '0;
+      gates_left <= gates != 12'd0;
+      gate_final <= gates == 12'd1;
     end else if (gate_start) begin
       gate_active <= 1'b1;
+      gate_boundary <= 1'b0;
       slot_group <= '0;
       gate_number <= gates_started;
       gates_started <= gates_started + 12'd1;
+      gates_left <= !gate_final;
+      gate_final <= gates_started + 12'd2 == job_gates;
     end else if (gate_boundary) begin
       gate_active <= 1'b0;
       slot_group <= '0;
     end else begin
+      gate_boundary <= slot_group == GROUP_BITS'(PASS - 2);
       slot_group <= slot_group + 1'b1;
     end
   end
 
-  always_ff @(posedge bank_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_open <= '0;
+    end else if (accept) begin
+      gates_open <= '0;
+    end else begin
+      gates_open <= gates_open + {1'b0, gate_start} - {1'b0, gate_taken};
+    end
+  end
+
+  // SAMPLE SHIFT
+
+  // The delay line has a clock gate of its own, so that gate_start drives
+  // one enable pin rather than 512 flops.
+  logic sample_clock;
+
+  peq_clock_gate u_sample_gate (
+    .clock       (clk),
+    .enable      (gate_start),
+    .scan_en     (scan_en),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 16; k++) begin
         sample[k] <= '0;
       end
-    end else if (gate_start) begin
+    end else begin
       sample[0] <= next_sample;
       for (int k = 1; k < 16; k++) begin
         sample[k] <= sample[k-1];

@@ -115,6 +115,14 @@ module peq_lms_solver #(
   // JOB REGISTERS
 
   state_t      state;
+  state_t      state_next;
+  logic        in_rotate_read;   // state decodes kept as flops of their own
+  logic        in_rotate_write;
+  logic        in_seed;
+  logic        in_epoch;
+  logic        in_solved_write;
+  logic        in_tap_rotate;
+  logic        in_rotated_write;
   logic        job_window;
   logic [6:0]  job_length;
   logic        job_bank;
@@ -176,6 +184,8 @@ module peq_lms_solver #(
   logic                  period_active;
   logic                  slot_update;      // 0 filter slot, 1 update slot
   logic [GROUP_BITS-1:0] slot_group;
+  logic                  group_last;       // slot_group == PASS - 1
+  logic                  update_last;      // slot_update && group_last
   logic                  period_filter;
   logic                  period_update;
   logic [5:0]            period_filter_sample;
@@ -199,7 +209,7 @@ module peq_lms_solver #(
   logic                  period_start;
   logic                  sample_wrap;
 
-  assign period_last_cycle = period_active && slot_update && slot_group == GROUP_BITS'(PASS - 1);
+  assign period_last_cycle = period_active && update_last;
   assign period_free = !period_active || period_last_cycle;
 
   // With a short burst the update of the last sample must land before F(0)
@@ -207,7 +217,7 @@ module peq_lms_solver #(
   assign next_filter = sequence_epochs != 5'd0 && !(sequence_pending && sequence_sample == 6'd0 && !job_length[6]);
   assign next_update = sequence_pending;
   assign sequence_done = !next_filter && !next_update;
-  assign period_start = state == EPOCH && period_free && (next_filter ? staged : next_update);
+  assign period_start = in_epoch && period_free && (next_filter ? staged : next_update);
   assign sample_wrap = sequence_sample == 6'(job_length - 7'd1);
 
   logic filter_issue;
@@ -262,25 +272,35 @@ module peq_lms_solver #(
   // that every period loads its error in the same slot.
   logic slot_advance;
 
-  assign slot_advance = period_active || state == TAP_ROTATE;
+  assign slot_advance = period_active || in_tap_rotate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_update <= 1'b0;
       slot_group <= '0;
+      group_last <= 1'b0;
+      update_last <= 1'b0;
     end else if (period_start) begin
       slot_update <= 1'b0;
       slot_group <= next_filter ? '0 : GROUP_BITS'(PASS - 1);
+      group_last <= !next_filter;
+      update_last <= 1'b0;
     end else if (slot_advance) begin
-      if (slot_group == GROUP_BITS'(PASS - 1)) begin
+      if (group_last) begin
         slot_group <= '0;
         slot_update <= !slot_update;
+        group_last <= 1'b0;
+        update_last <= 1'b0;
       end else begin
         slot_group <= slot_group + 1'b1;
+        group_last <= slot_group == GROUP_BITS'(PASS - 2);
+        update_last <= slot_update && slot_group == GROUP_BITS'(PASS - 2);
       end
     end else begin
       slot_update <= 1'b0;
       slot_group <= '0;
+      group_last <= 1'b0;
+      update_last <= 1'b0;
     end
   end
 
@@ -297,8 +317,8 @@ module peq_lms_solver #(
 
   assign chunk_rest = job_length - {1'b0, chunk_base};
   assign chunk_size = chunk_rest > 7'd16 ? 5'd16 : chunk_rest[4:0];
-  assign rotate_issue = state == ROTATE_READ && burst_rvalid;
-  assign chunk_written = state == ROTATE_WRITE && burst_gnt && write_count == chunk_size - 5'd1;
+  assign rotate_issue = in_rotate_read && burst_rvalid;
+  assign chunk_written = in_rotate_write && burst_gnt && write_count == chunk_size - 5'd1;
 
   // TAP WRITES
 
@@ -329,12 +349,12 @@ module peq_lms_solver #(
     seed_write = 1'b0;
     seed_index = seed_count[2:0];
     seed_word = tap_rdata;
-    if (state == SEED) begin
+    if (in_seed) begin
       seed_write = seed_count != 4'd8 && (job_seed_valid ? tap_rvalid : 1'b1);
       if (!job_seed_valid) begin
         seed_word = seed_count == 4'd0 ? 64'h0000_0000_4000_0000 : 64'd0;
       end
-    end else if (state == SOLVED_WRITE) begin
+    end else if (in_solved_write) begin
       seed_write = tap_gnt;
       seed_index = word_count;
       seed_word = tap_word;
@@ -369,7 +389,7 @@ module peq_lms_solver #(
   logic [GROUP_BITS-1:0] result_group;
   logic                  pipe_empty;
 
-  assign tap_issue = state == TAP_ROTATE;
+  assign tap_issue = in_tap_rotate;
   assign pipe_empty = pipe_valid == 4'b0000 && !result_valid;
 
   always_comb begin
@@ -415,7 +435,7 @@ module peq_lms_solver #(
     end else begin
       mac_issue <= filter_issue | update_issue | rotate_issue | tap_issue;
       mac_first <= filter_issue && slot_group == '0;
-      mac_last <= filter_issue && slot_group == GROUP_BITS'(PASS - 1);
+      mac_last <= filter_issue && group_last;
       mac_conjugate <= update_issue;
     end
   end
@@ -570,21 +590,60 @@ module peq_lms_solver #(
     end else if (sample_write) begin
       line_shift = 1'b1;
       line_input = sample_rotated;
-    end else if (state == ROTATE_WRITE && burst_gnt) begin
+    end else if (in_rotate_write && burst_gnt) begin
       line_shift = 1'b1;
     end
   end
 
-  always_ff @(posedge bank_clock or negedge rst_n) begin
+  // The delay line has a clock gate of its own, so that its shift enable
+  // drives one pin rather than 544 flops.
+  logic line_clock;
+
+  peq_clock_gate u_line_gate (
+    .clock       (clk),
+    .enable      (line_shift),
+    .scan_en     (scan_en),
+    .gated_clock (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < 17; entry++) begin
         line[entry] <= '0;
       end
-    end else if (line_shift) begin
+    end else begin
       line[0] <= line_input;
       for (int entry = 1; entry < 17; entry++) begin
         line[entry] <= line[entry-1];
       end
+    end
+  end
+
+  // Each tap's write enables are flops. Seed words land one cycle after they
+  // arrive, which is safe because no pass reads the taps until the state
+  // after SEED or SOLVED_WRITE, and those taps come last in the pass.
+  // Update enables are decoded from the pipeline tags a cycle ahead, so
+  // updates land in the same cycle as before.
+  logic [15:0] seed_load;
+  logic [15:0] update_load;
+  logic [63:0] seed_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_load <= '0;
+      update_load <= '0;
+    end else begin
+      for (int tap = 0; tap < 16; tap++) begin
+        seed_load[tap] <= seed_write && seed_index == 3'(tap / 2);
+        update_load[tap] <= pipe_valid[3] && (pipe_mode[3] == MODE_UPDATE || pipe_mode[3] == MODE_TAP)
+                            && pipe_group[3] == GROUP_BITS'(tap / LANES);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seed_write) begin
+      seed_held <= seed_word;
     end
   end
 
@@ -595,10 +654,10 @@ module peq_lms_solver #(
       end
     end else begin
       for (int tap = 0; tap < 16; tap++) begin
-        if (seed_write && seed_index == 3'(tap / 2)) begin
-          weight[tap] <= tap % 2 == 1 ? {seed_word[63:48], 8'd0, seed_word[47:32], 8'd0}
-                                      : {seed_word[31:16], 8'd0, seed_word[15:0], 8'd0};
-        end else if (weight_write && result_group == GROUP_BITS'(tap / LANES)) begin
+        if (seed_load[tap]) begin
+          weight[tap] <= tap % 2 == 1 ? {seed_held[63:48], 8'd0, seed_held[47:32], 8'd0}
+                                      : {seed_held[31:16], 8'd0, seed_held[15:0], 8'd0};
+        end else if (update_load[tap]) begin
           weight[tap] <= weight_next[tap % LANES];
         end
       end
@@ -620,7 +679,7 @@ module peq_lms_solver #(
       if (mac_sum_valid) begin
         output_sample <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
       end
-      if (period_active && !slot_update && slot_group == GROUP_BITS'(PASS - 1)) begin
+      if (period_active && !slot_update && group_last) begin
         error_current <= error_next;
       end
     end
@@ -637,9 +696,75 @@ module peq_lms_solver #(
 
   // CONTROL
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = ROTATE_READ;
+        end
+      end
+      ROTATE_READ: begin
+        if (result_count == 5'd16) begin
+          state_next = ROTATE_WRITE;
+        end
+      end
+      ROTATE_WRITE: begin
+        if (chunk_written) begin
+          state_next = chunk_rest <= 7'd16 ? SEED : ROTATE_READ;
+        end
+      end
+      SEED: begin
+        if (seed_count == 4'd8) begin
+          state_next = EPOCH;
+        end
+      end
+      EPOCH: begin
+        if (period_free && sequence_done) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (pipe_empty) begin
+          state_next = SOLVED_WRITE;
+        end
+      end
+      SOLVED_WRITE: begin
+        if (tap_gnt && word_count == 3'd7) begin
+          state_next = TAP_ROTATE;
+        end
+      end
+      TAP_ROTATE: begin
+        if (group_last) begin
+          state_next = TAP_DRAIN;
+        end
+      end
+      TAP_DRAIN: begin
+        if (pipe_empty) begin
+          state_next = ROTATED_WRITE;
+        end
+      end
+      ROTATED_WRITE: begin
+        if (tap_gnt && word_count == 3'd7) begin
+          state_next = FINISH;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      in_rotate_read <= 1'b0;
+      in_rotate_write <= 1'b0;
+      in_seed <= 1'b0;
+      in_epoch <= 1'b0;
+      in_solved_write <= 1'b0;
+      in_tap_rotate <= 1'b0;
+      in_rotated_write <= 1'b0;
       chunk_base <= '0;
       read_count <= '0;
       result_count <= '0;
@@ -648,10 +773,18 @@ module peq_lms_solver #(
       seed_count <= '0;
       word_count <= '0;
     end else begin
+      state <= state_next;
+      in_rotate_read <= state_next == ROTATE_READ;
+      in_rotate_write <= state_next == ROTATE_WRITE;
+      in_seed <= state_next == SEED;
+      in_epoch <= state_next == EPOCH;
+      in_solved_write <= state_next == SOLVED_WRITE;
+      in_tap_rotate <= state_next == TAP_ROTATE;
+      in_rotated_write <= state_next == ROTATED_WRITE;
+
       case (state)
         IDLE: begin
           if (start) begin
-            state <= ROTATE_READ;
             chunk_base <= '0;
             read_count <= '0;
             result_count <= '0;
@@ -669,7 +802,6 @@ module peq_lms_solver #(
             result_count <= result_count + 5'd1;
           end
           if (result_count == 5'd16) begin
-            state <= ROTATE_WRITE;
             write_count <= '0;
           end
         end
@@ -681,11 +813,8 @@ module peq_lms_solver #(
           if (chunk_written) begin
             read_count <= '0;
             result_count <= '0;
-            if (chunk_rest <= 7'd16) begin
-              state <= SEED;
-            end else begin
+            if (chunk_rest > 7'd16) begin
               chunk_base <= chunk_base + 6'd16;
-              state <= ROTATE_READ;
             end
           end
         end
@@ -697,55 +826,15 @@ module peq_lms_solver #(
           if (seed_write) begin
             seed_count <= seed_count + 4'd1;
           end
-          if (seed_count == 4'd8) begin
-            state <= EPOCH;
-          end
         end
 
-        EPOCH: begin
-          if (period_free && sequence_done) begin
-            state <= DRAIN;
-          end
-        end
-
-        DRAIN: begin
-          if (pipe_empty) begin
-            state <= SOLVED_WRITE;
-          end
-        end
-
-        SOLVED_WRITE: begin
+        SOLVED_WRITE, ROTATED_WRITE: begin
           if (tap_gnt) begin
             word_count <= word_count + 3'd1;
-            if (word_count == 3'd7) begin
-              state <= TAP_ROTATE;
-            end
-          end
-        end
-
-        TAP_ROTATE: begin
-          if (slot_group == GROUP_BITS'(PASS - 1)) begin
-            state <= TAP_DRAIN;
-          end
-        end
-
-        TAP_DRAIN: begin
-          if (pipe_empty) begin
-            state <= ROTATED_WRITE;
-          end
-        end
-
-        ROTATED_WRITE: begin
-          if (tap_gnt) begin
-            word_count <= word_count + 3'd1;
-            if (word_count == 3'd7) begin
-              state <= FINISH;
-            end
           end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -755,7 +844,7 @@ module peq_lms_solver #(
 
   logic fetch_enable;
 
-  assign fetch_enable = state == SEED || state == EPOCH;
+  assign fetch_enable = in_seed || in_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -826,21 +915,17 @@ module peq_lms_solver #(
     burst_we = 1'b0;
     burst_addr = '0;
     burst_wdata = line[15];
-    case (state)
-      ROTATE_READ: begin
-        burst_req = read_count != 5'd16;
-        burst_addr = {1'b0, job_window, chunk_base + {2'b00, read_count[3:0]}};
-      end
-      ROTATE_WRITE: begin
-        burst_req = 1'b1;
-        burst_we = 1'b1;
-        burst_addr = {1'b0, job_window, chunk_base + {1'b0, write_count}};
-      end
-      default: begin
-        burst_req = fetch_state == FETCH_SAMPLE || fetch_state == FETCH_TARGET;
-        burst_addr = fetch_state == FETCH_TARGET ? {1'b1, job_bank, fetch_sample} : {1'b0, job_window, fetch_sample};
-      end
-    endcase
+    if (in_rotate_read) begin
+      burst_req = read_count != 5'd16;
+      burst_addr = {1'b0, job_window, chunk_base + {2'b00, read_count[3:0]}};
+    end else if (in_rotate_write) begin
+      burst_req = 1'b1;
+      burst_we = 1'b1;
+      burst_addr = {1'b0, job_window, chunk_base + {1'b0, write_count}};
+    end else begin
+      burst_req = fetch_state == FETCH_SAMPLE || fetch_state == FETCH_TARGET;
+      burst_addr = fetch_state == FETCH_TARGET ? {1'b1, job_bank, fetch_sample} : {1'b0, job_window, fetch_sample};
+    end
   end
 
   always_comb begin
@@ -848,23 +933,13 @@ module peq_lms_solver #(
     tap_we = 1'b0;
     tap_addr = {1'b0, job_seed_set, seed_request[2:0]};
     tap_wdata = tap_word;
-    case (state)
-      SEED: begin
-        tap_req = job_seed_valid && seed_request != 4'd8;
-      end
-      SOLVED_WRITE: begin
-        tap_req = 1'b1;
-        tap_we = 1'b1;
-        tap_addr = {1'b0, job_out_set, word_count};
-      end
-      ROTATED_WRITE: begin
-        tap_req = 1'b1;
-        tap_we = 1'b1;
-        tap_addr = {1'b1, job_out_set, word_count};
-      end
-      default: begin
-      end
-    endcase
+    if (in_seed) begin
+      tap_req = job_seed_valid && seed_request != 4'd8;
+    end else if (in_solved_write || in_rotated_write) begin
+      tap_req = 1'b1;
+      tap_we = 1'b1;
+      tap_addr = {in_rotated_write, job_out_set, word_count};
+    end
   end
 
   // ASSERTIONS

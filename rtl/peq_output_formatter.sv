@@ -82,6 +82,7 @@ module peq_output_formatter (
   logic [35:0] slot0;
   logic [35:0] slot1;
   logic [1:0]  out_count;
+  logic        space;            // out_count != 2
   logic [3:0]  head_tag;
   logic        header_written;
 
@@ -145,8 +146,8 @@ module peq_output_formatter (
 
   // PACKET SEQUENCE
   // Words wait for room in the output queue, except while discarding at full rate.
-  assign room = (out_count != 2'd2) | mom_side_reset;
-  assign gate_ready = (state == GATES) & (discard | (out_count != 2'd2));
+  assign room = space | mom_side_reset;
+  assign gate_ready = (state == GATES) & (discard | space);
 
   assign reply_take = (state == IDLE) & reply_waiting & room;
   assign header_take = (state == IDLE) & ~reply_waiting & line_waiting & room;
@@ -206,19 +207,28 @@ module peq_output_formatter (
   // The FIFO takes no word while its far side is in reset, so queued words are discarded.
   assign fifo_write = (out_count != 2'd0) & ~fifo_full & ~mom_side_reset;
 
+  // The queue's space flag is kept as a register of its own, because
+  // gate_ready reaches the equalizer's gate start within the cycle.
+  logic [1:0] out_count_next;
+
+  assign out_count_next = out_count + {1'b0, push} - {1'b0, fifo_write};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_count <= 2'd0;
+      space <= 1'b1;
     end else if (mom_side_reset) begin
       out_count <= 2'd0;
+      space <= 1'b1;
     end else begin
-      out_count <= out_count + {1'b0, push} - {1'b0, fifo_write};
+      out_count <= out_count_next;
+      space <= out_count_next != 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fifo_write || out_count == 2'd0) begin
-      slot0 <= (out_count == 2'd2) ? slot1 : produced;
+      slot0 <= space ? produced : slot1;
     end
     if (push) begin
       slot1 <= produced;
