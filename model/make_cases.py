@@ -62,8 +62,8 @@ class MagnetronPulse:
         return complex(level * math.cos(phase), level * math.sin(phase))
 
 
-def ideal_target():
-    return [(quantize(PULSE_AMPLITUDE * envelope(n - PULSE_ONSET)), 0) for n in range(peq.WINDOW)]
+def ideal_target(amplitude=PULSE_AMPLITUDE):
+    return [(quantize(amplitude * envelope(n - PULSE_ONSET)), 0) for n in range(peq.WINDOW)]
 
 
 class Scene:
@@ -113,12 +113,19 @@ MAX_GAP = 16000
 READY_RANDOM_SLOWDOWN = 1.25
 
 
+# Job overheads in clk_core cycles, fast and slow: latency from the deciding word, extra passes
+# of a solve, and extra cycles of a solve and of a line.
+OVERHEADS = {False: {"latency": 5, "passes": 1, "solve": 200, "line": 20},
+             True: {"latency": 40, "passes": 15, "solve": 1500, "line": 400}}
+
+
 class ArrayEstimate:
     """Job order and times on the MAC array, with short or long overheads."""
 
-    def __init__(self, passes, slow, ready_changes):
+    def __init__(self, passes, slow, ready_changes, overheads=None):
         self.passes = passes
         self.slow = slow
+        self.overheads = (overheads or OVERHEADS)[slow]
         self.ready_changes = ready_changes  # (time, mode, percent), clk_core cycles
         self.jobs = {}
         self.order = []
@@ -126,19 +133,16 @@ class ArrayEstimate:
         self.running = None
 
     def add_solve(self, key, time, epochs):
-        latency = 40 if self.slow else 5
-        extra = 1500 if self.slow else 200
-        extension = 15 if self.slow else 1
-        duration = (128 * epochs + extension) * self.passes + extra
+        latency = self.overheads["latency"]
+        duration = (128 * epochs + self.overheads["passes"]) * self.passes + self.overheads["solve"]
         self.jobs[key] = {"kind": "solve", "ready": time + latency, "duration": duration,
                           "start": None, "end": None}
         self.order.append(key)
 
     def add_line(self, key, time, gates, solve_key):
-        latency = 40 if self.slow else 5
-        extra = 400 if self.slow else 20
+        latency = self.overheads["latency"]
         self.jobs[key] = {"kind": "line", "closed": time + latency, "solve": solve_key,
-                          "duration": gates * self.passes + extra, "start": None, "end": None}
+                          "duration": gates * self.passes + self.overheads["line"], "start": None, "end": None}
         self.order.append(key)
 
     def _ready(self, job):
@@ -221,6 +225,8 @@ OP_MOMCUT = 2
 OP_READY = 3
 OP_DRAIN = 4
 OP_IDLE = 5
+OP_DROPPED = 6
+OP_OPENED = 7
 
 RESET_CORE = 1
 RESET_SMP = 2
@@ -231,12 +237,20 @@ class CaseError(Exception):
     pass
 
 
+def lanes_of(passes):
+    for lanes in peq.EPOCH_BOUND:
+        if math.ceil(peq.TAPS / lanes) == passes:
+            return lanes
+    raise CaseError(f"no lane count has passes of {passes} cycles")
+
+
 class Case:
-    def __init__(self, name, summary, passes=(6, 8, 16), lanes=2):
+    def __init__(self, name, summary, passes=(6, 8, 16)):
         self.name = name
         self.summary = summary
         self.passes = passes
-        self.lanes = lanes
+        self.lanes = sorted({lanes_of(length) for length in passes})
+        self.overheads = None
         self.entries = []
         self.pending_gap = 0
         self.clock = 0
@@ -351,9 +365,9 @@ class Case:
 class Playback:
     """Runs a case through the model with job ends placed by timing estimates."""
 
-    def __init__(self, case):
+    def __init__(self, case, lanes):
         self.case = case
-        self.model = peq.PeqModel(lanes=case.lanes, explicit_jobs=True)
+        self.model = peq.PeqModel(lanes=lanes, explicit_jobs=True)
         self.item_time = {}
         self.item_segment = {}
         self.pulse_segment = {}
@@ -364,6 +378,8 @@ class Playback:
         self.segment = 0
         self.estimates = {}
         self.segment_estimates = []
+        self.bursts = 0
+        self.dropped_bursts = []
 
     def _timeline(self):
         """Edge time in clk_smp cycles of every entry, segment by segment."""
@@ -420,7 +436,7 @@ class Playback:
 
     def _new_estimates(self, ready_changes):
         changes = [(time * CORE_PER_SMP, mode, percent) for time, mode, percent in ready_changes]
-        self.estimates = {(passes, slow): ArrayEstimate(passes, slow, changes)
+        self.estimates = {(passes, slow): ArrayEstimate(passes, slow, changes, self.case.overheads)
                           for passes in self.case.passes for slow in (False, True)}
         self.segment_estimates.append(self.estimates)
 
@@ -470,13 +486,25 @@ class Playback:
                 self.stim.append((entry[1], entry[2]))
                 if dropped:
                     continue
+                state = model.state
+                opened = len(model.pulses)
                 model.word(entry[2], loss=loss)
                 self._record_item(core_time)
+
+                # the bench numbers pulses from bursts, so it is told which burst opens none
+                dropped_now = model.state == "drop_burst" and state != "drop_burst"
+                if dropped_now:
+                    self.stim.insert(len(self.stim) - 1, (0, OP_DROPPED << 30))
+                    self.dropped_bursts.append(self.bursts)
+                if dropped_now or len(model.pulses) > opened:
+                    self.bursts += 1
             elif kind == "idle":
                 self.stim.append((0, (OP_IDLE << 30) | entry[1]))
             elif kind == "reset":
                 _, which, held, delay, length = entry
                 argument = which | (0 if held else 8) | (delay << 4) | (length << 16)
+                if which & RESET_CORE:
+                    self._count_opened()
                 self.stim.append((0, (OP_RESET << 30) | argument))
                 if which & RESET_CORE:
                     core_reset_time = core_time
@@ -501,12 +529,17 @@ class Playback:
         if core_reset_time is not None:
             self._end_at_core_reset(core_reset_time)
         else:
+            self._count_opened()
             for estimate in self.estimates.values():
                 estimate.advance(math.inf)
             model.finish_all()
             for estimate in self.estimates.values():
                 estimate.advance(math.inf)
         self._verify()
+
+    def _count_opened(self):
+        """The bench checks its own count of numbered pulses against the model's."""
+        self.stim.append((0, (OP_OPENED << 30) | (self.bursts - len(self.dropped_bursts))))
 
     def _drain(self, segment):
         model = self.model
@@ -582,12 +615,33 @@ class Playback:
                     yield job, "start"
                     yield job, "end"
 
+    def _queue_safe(self, item):
+        """A read cannot find the status queue full when fewer than its size come within the line in flight."""
+        segment = self.item_segment[item]
+        time = self.item_time[item]
+        earliest = time
+        for estimate in self.segment_estimates[segment].values():
+            for job in estimate.jobs.values():
+                if job["kind"] != "line" or job["start"] is None:
+                    continue
+                end = math.inf if job["end"] is None else job["end"]
+                if job["start"] - MARGIN <= time <= end + MARGIN:
+                    earliest = min(earliest, job["start"] - MARGIN)
+        reads = sum(1 for other, kind, _ in self.model.sensitive
+                    if kind == "read" and self.item_segment[other] == segment
+                    and earliest <= self.item_time[other] <= time)
+        return reads <= peq.STATUS_QUEUE
+
     def _verify(self):
         model = self.model
         for item, kind, detail in model.sensitive:
             segment = self.item_segment[item]
             time = self.item_time[item]
             estimates = self.segment_estimates[segment]
+
+            # The bench keeps line and reply streams apart, so a read decides only a full queue.
+            if kind == "read" and self._queue_safe(item):
+                continue
             for job, edge in self._transitions(kind, detail):
                 pulse = job.pulse
                 if self.pulse_segment.get(pulse.serial) != segment:
@@ -642,6 +696,14 @@ class Playback:
         if case.notes:
             lines.append("")
             lines.extend(case.notes)
+        if self.dropped_bursts:
+            ordinals = ", ".join(str(index) for index in self.dropped_bursts)
+            plural = len(self.dropped_bursts) > 1
+            lines.append("")
+            lines.append(f"{'Bursts' if plural else 'Burst'} {ordinals} (counted from 0 in the case) "
+                         f"{'find' if plural else 'finds'} a buffer still owned and "
+                         f"{'are' if plural else 'is'} dropped whole, with no pulse number. The next line "
+                         "header sets PULSE_DROPPED.")
         lines.append("")
         lines.append(f"{len(self.stim)} stimulus lines, {sum(len(p.words) for p in self.model.packets)} expected words.")
         lines.append("")
@@ -671,20 +733,43 @@ class Playback:
 SMALL_PRT = 6000  # clk_smp cycles, 150 us
 
 
-def case_workload():
-    case = Case("workload", "Sustained traffic at a 400 us PRT: seven pulses with full 64-word bursts and "
-                "2,048-gate lines, 12 epochs, ID and PULSES read between pulses.", passes=(8,))
+def workload(name, passes, pulses):
+    case = Case(name, f"Sustained traffic at a 400 us PRT: {pulses} pulses with full 64-word bursts and "
+                "2,048-gate lines, 12 epochs and gate_ready high, ID and PULSES read between pulses and "
+                "DROPPED at the end.", passes=passes)
     case.setup(epochs=12, gates=2048)
     prt = 16000
     first = case.clock + 200
-    for index in range(7):
+    for index in range(pulses):
         case.wait_until(first + index * prt)
         case.pulse(echoes=2048)
-        if index < 6:
+        if index < pulses - 1:
             case.wait_until(first + index * prt + 15200)
             case.read(peq.REG_ID)
             case.read(peq.REG_PULSES)
+    case.idle(2000)
+    case.read(peq.REG_DROPPED)
     return case
+
+
+# The backlog of an overloaded array adds up the overheads of every job, so the generic slow
+# estimate soon leaves no decision clear. Sustained one-lane cases bound the overhead at about
+# 1,000 cycles a pulse instead, against about 260 in the RTL.
+BUDGET_OVERHEADS = {False: OVERHEADS[False],
+                    True: {"latency": 40, "passes": 1, "solve": 800, "line": 200}}
+
+
+def case_workload_one_lane():
+    case = workload("workload_lanes_1", (16,), 8)
+    case.overheads = BUDGET_OVERHEADS
+    case.note("One lane keeps the array busy for about 57,600 cycles a pulse against a PRT of about "
+              "48,000, so the backlog grows by about 9,600 cycles a pulse until a burst finds its line "
+              "buffer still owned.")
+    return case
+
+
+def case_workload_more_lanes():
+    return workload("workload_lanes_2_3", (6, 8), 7)
 
 
 def case_resets_a():
@@ -780,15 +865,16 @@ def case_seeds():
     case.pulse()
     case.drain()
 
-    case.load_target(1, words=range(32))
+    case.load_target(1, words=range(32), samples=ideal_target(0.3))
     case.write(peq.REG_TARGET_BANK, 1)
     case.pulse()
     case.drain()
     case.note("Pulse 3 uses bank 1 with only words 0 to 31 written, so it is TARGET_INVALID.")
 
-    case.load_target(1, words=range(32, 64))
+    case.load_target(1, words=range(32, 64), samples=ideal_target(0.3))
     case.pulse()
     case.drain()
+    case.note("Bank 1 holds a target of lower amplitude than bank 0, so pulse 4 solves against it.")
     case.read(peq.REG_TGT_POINTER)
     case.read(peq.REG_STATUS)
 
@@ -869,15 +955,15 @@ def case_malformed():
     case.read(peq.REG_MU_SHIFT)
     case.send(peq.KIND_BURST, samples, range(32, len(samples)))
     echoes = case.scene.echo(pulse, 256)
-    case.send(peq.KIND_ECHO, echoes, range(128))
+    case.send(peq.KIND_ECHO, echoes, range(129))
     case.write(peq.REG_GATES, 200)
     case.read(peq.REG_GATES)
-    case.send(peq.KIND_ECHO, echoes, range(128, len(echoes)))
+    case.send(peq.KIND_ECHO, echoes, range(129, len(echoes)))
     case.drain()
     case.pulse(echoes=200)
     case.drain()
-    case.note("Pulse 6 writes MU_SHIFT 3 in its burst and GATES 200 in its echo, and still uses 4 and 256. "
-              "Pulse 7 uses the new values.")
+    case.note("Pulse 6 writes MU_SHIFT 3 in its burst and GATES 200 in its echo, between gates 128 and 129 "
+              "that share a line RAM word, and still uses 4 and 256. Pulse 7 uses the new values.")
 
     case.write(peq.REG_REF_INDEX, 20)
     case.pulse(length=10, echoes=200)
@@ -912,17 +998,25 @@ def case_malformed():
     return case
 
 
-OVERRUN_STARTS = [0, 2400, 5950, 11400, 13800, 17350, 22800]  # clk_smp cycles, staggered so that no drop is a near thing
+# clk_smp cycles, staggered for each lane count so that no drop is a near thing
+OVERRUN_STARTS = {
+    1: [0, 3200, 6250, 11150, 15500, 20350, 25600],
+    2: [0, 2400, 5950, 11400, 13800, 17350, 22800],
+    3: [0, 4300, 7200, 9600, 14450, 17150, 19550],
+}
 
 
-def case_overrun(starts=None):
-    case = Case("overrun", "Overload: the EPOCHS bound, pulses dropped while gate_ready is held low, "
-                "and a PRT too short for 12 epochs.", passes=(8,))
+def overrun(lanes):
+    bound = peq.EPOCH_BOUND[lanes]
+    case = Case(f"overrun_lanes_{lanes}", "Overload: the EPOCHS bound, pulses dropped while gate_ready is held "
+                "low, and a PRT too short for 12 epochs.", passes=(math.ceil(peq.TAPS / lanes),))
     case.setup()
-    case.write(peq.REG_EPOCHS, 31)
-    case.read(peq.REG_EPOCHS)
+    for value in (bound, bound + 1, 0x0020, 0xFFFF):
+        case.write(peq.REG_EPOCHS, value)
+        case.read(peq.REG_EPOCHS)
     case.write(peq.REG_EPOCHS, 2)
-    case.note("EPOCHS 31 stores the bound of 24 at two lanes.")
+    case.note(f"EPOCHS written with {bound}, {bound + 1}, 32 and 65535 stores the bound of {bound} at "
+              f"{lanes} lane{'s' if lanes > 1 else ''} each time.")
 
     start = case.clock + 100
     pulse = case.transmit()
@@ -937,7 +1031,7 @@ def case_overrun(starts=None):
     case.idle(400)
     case.read(peq.REG_DROPPED)
     case.read(peq.REG_STATUS)
-    case.idle(400)
+    case.idle(1200)
     case.ready(0)
     for index in range(5, 7):
         case.wait_until(start + index * SMALL_PRT)
@@ -948,15 +1042,18 @@ def case_overrun(starts=None):
               "would be pulse 2, because a dropped pulse takes no number.")
 
     case.write(peq.REG_EPOCHS, 12)
+    starts = OVERRUN_STARTS[lanes]
     start = case.clock + 100
-    for offset in starts or OVERRUN_STARTS:
+    for offset in starts:
         case.wait_until(start + offset)
         case.pulse()
     case.drain()
     case.read(peq.REG_DROPPED)
-    case.note("Seven pulses 60 to 136 us apart with 12 epochs. A solve takes longer than the shortest "
-              "intervals, so pulses that find a window or line buffer still owned are dropped. The "
-              "intervals are staggered so that every drop is decided with margin.")
+    intervals = [later - earlier for earlier, later in zip(starts, starts[1:])]
+    case.note(f"Seven pulses {min(intervals) // 40} to {max(intervals) // 40} us apart with 12 epochs. A "
+              "solve takes longer than the shortest intervals, so pulses that find a window or line "
+              "buffer still owned are dropped. The intervals are staggered so that every drop is "
+              "decided with margin.")
     return case
 
 
@@ -1004,6 +1101,21 @@ def case_solver():
     case.note("Line 3 stalls on gate_ready low, so the solve of pulse 4 waits and holds bank 0. The commit "
               "to bank 0 is refused (CONFIG_REFUSED on line 4, pointer stays at 5), the commit to bank 1 "
               "is taken and clears its valid bit, and both lines use the old bank 0.")
+
+    case.write(peq.REG_REF_INDEX, 63)
+    case.write(peq.REG_GATES, 1)
+    pulse = case.transmit()
+    samples = burst_samples(case.rng, pulse, peq.WINDOW)
+    case.send(peq.KIND_BURST, samples, range(63))
+    case.write(peq.REG_REF_INDEX, 0)
+    case.write(peq.REG_GATES, 256)
+    case.send(peq.KIND_BURST, samples, [63])
+    case.echo(pulse, 1)
+    case.pulse()
+    case.drain()
+    case.note("Pulse 5 takes its reference at burst word 63 and has one gate, so the reference of pulse 6, "
+              "at its first burst word, comes 8 clk_smp cycles later while the CORDIC still works on "
+              "pulse 5.")
     return case
 
 
@@ -1112,8 +1224,20 @@ def case_short():
     return case
 
 
-CASES = [case_workload, case_resets_a, case_resets_b, case_resets_c, case_seeds, case_seeds_after,
-         case_malformed, case_overrun, case_solver, case_registers, case_backpressure, case_short]
+CASES = [case_workload_one_lane, case_workload_more_lanes, case_resets_a, case_resets_b, case_resets_c,
+         case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
+         lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short]
+
+
+def lane_neutral(packets):
+    """Gate words with the LANES reply blanked, which the bench checks against its own lane count."""
+    words = []
+    for packet in packets:
+        for word in packet.words:
+            if word >> 32 == peq.TAG_REPLY and (word >> 24) & 0xFF == peq.REG_LANES:
+                word &= ~0xFFFF
+            words.append(word)
+    return words
 
 
 def generate(folder, names=None):
@@ -1121,9 +1245,19 @@ def generate(folder, names=None):
         case = build()
         if names and case.name not in names:
             continue
-        playback = Playback(case)
-        playback.run()
-        playback.write(folder)
+
+        # a case that holds for several lane counts must give one stream for all of them
+        playbacks = []
+        for lanes in case.lanes:
+            playback = Playback(case, lanes)
+            playback.run()
+            playbacks.append(playback)
+        first = playbacks[0]
+        for other in playbacks[1:]:
+            if (other.stim != first.stim or other.end_marker != first.end_marker
+                    or lane_neutral(other.model.packets) != lane_neutral(first.model.packets)):
+                raise CaseError(f"{case.name}: LANES {case.lanes[0]} and {other.model.lanes} expect different output")
+        first.write(folder)
 
 
 def main():

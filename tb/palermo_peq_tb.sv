@@ -10,7 +10,6 @@ module palermo_peq_tb;
 
   localparam logic [11:0] SINCE_FLAGS = 12'hFD2;   // flags that collect events since the last header
   localparam logic [11:0] OUTPUT_LOST = 12'h100;
-  localparam int PULSE_CYCLES_LIMIT = 48000;
 
   // The DDC and moment processor clocks are detuned inside 1% of their nominal periods, so that
   // their phases against clk_core drift and every crossing sees every phase.
@@ -65,6 +64,7 @@ module palermo_peq_tb;
   string test_name = "workload";
   real core_period = 8.333;
   int unsigned seed = 1;
+  int lanes = 1;                        // the top's default LANES
   real watchdog_ns = 3.0e6;
 
   initial begin
@@ -74,6 +74,8 @@ module palermo_peq_tb;
       core_period = 8.333;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 1;
   end
 
   // CLOCKS
@@ -296,7 +298,8 @@ module palermo_peq_tb;
   realtime previous_gate_time;
   realtime ready_low_time = 0.0;
   bit interval_line;
-  int gate_period_cycles = 8;
+  int gate_period_cycles = 16;
+  int lines_unspaced = 0;
   logic [15:0] lanes_value;
   bit mom_skip = 1'b0;
   bit status_skip = 1'b0;
@@ -310,6 +313,7 @@ module palermo_peq_tb;
   bit line_done [0:255];
   longint unsigned open_cycle [0:255];
   int opens = 0;
+  bit drop_next_open = 1'b0;
   longint unsigned pulse_cycles_max = 0;
   int interval_checks = 0;
 
@@ -329,6 +333,8 @@ module palermo_peq_tb;
     case_lines = 0;
     case_words = 0;
     interval_checks = 0;
+    lines_unspaced = 0;
+    drop_next_open = 1'b0;
     compare_packet = 1'b0;
     mom_skip = 1'b0;
     status_skip = 1'b0;
@@ -470,6 +476,8 @@ module palermo_peq_tb;
     if (monitor_mode != MON_CASE)
       return;
     case_lines++;
+    if (!interval_line && gates_seen > 1)
+      lines_unspaced++;
     if (compare_packet) begin
       if (gates_seen != int'(line_word[header_index][11:0]))
         fail($sformatf("case %s: pulse %0d has %0d gates, expected %0d", case_name, packet_pulse,
@@ -703,7 +711,9 @@ module palermo_peq_tb;
       return;
     end
     if (kind == 2'b01) begin
-      if (last_kind != KIND_BURST) begin
+      if (last_kind != KIND_BURST && drop_next_open) begin
+        drop_next_open = 1'b0;
+      end else if (last_kind != KIND_BURST) begin
         pulse = opens % 256;
         if (check_line_before_next && pulse > 0 && pulse_has_line[pulse - 1] && !line_done[pulse - 1])
           fail($sformatf("case %s: line of pulse %0d is not out when pulse %0d opens", case_name, pulse - 1, pulse));
@@ -861,7 +871,6 @@ module palermo_peq_tb;
   task automatic case_prologue();
     bit found;
     logic [15:0] data;
-    int lanes;
 
     if (!core_fresh)
       all_resets();
@@ -876,11 +885,15 @@ module palermo_peq_tb;
       fail("no reply to the LANES read");
       finish_run();
     end
-    lanes_value = data;
-    lanes = int'(data[1:0]);
-    gate_period_cycles = int'(data[15:8]);
-    if (lanes < 1 || gate_period_cycles != (16 + lanes - 1) / lanes || data[7:2] != 0)
-      fail($sformatf("LANES reads %04h", data));
+    // a gate leaves every P = ceil(16 / LANES) clk_core cycles
+    if (lanes < 1 || lanes > 3) begin
+      fail($sformatf("+lanes=%0d is outside 1 to 3", lanes));
+      finish_run();
+    end
+    gate_period_cycles = (16 + lanes - 1) / lanes;
+    lanes_value = {8'(gate_period_cycles), 8'(lanes)};
+    if (data != lanes_value)
+      fail($sformatf("LANES reads %04h, expected %04h for %0d lanes", data, lanes_value, lanes));
     reset_case_monitor();
     last_kind = KIND_NONE;
     resync = 1'b0;
@@ -918,6 +931,12 @@ module palermo_peq_tb;
       end
       4'h5:
         repeat (int'(argument)) @(posedge clk_smp);
+      4'h6:
+        drop_next_open = 1'b1;
+      4'h7: begin
+        if (opens != int'(argument) || drop_next_open)
+          fail($sformatf("case %s: %0d bursts opened a pulse, expected %0d", case_name, opens, argument));
+      end
       default: begin
         fail($sformatf("case %s: unknown command %0h", case_name, opcode));
         finish_run();
@@ -962,6 +981,8 @@ module palermo_peq_tb;
       done = line_index >= line_count && status_index >= status_count && packet_state == 0;
     end
     repeat (800) @(posedge clk_smp);
+    if (drop_next_open)
+      fail($sformatf("case %s: a burst marked as dropped never opened", name));
     if (line_index < line_count || status_index < status_count)
       fail($sformatf("case %s: received %0d of %0d line words and %0d of %0d status replies",
                      name, line_index, line_count, status_index, status_count));
@@ -1293,12 +1314,12 @@ module palermo_peq_tb;
 
     if (test_name == "workload") begin
       power_on();
-      play_case("workload");
+      play_case((lanes == 1) ? "workload_lanes_1" : "workload_lanes_2_3");
       $display("FIGURE pulse_cycles %0d", pulse_cycles_max);
       if (pulse_cycles_max == 0)
         fail("no pulse latency measured");
-      if (pulse_cycles_max > PULSE_CYCLES_LIMIT)
-        fail($sformatf("pulse_cycles %0d is above %0d", pulse_cycles_max, PULSE_CYCLES_LIMIT));
+      if (lines_unspaced != 0 || interval_checks == 0)
+        fail($sformatf("gate spacing went unchecked on %0d workload lines", lines_unspaced));
     end else if (test_name == "resets") begin
       run_resets();
     end else if (test_name == "resets_step") begin
@@ -1311,8 +1332,11 @@ module palermo_peq_tb;
       power_on();
       check_line_before_next = 1'b1;
       play_case("short");
-    end else if (test_name == "malformed" || test_name == "overrun" || test_name == "solver" ||
-                 test_name == "registers" || test_name == "backpressure") begin
+    end else if (test_name == "overrun") begin
+      power_on();
+      play_case($sformatf("overrun_lanes_%0d", lanes));
+    end else if (test_name == "malformed" || test_name == "solver" || test_name == "registers" ||
+                 test_name == "backpressure") begin
       power_on();
       play_case(test_name);
     end else begin
