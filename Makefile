@@ -120,3 +120,14 @@ hold-area typical-hold clock-report:
 	  done; \
 	done; \
 	exit $$status
+
+# OWN SIMULATIONS
+# The four-state run reads the synthesized netlist and the final database,
+# because a clock-tree fault shows only in the second.
+.PHONY: scan-shift four-state
+scan-shift:
+	RESULTS=$(RESULTS) tests/scan_shift/run.sh
+
+four-state:
+	RESULTS=$(RESULTS) tests/four_state/run.sh
+	RESULTS=$(RESULTS) tests/four_state/run.sh $(RESULTS)/6_final.odb
