@@ -17,7 +17,7 @@ include flow/config.mk
 
 .PHONY: ci model-test bench synth floorplan place global-place cts route final views \
         ci-flow early check-floorplan utilization cell-count lanes-count place-report \
-        layout-image signoff own-checks
+        layout-image signoff eco
 
 # CI
 # The README's test command. Model, cases and bench first, then the flow
@@ -131,3 +131,25 @@ scan-shift:
 four-state:
 	RESULTS=$(RESULTS) tests/four_state/run.sh
 	RESULTS=$(RESULTS) tests/four_state/run.sh $(RESULTS)/6_final.odb
+
+# ECO
+# A round on the final database. It keeps the database when nothing misses.
+ECO_ODB = $(RESULTS)/7_eco.odb
+eco: $(RESULTS)/6_final.odb
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_ODB) \
+	ECO_DRC_REPORT=$(REPORTS)/eco_drc.rpt $(OPENROAD) flow/eco.tcl | tee $(REPORTS)/eco.log
+
+# SIGN-OFF
+# The whole rebuild, the sign-off command in both modes at every corner, then
+# the project's own checks. A failing part does not stop the others.
+OWN_CHECKS = check-floorplan utilization hold-area typical-hold clock-report scan-shift four-state
+
+signoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	signoff run signoff/palermo_peq.toml -j $(NUM_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -27,16 +27,17 @@ cases are the files of ``tests/cases`` and the runs of
      - 17-entry delay line. F treats samples before its own epoch as zero,
        the last U of an epoch keeps its samples, and a closing U follows the
        last epoch.
-     - model against RTL bit for bit over 12 epochs (case ``workload``) and
-       2 epochs (most other cases)
+     - model against RTL bit for bit over 12 epochs (cases
+       ``workload_lanes_1`` and ``workload_lanes_2_3``) and 2 epochs (most
+       other cases)
    * - R2
      - At three lanes a pass is 6 cycles, so a 7-cycle update path lands
        one cycle after F(n+2) reads the taps.
      - serious
      - The update path is at most P - 1 cycles and is built to 5 for every
        lane count.
-     - assertion in ``peq_lms_solver``, and ``tb/run_lanes.sh`` at
-       LANES 1 and 3
+     - assertion in ``peq_lms_solver``, the sign-off bench at LANES 1, and
+       ``tb/run_lanes.sh`` at LANES 2 and 3
    * - R3
      - A reset of one side of a FIFO looks empty or full to the other side,
        so the array stalls for the whole reset, or samples are lost with no
@@ -69,14 +70,18 @@ cases are the files of ``tests/cases`` and the runs of
      - serious
      - Owner bits on windows and line buffers, whole-pulse drop with a
        count and a flag, and an EPOCHS bound for each lane count.
-     - case ``overrun``
+     - cases ``overrun_lanes_1``, ``overrun_lanes_2`` and
+       ``overrun_lanes_3``, and the one-lane workload, in which burst 5 of 8
+       is dropped whole and flagged in the next header
    * - R7
      - A 100 um channel with 40 um halos cannot hold the 560 wrapper flops,
        hold cells and ties, and spilled flops miss the RAM read path.
      - serious
      - 160 um channel, 10 um halos on the channel side, 60 um gap between
        the upper RAMs.
-     - placed run: channel density and the slack of every ``A_DOUT`` path
+     - ``make place-report`` on the placed runs (runs/place-3.rst): channel
+       density 27.6% and worst ``A_DOUT`` capture slack 0.332 ns at the
+       slow corner, run full-1 at commit 3d50481
    * - R8
      - A rectangular LEF overlaps the DDC and puts the notch pins inside
        the block.
@@ -89,13 +94,15 @@ cases are the files of ``tests/cases`` and the runs of
      - minor
      - A phasor per window with a valid bit, and a solve is ready only when
        it is valid.
-     - case ``solver`` (reference at the last word after a long stall)
+     - case ``solver`` (reference at the last word after a long stall, and
+       two references 8 ``clk_smp`` cycles apart)
    * - R10
      - The figure of the workload is latency, not busy time.
      - minor
      - Budgets kept apart. ``pulse_cycles`` is latency over at least six
        pulses, limit 48,000.
-     - run ``workload``
+     - run ``workload``: 111,921 cycles at one lane (a listed miss) and
+       41,769 at two lanes in ``tb/run_lanes.sh``
    * - R11
      - A target write during a stalled solve splits it across two targets.
      - minor
