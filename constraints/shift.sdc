@@ -42,7 +42,9 @@ set_output_delay {*}$scan_clock -min 0.0 [get_ports {gate_valid gate_data[*]}]
 # Every flop takes SCD in this mode, so the functional paths between the
 # three trees carry no data. They keep the 8.333 ns bound of func and no hold
 # check, because scan_clk reaches the trees at different times and these D
-# pins would otherwise be held to that skew.
+# pins would otherwise be held to that skew. The scan shift simulation
+# (tests/scan_shift) shows every chain delivering its pattern after exactly
+# its length, so no flop captures its D pin in this mode.
 foreach { fifo reader } { u_sample_fifo u_stream_decoder u_gate_fifo u_gate_port } {
   set first_stages [get_pins "$fifo.u_write_pointer_sync.stage*/D $fifo.u_read_pointer_sync.stage*/D \
     $fifo.u_write_exchange.u_request_sync.stage*/D $fifo.u_write_exchange.u_acknowledge_sync.stage*/D \

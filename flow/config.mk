@@ -57,16 +57,27 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # CTS
 # The kit's fanout limit of 8 holds on clock nets too. Timing repair after the
 # tree runs in the POST hook, once the constraints see propagated clocks.
+# Repeaters every 100 um made ten of the eighteen levels of the first tree
+# (clk_core insertion 3.03 ns at the slow corner), so they go every 200 um.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.05
+
+# REPAIR MARGINS
+# Sign-off times the slow corner with 1.12 times the nominal capacitance and
+# the flow with nominal, so every repair keeps a margin. The first routed run
+# missed setup by 1.05 ns, hold by 0.10 ns and capacitance by 197 fF there.
+export SETUP_SLACK_MARGIN     = 0.3
+export HOLD_SLACK_MARGIN      = 0.15
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 
 # ROUTE AND FINISH
 # Decap cells break the kit's rule M1.b, so the fill is fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl

@@ -82,6 +82,35 @@ foreach { pin old_net } $::ram_clock_pins {
   $buffer setPlacementStatus PLACED
   utl::info FLW 945 "[$ram getName]: clocked from [$feed_net getName] beside [$leaf_buffer getName]"
 }
+
+# SHIFT CLOCK BALANCE
+# In shift scan_clk reaches all three trees through their clock muxes. The
+# clk_smp and clk_mom trees are far shallower than clk_core's, and in the
+# first routed run their registers took scan_clk 1.3 ns before the mean at the
+# slow corner. Their scan inputs get two delay cells each, which leave the
+# functional clocks as they are.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+foreach mux { u_smp_clock_mux.u_mux u_mom_clock_mux.u_mux } {
+  set inst [$block findInst $mux]
+  if { $inst eq "NULL" } {
+    utl::error FLW 947 "Clock mux $mux not found"
+  }
+  set scan_pin [$inst findITerm A1]
+  set feed [$scan_pin getNet]
+  lassign [$inst getLocation] x y
+  foreach stage { 0 1 } {
+    set delay [odb::dbInst_create $block $delay_master "${mux}_scan_delay_$stage"]
+    set out [odb::dbNet_create $block "${mux}_scan_delay_$stage"]
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $out
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set feed $out
+  }
+  $scan_pin disconnect
+  $scan_pin connect $feed
+  utl::info FLW 948 "$mux: scan_clk through two delay cells"
+}
 global_connect
 
 # PROPAGATED CLOCKS

@@ -18,7 +18,7 @@ read_spef -corner fast $::env(ECO_SPEF)
 # MISSES
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-utl::info FLW 960 [format "ECO: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+utl::info FLW 960 [format "ECO: worst setup %.4f ns, worst hold %.4f ns" $setup $hold]
 
 if { $setup >= 0.0 && $hold >= 0.0 } {
   utl::info FLW 961 "ECO: nothing to repair, the database is kept"

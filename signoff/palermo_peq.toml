@@ -61,8 +61,9 @@ from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_gate_fifo.writ
         "u_sample_fifo.u_write_exchange.request", "u_sample_fifo.u_write_exchange.acknowledge",
         "u_sample_fifo.u_read_exchange.request", "u_sample_fifo.u_read_exchange.acknowledge",
         "u_gate_fifo.u_write_exchange.request", "u_gate_fifo.u_write_exchange.acknowledge",
-        "u_gate_fifo.u_read_exchange.request", "u_gate_fifo.u_read_exchange.acknowledge"]
-reason = "Gray pointers and the reset exchange handshake, each through a two-flop peq_sync"
+        "u_gate_fifo.u_read_exchange.request", "u_gate_fifo.u_read_exchange.acknowledge",
+        "u_gate_fifo.write_binary[4]"]
+reason = "Gray pointers and the reset exchange handshake, each through a two-flop peq_sync. Synthesis merges the top Gray bit of the gate FIFO's write pointer with the top bit of its binary count, so that flop keeps the binary name"
 
 [[crossing]]
 scheme = "qualified"
@@ -75,8 +76,8 @@ from = ["rst_core_n", "rst_smp_n", "rst_mom_n"]
 modes = ["func"]
 reason = "raw domain resets, asserted asynchronously and released through peq_reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_smp_n", "rst_mom_n"]
-modes = ["shift"]
-reason = "in shift every reset synchronizer is bypassed to inactive by scan_mode"
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["gate_data[35]"]
+reason = "the top bit of the 4-bit tag, which is 0 for every defined tag (1 to 4)"
