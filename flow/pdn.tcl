@@ -11,9 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # TopMetal1 straps are the block's supply pins and drop to the Metal1 rails
 # through via stacks. The notch obstructions keep them out of the notch.
+# At a 75.6 um pitch the first routed run dropped 4.6% on VSS and 4.3% on VDD
+# in the line RAM channel, along the Metal1 rails between straps, so the
+# pitch is halved.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
 add_pdn_connect -grid core -layers { Metal1 TopMetal1 }
 
 # RAM GRID
