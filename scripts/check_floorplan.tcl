@@ -18,6 +18,25 @@ proc box_list { box } {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Points of a routed wire with the routing level of their layer. A straight
+# segment can reach the notch only through a point in it, because the notch
+# lies in a corner of the die.
+proc wire_points { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  while { 1 } {
+    set opcode [$decoder next]
+    if { $opcode == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT } {
+      lappend points [list {*}[lrange [$decoder getPoint] 0 1] [[$decoder getLayer] getRoutingLevel]]
+    }
+  }
+  return $points
+}
+
 proc near { value target tolerance } {
   return [expr { abs($value - $target) <= $tolerance }]
 }
@@ -105,9 +124,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
-    set wire_box [$wire getBBox]
-    if { $wire_box ne "NULL" } {
-      incr signal_in [overlaps [box_list $wire_box] $notch]
+    foreach point [wire_points $wire] {
+      lassign $point x y
+      if { $x > [lindex $notch 0] && $y > [lindex $notch 1] } {
+        incr signal_in
+        break
+      }
     }
   }
 }
@@ -368,11 +390,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [$shape isVia] } {
-        continue
-      }
-      if { [[$shape getTechLayer] getRoutingLevel] > 6 } {
+    foreach point [wire_points $wire] {
+      if { [lindex $point 2] > 5 } {
         lappend high_signal [$net getName]
         break
       }

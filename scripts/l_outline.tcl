@@ -40,7 +40,7 @@ proc placed_areas { block } {
     set area [expr { [um $block [$master getWidth]] * [um $block [$master getHeight]] }]
     if { [$master isBlock] } {
       set macros [expr { $macros + $area }]
-    } else {
+    } elseif { [$master getType] ne "CORE_SPACER" } {
       set cells [expr { $cells + $area }]
     }
   }
