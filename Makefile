@@ -21,7 +21,7 @@ include flow/config.mk
 
 # CI
 # The README's test command. Model, cases and bench first, then the flow
-# through global placement with its constraint and floorplan checks.
+# through placement with its constraint and floorplan checks.
 ci: model-test bench ci-flow
 
 model-test:
@@ -57,11 +57,13 @@ views: final
 	$(ORFS) generate_abstract
 
 # CI
-# Through global placement, then the constraints and taps by signoff's early
-# run, then the floorplan and scan rules.
-ci-flow: global-place
-	$(MAKE) --no-print-directory early PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+# Through detailed placement, because the keep-out rules judge legal
+# placement: after global placement the port buffers still overlap the notch.
+# Then the constraints and taps by signoff's early run, then the floorplan and
+# scan rules.
+ci-flow: place
+	$(MAKE) --no-print-directory early PLACED_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/3_place.odb
 
 PLACED_ODB ?= $(RESULTS)/3_place.odb
 
@@ -135,9 +137,16 @@ four-state:
 # ECO
 # A round on the final database. It keeps the database when nothing misses.
 ECO_ODB = $(RESULTS)/7_eco.odb
+ECO_FILES = ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 eco: $(RESULTS)/6_final.odb
-	ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_ODB) \
-	ECO_DRC_REPORT=$(REPORTS)/eco_drc.rpt $(OPENROAD) flow/eco.tcl | tee $(REPORTS)/eco.log
+	$(ECO_FILES) ECO_CORNER=slow $(OPENROAD) flow/eco_check.tcl > $(REPORTS)/eco_slow.log 2>&1
+	$(ECO_FILES) ECO_CORNER=fast $(OPENROAD) flow/eco_check.tcl > $(REPORTS)/eco_fast.log 2>&1
+	grep -h "^ECO " $(REPORTS)/eco_slow.log $(REPORTS)/eco_fast.log
+	$(ECO_FILES) ECO_OUTPUT=$(ECO_ODB) ECO_DRC_REPORT=$(REPORTS)/eco_drc.rpt \
+	ECO_SETUP=$$(awk '/^ECO slow setup slack/ { print $$5 }' $(REPORTS)/eco_slow.log) \
+	ECO_HOLD=$$(awk '/^ECO fast hold slack/ { print $$5 }' $(REPORTS)/eco_fast.log) \
+	$(OPENROAD) flow/eco.tcl > $(REPORTS)/eco.log 2>&1
+	grep "FLW-096" $(REPORTS)/eco.log
 
 # SIGN-OFF
 # The whole rebuild, the sign-off command in both modes at every corner, then
