@@ -98,8 +98,8 @@ lanes-count:
 # OWN TIMING CHECKS
 # One session for each corner and mode. The final database is read with its
 # SPEF, earlier ones with wire RC estimated from placement.
-TIMING_ODB     ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
-TIMING_SPEF    ?= $(if $(filter %/6_final.odb,$(TIMING_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+TIMING_ODB     ?= $(firstword $(wildcard $(RESULTS)/7_eco.odb $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
+TIMING_SPEF    ?= $(if $(filter %/7_eco.odb %/6_final.odb,$(TIMING_ODB)),$(wildcard $(TIMING_ODB:.odb=.spef)))
 OWN_REPORTS     = $(REPORTS)/own
 TIMING_CORNERS  = slow typ fast
 TIMING_MODES    = func shift
@@ -136,13 +136,16 @@ four-state:
 
 # ECO
 # A round on the final database. It keeps the database when nothing misses.
-ECO_ODB = $(RESULTS)/7_eco.odb
+ECO_ODB    = $(RESULTS)/7_eco.odb
+ECO_REPAIR ?= 0
 ECO_FILES = ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 eco: $(RESULTS)/6_final.odb
 	$(ECO_FILES) ECO_CORNER=slow $(OPENROAD) flow/eco_check.tcl > $(REPORTS)/eco_slow.log 2>&1
 	$(ECO_FILES) ECO_CORNER=fast $(OPENROAD) flow/eco_check.tcl > $(REPORTS)/eco_fast.log 2>&1
 	grep -h "^ECO " $(REPORTS)/eco_slow.log $(REPORTS)/eco_fast.log
-	$(ECO_FILES) ECO_OUTPUT=$(ECO_ODB) ECO_DRC_REPORT=$(REPORTS)/eco_drc.rpt \
+	$(ECO_FILES) ECO_OUTPUT=$(ECO_ODB) ECO_SPEF_OUTPUT=$(RESULTS)/7_eco.spef \
+	ECO_DRC_REPORT=$(REPORTS)/eco_drc.rpt ECO_REPAIR=$(ECO_REPAIR) \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	ECO_SETUP=$$(awk '/^ECO slow setup slack/ { print $$5 }' $(REPORTS)/eco_slow.log) \
 	ECO_HOLD=$$(awk '/^ECO fast hold slack/ { print $$5 }' $(REPORTS)/eco_fast.log) \
 	$(OPENROAD) flow/eco.tcl > $(REPORTS)/eco.log 2>&1

@@ -100,7 +100,7 @@ foreach mux { u_smp_clock_mux.u_mux u_mom_clock_mux.u_mux } {
   lassign [$inst getLocation] x y
   foreach stage { 0 1 } {
     set delay [odb::dbInst_create $block $delay_master "${mux}_scan_delay_$stage"]
-    set out [odb::dbNet_create $block "${mux}_scan_delay_$stage"]
+    set out [odb::dbNet_create $block "${mux}_scan_clock_$stage"]
     [$delay findITerm A] connect $feed
     [$delay findITerm X] connect $out
     $delay setLocation $x $y

@@ -15,6 +15,22 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
+# NAMES
+# A net that has the name of an instance makes its SPEF nodes read as pins of
+# that instance, and the extracted parasitics of the net are then lost. Such
+# nets are renamed before the parasitics are extracted again.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    set old_name [$net getName]
+    $net rename "${old_name}_net"
+    utl::info FLW 964 "ECO: net $old_name renamed, since an instance has its name"
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF_OUTPUT)
+
 # MISSES
 # The setup and hold figures come from one session for each corner
 # (flow/eco_check.tcl).
@@ -22,8 +38,11 @@ set setup $::env(ECO_SETUP)
 set hold $::env(ECO_HOLD)
 utl::info FLW 960 [format "ECO: worst setup %.4f ns at slow, worst hold %.4f ns at fast" $setup $hold]
 
-if { $setup >= 0.0 && $hold >= 0.0 } {
-  utl::info FLW 961 "ECO: nothing to repair, the database is kept"
+# The repair round stopped twice on routed databases of this design
+# (RSZ-0074 in incremental global routing, then a crash in repair_timing),
+# so it runs only when asked for with ECO_REPAIR=1.
+if { ($setup >= 0.0 && $hold >= 0.0) || $::env(ECO_REPAIR) != 1 } {
+  utl::info FLW 961 "ECO: no timing repair, the database keeps its cells and wires"
   write_db $::env(ECO_OUTPUT)
 } else {
   # REPAIR ROUND
