@@ -127,12 +127,13 @@ hold-area typical-hold clock-report:
 # The four-state run reads the synthesized netlist and the final database,
 # because a clock-tree fault shows only in the second.
 .PHONY: scan-shift four-state
+SIM_ODB ?= $(firstword $(wildcard $(RESULTS)/7_eco.odb $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
 scan-shift:
-	RESULTS=$(RESULTS) tests/scan_shift/run.sh
+	RESULTS=$(RESULTS) tests/scan_shift/run.sh $(SIM_ODB)
 
 four-state:
 	RESULTS=$(RESULTS) tests/four_state/run.sh
-	RESULTS=$(RESULTS) tests/four_state/run.sh $(RESULTS)/6_final.odb
+	RESULTS=$(RESULTS) tests/four_state/run.sh $(SIM_ODB)
 
 # ECO
 # A round on the final database. It keeps the database when nothing misses.
