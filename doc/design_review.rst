@@ -80,15 +80,17 @@ cases are the files of ``tests/cases`` and the runs of
      - 160 um channel, 10 um halos on the channel side, 60 um gap between
        the upper RAMs.
      - ``make place-report`` on the placed runs (runs/place-3.rst): channel
-       density 27.6% and worst ``A_DOUT`` capture slack 0.332 ns at the
-       slow corner, run full-1 at commit 3d50481
+       density 27.9% and worst ``A_DOUT`` capture slack 0.255 ns at the
+       slow corner, run full-2 at commit ee18ea5
    * - R8
      - A rectangular LEF overlaps the DDC and puts the notch pins inside
        the block.
      - serious
      - Box as the working die, empty notch, notch pins by coordinates,
        hand-off LEF with the L footprint.
-     - floorplan rule script and the integration notes
+     - floorplan rule script (``notch_empty``, ``pin_sides``: pass on the
+       final database of run full-2). The hand-off LEF with the L footprint
+       is not built yet, so that half stays open
    * - R9
      - A solve can start before its phasor exists.
      - minor
@@ -114,13 +116,16 @@ cases are the files of ``tests/cases`` and the runs of
        data pin, on a fast RAM model at -55 C.
      - minor
      - Budgeted, and fast-corner RAM hold figures marked as estimates.
-     - hold-fixing area script, per corner and mode
+     - ``scripts/hold_area.tcl`` per corner and mode: 2.72% of cell area in
+       all, 0.20% needed at RAM pins at the fast corner (run full-2, RAM
+       figures at -55 C are estimates)
    * - R13
      - A Gray pointer bounded at the destination period can be sampled as a
        code never written.
      - minor
      - Every crossing bounded at 8.333 ns.
-     - sign-off timing of the constraints
+     - sign-off checks ``sdc``, ``constrained`` and ``exceptions`` (pass, run
+       full-2), with every crossing bounded at 8.333 ns
    * - S1
      - A reset of one domain clears the other side of a FIFO asynchronously
        near the running clock's edge, so running flops can capture a partly

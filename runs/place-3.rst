@@ -79,3 +79,9 @@ script now splits the core flops evenly.
 
 Not run here: timing with a built clock tree, and the worst paths after the
 RTL changes that the ``place-3`` groups call for.
+
+Caveat: ``place-3`` and ``place-4`` read the RTL from a working tree in
+which the changes of commit ``3d50481`` were being made at the same time, so
+their netlists may hold part of them. Later runs were built from clean
+checkouts of a commit. The placed figure of record is that of full-2
+(runs/full-2.rst).
