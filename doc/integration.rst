@@ -12,8 +12,10 @@ Views
 
 ``make views`` runs the flow to its finish stage and then the flow's
 abstract step. The files are written to
-``build/flow/results/ihp-sg13g2/palermo_peq/base``. The flow has not yet been
-run to the finish stage, so none of them has been produced or inspected.
+``build/flow/results/ihp-sg13g2/palermo_peq/base``. Run full-2 reached the
+finish stage and the ECO stage, so its GDS, netlist and SPEF exist, and the
+sign-off command read that GDS for DRC and LVS. The abstract step, which
+writes the LEF and Liberty, has not been run.
 
 .. list-table::
    :header-rows: 1
