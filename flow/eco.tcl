@@ -27,6 +27,11 @@ foreach net [$block getNets] {
     utl::info FLW 964 "ECO: net $old_name renamed, since an instance has its name"
   }
 }
+
+# The database is written before extraction, because a database written after
+# extract_parasitics lost the routes' minimum-area patches (7,744 Min_Area
+# faults on Metal2 in the sign-off routing check).
+write_db $::env(ECO_OUTPUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF_OUTPUT)
@@ -43,7 +48,6 @@ utl::info FLW 960 [format "ECO: worst setup %.4f ns at slow, worst hold %.4f ns 
 # so it runs only when asked for with ECO_REPAIR=1.
 if { ($setup >= 0.0 && $hold >= 0.0) || $::env(ECO_REPAIR) != 1 } {
   utl::info FLW 961 "ECO: no timing repair, the database keeps its cells and wires"
-  write_db $::env(ECO_OUTPUT)
 } else {
   # REPAIR ROUND
   # Incremental global routing stopped repair on this database (RSZ-0074), so

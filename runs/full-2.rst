@@ -51,9 +51,23 @@ clock slew   168.6 ps at typical, 2 pins         208.1 ps at typical, 1 pin
 electrical   19 pins over capacitance (slow)     6 pins over capacitance, 27 over slew (slow)
 crossings    2 items failed                      passed
 structure    constant gate_data[35]              passed
-ir           4.64% VSS, 4.32% VDD                see below
-drc          passed (4842 s)                     see below
+ir           4.64% VSS, 4.32% VDD                3.67% VSS, 4.19% VDD
+drc          passed (4842 s)                     passed (4882 s)
 ============ =================================== ===================================
+
+The whole sign-off run read ``6_final.odb``. Its netlist checks (structure,
+crossings, equivalence, rtl, gate simulation, power and ir) stopped because
+Yosys would not read a netlist in which a net and a cell share a name::
+
+    ERROR: Cannot add cell `\u_mom_clock_mux.u_mux_scan_delay_0' because a signal with the same name was already created
+
+Those checks, and parasitics, slack, clocks and electrical, were run again
+with ``--only`` on the ECO database, where they passed or failed as listed
+here. The ECO database first failed the routing check with 7,744 Min_Area
+faults on Metal2 (1,387 on Metal3, 448 on Metal4). The stage had written it
+after ``extract_parasitics``. Written before extraction, with nothing else
+changed, it passed the routing check (6 of 6 items). The netlist checks
+above ran on the first ECO database, whose netlist is the same.
 
 Remaining items of full-2::
 
@@ -63,6 +77,8 @@ Remaining items of full-2::
     fail capacitance/func/slow_1p08V_125C: 6 pins over; worst _47799_/Y 317.4 fF (at most 300), u_line_ram2.u_macro/A_DOUT[43] 76.25 fF (at most 64)
     fail slew/func/typ_1p20V_25C: u_line_ram1.u_macro/A_MEN 0.4955 ns (at most 0.476)
     fail slew/func/typ_1p20V_25C: 208.09 ps (at most 150), u_line_ram0.read_data[21]/CLK
+    fail drop/VSS: 3.6692 % (at most 3), 44 mV at u_line_ram0.read_data[14] (184.765, 230.445)
+    fail drop/VDD: 4.1926 % (at most 3), 50.3 mV at u_line_ram0.u_macro (180.132, 226.683)
 
 Own checks
 ----------
@@ -95,6 +111,10 @@ Diagnosis
   left just under the limit in the nominal view, and RAM outputs (A_DOUT)
   that drive their capture flops across the channel. The RAM outputs need
   a buffer at the pin.
+- The drop fell from 4.64% to 3.67% on VSS with the TopMetal1 pitch halved,
+  and barely moved on VDD (4.32% to 4.19%). Its worst point is now at the
+  supply pins of ``u_line_ram0``, so the RAMs' Metal5 grid (2 um stripes at
+  20 um) is the next thing to widen.
 - Insertion fell by 0.09 ns only with repeaters every 200 um. The trunk from
   the left edge to the root at the centroid of the sinks costs about 1.2 ns
   at the slow corner (port, mux and three balancing buffers), and the gated
@@ -103,3 +123,6 @@ Diagnosis
 
 Not run: the ECO's timing repair to completion, the hand-off LEF with the L
 footprint, and Liberty views per mode.
+
+``runs/signoff.csv`` was written by ``signoff run --record`` from the whole
+sign-off run of full-2.
