@@ -26,8 +26,8 @@ Status
 ------
 
 The design is **not signed off**. The latest full pass, run full-2
-(RTL and flow of commit `ee18ea5`, ECO stage and sign-off configuration of
-commit `6462b6b`), routed clean (no DRC marker from the router, no antenna
+(RTL and flow of commit `ee18ea5`, sign-off configuration of commit
+`6462b6b`, ECO stage of commit `60535a5`), routed clean (no DRC marker from the router, no antenna
 fault, LVS clean) and passed the bench, coverage, mutants, equivalence,
 gate-level simulation, crossings and hold at every corner and mode. Sign-off
 still fails on setup at the slow corner, reset recovery, static IR drop
@@ -89,8 +89,8 @@ workload at a 400 us PRT overloads the array and the pulse latency figure is
 Targets and results
 -------------------
 
-Figures are from run full-2 (commit `ee18ea5`, sign-off at `6462b6b`)
-unless the row says otherwise. Sign-off figures come from the `signoff`
+Figures are from run full-2 (commit `ee18ea5`, sign-off configuration of
+`6462b6b`, ECO stage of `60535a5`) unless the row says otherwise. Sign-off figures come from the `signoff`
 command, own figures from the scripts named.
 
 | target | limit | measured | source |
