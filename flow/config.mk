@@ -21,6 +21,9 @@ export SDC_FILE           = $(CONSTRAINTS_DIR)/flow.sdc
 
 include $(FLOW_DIR)/libraries.mk
 
+# Wire parasitics per corner, as sign-off extracts them (flow/layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND     = slang
 export ABC_AREA               = 1

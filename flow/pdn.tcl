@@ -21,9 +21,12 @@ add_pdn_connect -grid core -layers { Metal1 TopMetal1 }
 
 # RAM GRID
 # Metal5 stripes cross the upright Metal4 pins VDD!, VDDARRAY! and VSS! of
-# each RAM and meet the TopMetal1 straps above.
+# each RAM and meet the TopMetal1 straps above. With 2 um stripes every 20 um
+# run full-2 dropped 4.19% on VDD at the supply pins of u_line_ram0, so the
+# stripes are twice as wide and twice as dense: each Metal4 pin meets a
+# stripe every 10 um, with twice the cuts.
 define_pdn_grid -macro -name rams -voltage_domains CORE -grid_over_boundary \
   -cells { RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist }
-add_pdn_stripe -grid rams -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid rams -layer Metal5 -width 4.0 -pitch 10.0 -offset 3.0
 add_pdn_connect -grid rams -layers { Metal4 Metal5 }
 add_pdn_connect -grid rams -layers { Metal5 TopMetal1 }

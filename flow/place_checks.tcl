@@ -35,3 +35,6 @@ if { $open ne {} } {
 foreach net { VDD VSS } {
   check_power_grid -net $net -floorplanning
 }
+
+# Moves before the placed netlist is buffered
+source $::env(FLOW_DIR)/reset_place.tcl

@@ -184,6 +184,7 @@ module peq_lms_solver #(
   logic                  period_active;
   logic                  slot_update;      // 0 filter slot, 1 update slot
   logic [GROUP_BITS-1:0] slot_group;
+  logic [PASS-1:0]       slot_select;      // one-hot copy of slot_group for the operand select
   logic                  group_last;       // slot_group == PASS - 1
   logic                  update_last;      // slot_update && group_last
   logic                  period_filter;
@@ -278,27 +279,32 @@ module peq_lms_solver #(
     if (!rst_n) begin
       slot_update <= 1'b0;
       slot_group <= '0;
+      slot_select <= PASS'(1);
       group_last <= 1'b0;
       update_last <= 1'b0;
     end else if (period_start) begin
       slot_update <= 1'b0;
       slot_group <= next_filter ? '0 : GROUP_BITS'(PASS - 1);
+      slot_select <= next_filter ? PASS'(1) : PASS'(1) << (PASS - 1);
       group_last <= !next_filter;
       update_last <= 1'b0;
     end else if (slot_advance) begin
       if (group_last) begin
         slot_group <= '0;
+        slot_select <= PASS'(1);
         slot_update <= !slot_update;
         group_last <= 1'b0;
         update_last <= 1'b0;
       end else begin
         slot_group <= slot_group + 1'b1;
+        slot_select <= slot_select << 1;
         group_last <= slot_group == GROUP_BITS'(PASS - 2);
         update_last <= slot_update && slot_group == GROUP_BITS'(PASS - 2);
       end
     end else begin
       slot_update <= 1'b0;
       slot_group <= '0;
+      slot_select <= PASS'(1);
       group_last <= 1'b0;
       update_last <= 1'b0;
     end
@@ -444,26 +450,33 @@ module peq_lms_solver #(
     logic [31:0] weight_selected;     // {I[23:8], Q[23:8]}
     logic [31:0] line_filter;
     logic [31:0] line_update;
+    logic        filter_keep;
+    logic        update_keep;
     logic        filter_zero;
     logic        update_zero;
     logic [31:0] operand_a;
     logic [31:0] operand_b;
 
+    // AND-OR select on the one-hot copy: one gate level per slot instead of
+    // a decoder of the binary count ahead of each multiplexer.
     always_comb begin
       weight_selected = '0;
       line_filter = '0;
       line_update = '0;
-      filter_zero = 1'b1;
-      update_zero = 1'b1;
+      filter_keep = 1'b0;
+      update_keep = 1'b0;
       for (int group = 0; group < PASS; group++) begin
-        if (slot_group == GROUP_BITS'(group) && group * LANES + lane < 16) begin
-          weight_selected = {weight[group*LANES+lane][47:32], weight[group*LANES+lane][23:8]};
-          line_filter = line[group*LANES+lane];
-          line_update = line[group*LANES+lane+1];
-          filter_zero = 6'(group * LANES + lane) > period_filter_sample;
-          update_zero = 6'(group * LANES + lane) > period_update_sample;
+        if (group * LANES + lane < 16) begin
+          weight_selected |= {32{slot_select[group]}}
+                             & {weight[group*LANES+lane][47:32], weight[group*LANES+lane][23:8]};
+          line_filter |= {32{slot_select[group]}} & line[group*LANES+lane];
+          line_update |= {32{slot_select[group]}} & line[group*LANES+lane+1];
+          filter_keep |= slot_select[group] && !(6'(group * LANES + lane) > period_filter_sample);
+          update_keep |= slot_select[group] && !(6'(group * LANES + lane) > period_update_sample);
         end
       end
+      filter_zero = !filter_keep;
+      update_zero = !update_keep;
     end
 
     always_comb begin
@@ -956,6 +969,10 @@ module peq_lms_solver #(
 
   update_origin: assert property (@(posedge clk) disable iff (in_reset)
     !(weight_write && result_mode == MODE_UPDATE) || $past(update_issue, 5));
+
+  // The operand select reads the one-hot copy, which follows the count.
+  slot_select_onehot: assert property (@(posedge clk) disable iff (in_reset)
+    slot_select == PASS'(1) << slot_group);
 
   // A filter pass never reads a tap group whose update is still in flight.
   filter_after_update: assert property (@(posedge clk) disable iff (in_reset)
