@@ -320,6 +320,7 @@ module palermo_peq_tb;
   int reply_count = 0;
   logic [7:0] reply_address [0:255];
   logic [15:0] reply_data [0:255];
+  realtime reply_time [0:255];          // clk_mom edge that took the reply
 
   task automatic clear_replies();
     reply_count = 0;
@@ -494,7 +495,7 @@ module palermo_peq_tb;
   endtask
 
   // STATUS REPLIES
-  task automatic status_reply(input logic [31:0] payload);
+  task automatic status_reply(input logic [31:0] payload, input realtime now);
     logic [35:0] expect_word;
     bit match;
     int index;
@@ -502,6 +503,7 @@ module palermo_peq_tb;
     if (reply_count < 256) begin
       reply_address[reply_count] = payload[31:24];
       reply_data[reply_count] = payload[15:0];
+      reply_time[reply_count] = now;
       reply_count++;
     end
     if (payload[23:16] != 8'h00)
@@ -544,7 +546,7 @@ module palermo_peq_tb;
         if (tag == 4'h1)
           start_line(word[31:0], now);
         else if (tag == 4'h4)
-          status_reply(word[31:0]);
+          status_reply(word[31:0], now);
         else
           fail($sformatf("word %09h with tag %0d outside a packet", word, tag));
       end
@@ -1034,6 +1036,42 @@ module palermo_peq_tb;
     expect_replies("MU_SHIFT after writes during rst_smp_n", 1, 8'h02, 16'h0004, 8'h00, 16'h0);
   endtask
 
+  task automatic gate_drain_checks();
+    int index;
+    logic [15:0] values [0:3];
+
+    values[0] = 16'h5045;
+    values[1] = 16'd12;
+    values[2] = 16'd4;
+    values[3] = 16'd0;
+
+    // replies queued behind gate_ready low
+    clear_replies();
+    ready_mode = 1;
+    for (index = 0; index < 4; index++)
+      send_word(read_word(8'(index)), 4);
+    settle(80);
+    @(posedge clk_mom);
+    #2.0;
+    ready_mode = 0;
+    gate_ready = 1'b1;
+    settle(40);
+
+    // one word on every clk_mom edge once gate_ready is high
+    if (reply_count != 4) begin
+      fail($sformatf("%0d replies queued behind gate_ready low, expected 4", reply_count));
+      return;
+    end
+    for (index = 0; index < 4; index++) begin
+      if (reply_address[index] != 8'(index) || reply_data[index] != values[index])
+        fail($sformatf("queued reply %0d is %02h %04h, expected %02h %04h", index, reply_address[index],
+                       reply_data[index], 8'(index), values[index]));
+      if (index > 0 && reply_time[index] - reply_time[index - 1] > 1.5 * MOM_PERIOD)
+        fail($sformatf("queued reply %0d left %0.2f ns after the previous, expected one clk_mom period", index,
+                       reply_time[index] - reply_time[index - 1]));
+    end
+  endtask
+
   task automatic mom_reset_release_checks();
     int index;
     int position;
@@ -1257,6 +1295,7 @@ module palermo_peq_tb;
 
     // directed checks, one domain at a time
     lines_received = 0;
+    gate_drain_checks();
     smp_reset_release_checks();
     mom_reset_release_checks();
     core_reset_release_checks();
