@@ -35,7 +35,9 @@ A word on ``smp_data`` is taken on every rising ``clk_smp`` edge with
 ``smp_valid`` high. The DDC sends at most one word every fourth cycle. A word
 on ``gate_data`` is transferred on every rising ``clk_mom`` edge with both
 ``gate_valid`` and ``gate_ready`` high. ``gate_valid`` and ``gate_data``
-never change while ``gate_valid`` is high and ``gate_ready`` is low.
+never change while ``gate_valid`` is high and ``gate_ready`` is low. Words
+that wait in the block leave back to back, one on every ``clk_mom`` edge while
+``gate_ready`` is high.
 
 Sample stream
 -------------
