@@ -96,10 +96,11 @@ lanes-count:
 	done
 
 # OWN TIMING CHECKS
-# One session for each corner and mode. The final database is read with its
-# SPEF, earlier ones with wire RC estimated from placement.
-TIMING_ODB     ?= $(firstword $(wildcard $(RESULTS)/7_eco.odb $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
-TIMING_SPEF    ?= $(if $(filter %/7_eco.odb %/6_final.odb,$(TIMING_ODB)),$(wildcard $(TIMING_ODB:.odb=.spef)))
+# One session for each corner and mode. The final database is read with the
+# SPEF of the corner where the ECO stage wrote one, earlier ones with wire RC
+# estimated from placement.
+TIMING_ODB     ?= $(firstword $(wildcard $(FLOW_WORK)/results/ihp-sg13g2/palermo_peq/eco/6_final.odb \
+                    $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
 OWN_REPORTS     = $(REPORTS)/own
 TIMING_CORNERS  = slow typ fast
 TIMING_MODES    = func shift
@@ -116,7 +117,12 @@ hold-area typical-hold clock-report:
 	for corner in $(CHECK_CORNERS); do \
 	  for mode in $(TIMING_MODES); do \
 	    report=$(OWN_REPORTS)/$(subst -,_,$@)_$${corner}_$${mode}.txt; \
-	    CORNER=$$corner MODE=$$mode ODB=$(TIMING_ODB) SPEF=$(TIMING_SPEF) \
+	    spef=""; \
+	    case "$(TIMING_ODB)" in */6_final.odb) \
+	      spef=$(dir $(TIMING_ODB))6_final.spef; \
+	      if [ -f $(dir $(TIMING_ODB))6_final_$$corner.spef ]; then spef=$(dir $(TIMING_ODB))6_final_$$corner.spef; fi;; \
+	    esac; \
+	    CORNER=$$corner MODE=$$mode ODB=$(TIMING_ODB) SPEF=$$spef \
 	      $(OPENROAD) scripts/$(subst -,_,$@).tcl > $$report 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|Error)' $$report || { echo "$$report: no verdict"; status=1; }; \
 	  done; \
@@ -127,7 +133,7 @@ hold-area typical-hold clock-report:
 # The four-state run reads the synthesized netlist and the final database,
 # because a clock-tree fault shows only in the second.
 .PHONY: scan-shift four-state
-SIM_ODB ?= $(firstword $(wildcard $(RESULTS)/7_eco.odb $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
+SIM_ODB ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
 scan-shift:
 	RESULTS=$(RESULTS) tests/scan_shift/run.sh $(SIM_ODB)
 
@@ -136,21 +142,46 @@ four-state:
 	RESULTS=$(RESULTS) tests/four_state/run.sh $(SIM_ODB)
 
 # ECO
-# A round on the final database. It keeps the database when nothing misses.
-ECO_ODB    = $(RESULTS)/7_eco.odb
-ECO_REPAIR ?= 0
-ECO_FILES = ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
+# A round on the final database, in a flow variant of its own. The base
+# database is extracted at the sign-off RC of each corner, judged one corner
+# a session, repaired where it misses and finished again (final report and
+# GDS) as the variant's 6_final. Sign-off reads that variant.
+ECO_VARIANT  = eco
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/palermo_peq/$(ECO_VARIANT)
+ECO_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/palermo_peq/$(ECO_VARIANT)
+ECO_RENAMED  = $(ECO_RESULTS)/6_0_renamed.odb
+ECO_REPAIR  ?= 0
+RC_slow      = 1.11
+RC_fast      = 0.89
+RCX_RULES    = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+ECO_ENV      = RCX_RULES=$(RCX_RULES) CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_DIR=$(CURDIR)/flow
+
 eco: $(RESULTS)/6_final.odb
-	$(ECO_FILES) ECO_CORNER=slow $(OPENROAD) flow/eco_check.tcl > $(REPORTS)/eco_slow.log 2>&1
-	$(ECO_FILES) ECO_CORNER=fast $(OPENROAD) flow/eco_check.tcl > $(REPORTS)/eco_fast.log 2>&1
-	grep -h "^ECO " $(REPORTS)/eco_slow.log $(REPORTS)/eco_fast.log
-	$(ECO_FILES) ECO_OUTPUT=$(ECO_ODB) ECO_SPEF_OUTPUT=$(RESULTS)/7_eco.spef \
-	ECO_DRC_REPORT=$(REPORTS)/eco_drc.rpt ECO_REPAIR=$(ECO_REPAIR) \
-	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	ECO_SETUP=$$(awk '/^ECO slow setup slack/ { print $$5 }' $(REPORTS)/eco_slow.log) \
-	ECO_HOLD=$$(awk '/^ECO fast hold slack/ { print $$5 }' $(REPORTS)/eco_fast.log) \
-	$(OPENROAD) flow/eco.tcl > $(REPORTS)/eco.log 2>&1
-	grep "FLW-096" $(REPORTS)/eco.log
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_ENV) ECO_INPUT=$(RESULTS)/6_final.odb ECO_RENAMED=$(ECO_RENAMED) ECO_RC_SCALE=$(RC_slow) \
+	  ECO_SPEF_OUTPUT=$(ECO_RESULTS)/6_0_slow.spef $(OPENROAD) flow/eco_extract.tcl > $(ECO_REPORTS)/extract_slow.log 2>&1
+	$(ECO_ENV) ECO_INPUT=$(ECO_RENAMED) ECO_RC_SCALE=$(RC_fast) \
+	  ECO_SPEF_OUTPUT=$(ECO_RESULTS)/6_0_fast.spef $(OPENROAD) flow/eco_extract.tcl > $(ECO_REPORTS)/extract_fast.log 2>&1
+	for corner in slow fast; do \
+	  $(ECO_ENV) ECO_INPUT=$(ECO_RENAMED) ECO_SPEF=$(ECO_RESULTS)/6_0_$$corner.spef ECO_CORNER=$$corner \
+	    $(OPENROAD) flow/eco_check.tcl > $(ECO_REPORTS)/check_$$corner.log 2>&1 || exit 1; \
+	done
+	grep -h "^ECO " $(ECO_REPORTS)/check_slow.log $(ECO_REPORTS)/check_fast.log
+	$(ECO_ENV) ECO_INPUT=$(ECO_RENAMED) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF_SLOW=$(ECO_RESULTS)/6_0_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_0_fast.spef \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ECO_REPAIR=$(ECO_REPAIR) ECO_SLEW_MARGIN=5 ECO_CAP_MARGIN=5 \
+	  ECO_SETUP=$$(awk '/^ECO slow setup slack/ { print $$5 }' $(ECO_REPORTS)/check_slow.log) \
+	  ECO_HOLD=$$(awk '/^ECO fast hold slack/ { print $$5 }' $(ECO_REPORTS)/check_fast.log) \
+	  ECO_SLEW_MISSES=$$(awk '/^ECO slow slew misses/ { print $$5 }' $(ECO_REPORTS)/check_slow.log) \
+	  ECO_CAP_MISSES=$$(awk '/^ECO slow capacitance misses/ { print $$5 }' $(ECO_REPORTS)/check_slow.log) \
+	  $(OPENROAD) flow/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1
+	grep -h "FLW-09[68][0-9]" $(ECO_REPORTS)/eco.log
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	for corner in slow fast; do \
+	  $(ECO_ENV) ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_RC_SCALE=$$(if [ $$corner = slow ]; then echo $(RC_slow); else echo $(RC_fast); fi) \
+	    ECO_SPEF_OUTPUT=$(ECO_RESULTS)/6_final_$$corner.spef $(OPENROAD) flow/eco_extract.tcl > $(ECO_REPORTS)/extract_final_$$corner.log 2>&1 || exit 1; \
+	done
 
 # SIGN-OFF
 # The whole rebuild, the sign-off command in both modes at every corner, then
@@ -163,6 +194,6 @@ signoff:
 	status=0; \
 	signoff run signoff/palermo_peq.toml -j $(NUM_CORES) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(ECO_RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

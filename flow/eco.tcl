@@ -1,68 +1,178 @@
-# ECO round on the routed and filled database. It repairs only when setup
-# or hold is missed, so that an unchanged design leaves the database as it is.
+# ECO round on the routed and filled database. Slew and capacitance misses,
+# and setup misses at the end of long nets, are repaired by buffers, with
+# only the changed nets routed again. repair_timing runs only on request
+# (ECO_REPAIR=1), because it stopped twice on routed databases of this
+# design (RSZ-0074 in incremental global routing, then a crash).
 define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+foreach corner { slow fast } {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
-
-# NAMES
-# A net that has the name of an instance makes its SPEF nodes read as pins of
-# that instance, and the extracted parasitics of the net are then lost. Such
-# nets are renamed before the parasitics are extracted again.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if { [$block findInst [$net getName]] ne "NULL" } {
-    set old_name [$net getName]
-    $net rename "${old_name}_net"
-    utl::info FLW 964 "ECO: net $old_name renamed, since an instance has its name"
-  }
-}
-
-# The database is written before extraction, because a database written after
-# extract_parasitics lost the routes' minimum-area patches (7,744 Min_Area
-# faults on Metal2 in the sign-off routing check).
-write_db $::env(ECO_OUTPUT)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF_OUTPUT)
+source $::env(FLOW_DIR)/layer_rc.tcl
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 # MISSES
-# The setup and hold figures come from one session for each corner
-# (flow/eco_check.tcl).
+# The figures come from one session for each corner (flow/eco_check.tcl).
 set setup $::env(ECO_SETUP)
 set hold $::env(ECO_HOLD)
-utl::info FLW 960 [format "ECO: worst setup %.4f ns at slow, worst hold %.4f ns at fast" $setup $hold]
-
-# The repair round stopped twice on routed databases of this design
-# (RSZ-0074 in incremental global routing, then a crash in repair_timing),
-# so it runs only when asked for with ECO_REPAIR=1.
-if { ($setup >= 0.0 && $hold >= 0.0) || $::env(ECO_REPAIR) != 1 } {
-  utl::info FLW 961 "ECO: no timing repair, the database keeps its cells and wires"
-} else {
-  # REPAIR ROUND
-  # Incremental global routing stopped repair on this database (RSZ-0074), so
-  # repair works on placement parasitics and the whole design is routed again.
-  remove_fillers
-  estimate_parasitics -placement
-  repair_timing -setup_margin 0.0 -hold_margin 0.02
-  detailed_placement
-  source $::env(FLOW_DIR)/fastroute.tcl
-  source $::env(FLOW_DIR)/global_route.tcl
-  global_route
-  detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+set electrical [expr { $::env(ECO_SLEW_MISSES) + $::env(ECO_CAP_MISSES) }]
+utl::info FLW 960 [format "ECO: setup %.4f ns at slow, hold %.4f ns at fast, %d slew and capacitance misses" \
+  $setup $hold $electrical]
+set timing [expr { ($setup < 0.0 || $hold < 0.0) && $::env(ECO_REPAIR) == 1 }]
+if { $electrical == 0 && $setup >= 0.0 && !$timing } {
+  utl::info FLW 961 "ECO: nothing to repair, the database keeps its cells and wires"
   write_db $::env(ECO_OUTPUT)
-  utl::warn FLW 962 "ECO: the database changed, so the GDS must be streamed again from $::env(ECO_OUTPUT)"
+  return
 }
+
+# REPAIR
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+# BUFFERS AT DRIVERS
+# Nets that miss after routing are wires of 300 um to 1 mm, some round a
+# RAM, driven by small gates. repair_design judges them by placement
+# estimates and left them as they were in the first trial, so each missing
+# net gets a strong buffer beside its driver, which then drives only that.
+if { $electrical > 0 } {
+  set missing [dict create]
+  foreach corner { slow fast } {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    set report [utl::redirectStringEnd]
+    foreach line [split $report "\n"] {
+      if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name] } {
+        continue
+      }
+      set pin [sta::find_pin $pin_name]
+      if { $pin eq "NULL" } {
+        utl::error FLW 980 "ECO: the check report names $pin_name, which is no pin"
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set missing [$net getName] $net
+    }
+  }
+  if { [dict size $missing] == 0 } {
+    utl::error FLW 981 "ECO: $electrical misses counted, but the check report lists none"
+  }
+  set index 0
+  dict for { name net } $missing {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      utl::error FLW 982 "ECO: net $name has no driver"
+    }
+    lassign [$driver getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_buffer_$index -net_name eco_net_$index
+    incr index
+  }
+  utl::info FLW 983 "ECO: $index nets buffered beside their drivers"
+}
+
+# BUFFERS ON MISSED PATHS
+# A setup miss whose last net runs 150 um or more from a small gate to its
+# register gets the same buffer.
+if { $setup < 0.0 } {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [sta::sta_to_db_pin [get_property $path endpoint]]
+    if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+      continue
+    }
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" || [string match eco_net_* [$net getName]] } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lassign [$pin getAvgXY] found end_x end_y
+    if { abs($x - $end_x) + abs($y - $end_y) < 150 * $dbu } {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_path_buffer_$count -net_name eco_path_net_$count
+    incr count
+  }
+  utl::info FLW 984 "ECO: $count nets of missed paths buffered beside their drivers"
+}
+if { $timing } {
+  repair_timing -setup_margin 0.0 -hold_margin 0.02
+}
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other placed cell is locked
+# while they are legalized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 966 "ECO: [llength $changed] cells added or resized"
+
+# ROUTING
+# The changed cells' nets lose their wires, so that the detailed router
+# routes them again from the new guides.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for { name net } $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 967 "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(ECO_DRC_REPORT) -verbose 1]
+detailed_route {*}$route_args
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if { [check_antennas] } {
+  utl::warn FLW 968 "ECO: antenna faults remain after three rounds of repair"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_OUTPUT)
+utl::warn FLW 962 "ECO: the database changed, so the GDS must be streamed again from $::env(ECO_OUTPUT)"

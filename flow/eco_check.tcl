@@ -1,5 +1,6 @@
-# Worst setup or hold slack of the final database at one corner, in a session
-# of its own, because several corners in one session mix clock latencies.
+# Worst slack and electrical misses of the routed database at one corner, in
+# a session of its own, because several corners in one session mix clock
+# latencies.
 set corner $::env(ECO_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -21,3 +22,5 @@ foreach path $paths {
   set worst [expr { min($worst, [get_property $path slack]) }]
 }
 puts [format "ECO %s %s slack %.4f" $corner [expr { $delay eq "max" ? "setup" : "hold" }] $worst]
+puts [format "ECO %s slew misses %d" $corner [sta::max_slew_violation_count]]
+puts [format "ECO %s capacitance misses %d" $corner [sta::max_capacitance_violation_count]]
