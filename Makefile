@@ -153,12 +153,16 @@ ECO_RENAMED  = $(ECO_RESULTS)/6_0_renamed.odb
 ECO_REPAIR  ?= 0
 RC_slow      = 1.11
 RC_fast      = 0.89
+# The repair round judges the slow corner at 1.15 times nominal RC, because
+# sign-off's own extraction read a RAM output 0.3% over its limit where the
+# round saw it within (u_line_ram2 A_DOUT[27], 64.16 fF against 64).
+ECO_RC_slow  = 1.15
 RCX_RULES    = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 ECO_ENV      = RCX_RULES=$(RCX_RULES) CONSTRAINTS_DIR=$(CURDIR)/constraints FLOW_DIR=$(CURDIR)/flow
 
 eco: $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(ECO_ENV) ECO_INPUT=$(RESULTS)/6_final.odb ECO_RENAMED=$(ECO_RENAMED) ECO_RC_SCALE=$(RC_slow) \
+	$(ECO_ENV) ECO_INPUT=$(RESULTS)/6_final.odb ECO_RENAMED=$(ECO_RENAMED) ECO_RC_SCALE=$(ECO_RC_slow) \
 	  ECO_SPEF_OUTPUT=$(ECO_RESULTS)/6_0_slow.spef $(OPENROAD) flow/eco_extract.tcl > $(ECO_REPORTS)/extract_slow.log 2>&1
 	$(ECO_ENV) ECO_INPUT=$(ECO_RENAMED) ECO_RC_SCALE=$(RC_fast) \
 	  ECO_SPEF_OUTPUT=$(ECO_RESULTS)/6_0_fast.spef $(OPENROAD) flow/eco_extract.tcl > $(ECO_REPORTS)/extract_fast.log 2>&1

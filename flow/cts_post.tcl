@@ -111,6 +111,67 @@ foreach mux { u_smp_clock_mux.u_mux u_mom_clock_mux.u_mux } {
   $scan_pin connect $feed
   utl::info FLW 948 "$mux: scan_clk through two delay cells"
 }
+
+# CLOCK FANOUT
+# The tree builder can leave a level buffer with more loads than the kit's
+# fanout limit of 8 (clkbuf_0_mom_clock drove 16 leaves in the trial of
+# 5aa25a0). Its loads are split by position into groups of eight, each behind
+# a buffer of the same cell beside the group.
+foreach buffer [$block getInsts] {
+  if { ![string match clkbuf_* [$buffer getName]] } {
+    continue
+  }
+  set output ""
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set output [$iterm getNet]
+    }
+  }
+  if { $output eq "" || $output eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set group 0
+  for { set first 0 } { $first < [llength $loads] } { incr first 8 } {
+    set members [lrange $loads $first [expr { $first + 7 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr { $sum_x + [lindex $member 0] }]
+      set sum_y [expr { $sum_y + [lindex $member 1] }]
+    }
+    set name "[$buffer getName]_split_$group"
+    set inst [odb::dbInst_create $block [$buffer getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $output
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $net
+      }
+    }
+    $inst setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+    $inst setPlacementStatus PLACED
+    incr group
+  }
+  utl::info FLW 952 "[$buffer getName]: [llength $loads] loads split over $group buffers"
+}
 global_connect
 
 # PROPAGATED CLOCKS
