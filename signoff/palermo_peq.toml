@@ -61,9 +61,8 @@ from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_gate_fifo.writ
         "u_sample_fifo.u_write_exchange.request", "u_sample_fifo.u_write_exchange.acknowledge",
         "u_sample_fifo.u_read_exchange.request", "u_sample_fifo.u_read_exchange.acknowledge",
         "u_gate_fifo.u_write_exchange.request", "u_gate_fifo.u_write_exchange.acknowledge",
-        "u_gate_fifo.u_read_exchange.request", "u_gate_fifo.u_read_exchange.acknowledge",
-        "u_gate_fifo.write_binary[4]"]
-reason = "Gray pointers and the reset exchange handshake, each through a two-flop peq_sync. Synthesis merges the top Gray bit of the gate FIFO's write pointer with the top bit of its binary count, so that flop keeps the binary name"
+        "u_gate_fifo.u_read_exchange.request", "u_gate_fifo.u_read_exchange.acknowledge"]
+reason = "Gray pointers and the reset exchange handshake, each through a two-flop peq_sync"
 
 [[crossing]]
 scheme = "qualified"
