@@ -390,6 +390,7 @@ module peq_lms_solver #(
   logic [3:0]            pipe_valid;
   logic [1:0]            pipe_mode [4];
   logic [GROUP_BITS-1:0] pipe_group [4];
+  logic [PASS-1:0]       pipe_select;      // one-hot copy of pipe_group[2] for the tap fetch
   logic                  result_valid;
   logic [1:0]            result_mode;
   logic [GROUP_BITS-1:0] result_group;
@@ -416,6 +417,7 @@ module peq_lms_solver #(
         pipe_mode[stage] <= MODE_FILTER;
         pipe_group[stage] <= '0;
       end
+      pipe_select <= PASS'(1);
     end else begin
       pipe_valid <= {pipe_valid[2:0], update_issue | rotate_issue | tap_issue};
       pipe_mode[0] <= issue_mode;
@@ -424,6 +426,7 @@ module peq_lms_solver #(
         pipe_mode[stage] <= pipe_mode[stage-1];
         pipe_group[stage] <= pipe_group[stage-1];
       end
+      pipe_select <= PASS'(1) << pipe_group[1];
     end
   end
 
@@ -532,8 +535,8 @@ module peq_lms_solver #(
     always_comb begin
       weight_fetched = '0;
       for (int group = 0; group < PASS; group++) begin
-        if (pipe_group[2] == GROUP_BITS'(group) && group * LANES + lane < 16) begin
-          weight_fetched = weight[group*LANES+lane];
+        if (group * LANES + lane < 16) begin
+          weight_fetched |= {48{pipe_select[group]}} & weight[group*LANES+lane];
         end
       end
     end
@@ -970,9 +973,13 @@ module peq_lms_solver #(
   update_origin: assert property (@(posedge clk) disable iff (in_reset)
     !(weight_write && result_mode == MODE_UPDATE) || $past(update_issue, 5));
 
-  // The operand select reads the one-hot copy, which follows the count.
+  // The operand select and the tap fetch read one-hot copies, which follow
+  // the count and the pipeline.
   slot_select_onehot: assert property (@(posedge clk) disable iff (in_reset)
     slot_select == PASS'(1) << slot_group);
+
+  pipe_select_onehot: assert property (@(posedge clk) disable iff (in_reset)
+    pipe_select == PASS'(1) << pipe_group[2]);
 
   // A filter pass never reads a tap group whose update is still in flight.
   filter_after_update: assert property (@(posedge clk) disable iff (in_reset)
