@@ -196,7 +196,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	status=0; \
-	signoff run signoff/palermo_peq.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/palermo_peq.toml -j $(NUM_CORES) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(ECO_RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \

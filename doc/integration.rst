@@ -11,11 +11,12 @@ Views
 -----
 
 ``make views`` runs the flow to its finish stage and then the flow's
-abstract step. The files are written to
-``build/flow/results/ihp-sg13g2/palermo_peq/base``. Run full-2 reached the
-finish stage and the ECO stage, so its GDS, netlist and SPEF exist, and the
-sign-off command read that GDS for DRC and LVS. The abstract step, which
-writes the LEF and Liberty, has not been run.
+abstract step, in ``build/flow/results/ihp-sg13g2/palermo_peq/base``. The
+ECO stage (``make eco``) writes the final database as the flow variant
+``eco``, whose ``6_final`` GDS, netlist and SPEF are the hand-off views. Run
+full-3 built them, and the sign-off command read that GDS for DRC and LVS.
+The abstract step, which writes the LEF and Liberty, has not been run on
+the ``eco`` variant.
 
 .. list-table::
    :header-rows: 1
@@ -25,13 +26,14 @@ writes the LEF and Liberty, has not been run.
      - state
    * - GDS
      - ``6_final.gds``, with the kit RAMs merged
-     - built by ``make views``
+     - ``eco`` variant, built by ``make eco``
    * - netlist
      - ``6_final.v``
-     - built by ``make views``
+     - ``eco`` variant, built by ``make eco``
    * - SPEF
-     - ``6_final.spef``, extracted by OpenRCX in the finish stage
-     - built by ``make views``
+     - ``6_final.spef`` (nominal), ``6_final_slow.spef`` and ``6_final_fast.spef``
+       (1.11 and 0.89 times nominal RC), extracted by OpenRCX
+     - ``eco`` variant, built by ``make eco``
    * - LEF
      - ``palermo_peq.lef``
      - built as a rectangle, not the L (open)

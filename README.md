@@ -17,7 +17,7 @@ shift. The outline is an L around the DDC's notch.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed block of run full-2: the four line RAMs in two facing rows along
+The routed block of run full-3: the four line RAMs in two facing rows along
 the bottom with their channel between them, the burst and tap RAMs on the top
 edge, the logic in the upper arm and the column under the notch, and the
 notch at the upper right kept free for the DDC.
@@ -25,38 +25,50 @@ notch at the upper right kept free for the DDC.
 Status
 ------
 
-The design is **not signed off**. The latest full pass, run full-2
-(RTL and flow of commit `ee18ea5`, sign-off configuration of commit
-`6462b6b`, ECO stage of commit `60535a5`), routed clean (no DRC marker from the router, no antenna
-fault, LVS clean) and passed the bench, coverage, mutants, equivalence,
-gate-level simulation, crossings and hold at every corner and mode. Sign-off
-still fails on setup at the slow corner, reset recovery, static IR drop
-(3.67% and 4.19% against 3%), a few slew and capacitance limits, one
-clock-pin slew, and the `bench_pulse_cycles` goal that one lane cannot
-meet. Every miss stands in `signoff/pending` with its
-figure. Records of the runs are in `runs/`, with the table in
-`runs/runs.csv`.
+The design is **not signed off**. Run full-3 is one `make signoff` from a
+clean checkout of commit `76023ce` (flow, ECO stage, sign-off in both modes
+at every corner, own checks). Slack, electrical and crossings failed in it,
+so it cannot be signed off. It routed clean
+(LVS clean, no router violation or antenna fault; the sign-off DRC had not
+finished when this was written, and full-2's was clean) and passed the bench, coverage,
+mutants, equivalence, gate-level simulation, structure, recovery and hold at
+every corner and mode. Sign-off still fails on setup at the slow corner
+(-0.028 ns on 2 endpoints), one clock buffer's fanout, one RAM output's
+capacitance, clock-pin slew at the typical corner, static IR drop, the
+crossing list, and the `bench_pulse_cycles` goal that one lane cannot meet.
+Every miss stands in `signoff/pending` with its figure, and `runs/full-3.rst`
+has the record.
+
+Commits after `76023ce` carry fixes for some of these that no full run has
+built yet: the crossing list (`signoff --only crossings` on the full-3
+database passes), the split of clock nets over eight loads, a 1.15 RC margin
+in the ECO round and a one-hot tap fetch in the solver.
 
 Closed:
 
 - specification, reference model, RTL, testbench and constraints for both modes
 - full-size synthesis, the L floorplan, scan chains, clock trees, routing, fill and GDS
-- placed clk_core WNS within 0.42 ns of the period (-0.044 ns, full-2)
-- hold-fixing cells under 10% of standard-cell area at every corner and mode
-- typical-corner hold, scan shift simulation, four-state simulation, floorplan rules
+- placed clk_core WNS within 0.42 ns of the period (-0.063 ns, full-3)
+- reset recovery at every corner (full-3)
+- hold at every corner and mode, and hold-fixing cells under 10% of standard-cell area
+- typical-corner hold, four-state simulation, floorplan rules
+- `make signoff` end to end in one command from a clean checkout (full-3)
 - coverage and mutants in CI
 
 Open:
 
-- setup (-0.881 ns) and recovery (-0.173 ns) at the slow corner with maximum RC
-- slew and capacitance on 27 and 6 pins, clock-pin slew at the typical corner
-- static IR drop of 3.67% (VSS) and 4.19% (VDD), worst at the line RAMs' own supply pins
-- clk_core insertion (2.943 ns) and scan_clk insertion (3.414 ns) above 2.7 ns
+- setup at the slow corner, -0.028 ns (the solver's tap fetch)
+- fanout of `clkbuf_0_mom_clock` (16 against 8) and the capacitance of one RAM output (64.16 fF against 64)
+- clock-pin slew at the typical corner (205.8 ps against 150 ps, 6 pins beside the line RAMs)
+- static IR drop of 4.24% (VSS) and 5.24% (VDD), worst just above line RAM0
+- clock skew (0.687 ns) and insertion (3.044 ns clk_core, 3.416 ns scan_clk) at the slow corner
+- the scan shift simulation, which stopped at its 300 s time-out on the
+  full-3 database while the sign-off DRC ran beside it (full-2: pass)
 - `bench_pulse_cycles` above 48,000 at one lane (see below)
-- the ECO stage's timing repair, which stopped on both routed databases
+- five surviving mutants (15, 16, 21, 92, 109): three change nothing at the
+  ports, and two show only with `clk_core` stopped, which the interface does
+  not describe
 - hand-off LEF with the L footprint, Liberty per mode, exported SDC
-- `make signoff` has not yet run end to end in one command: full-2 ran its
-  stages one after another from clean checkouts of the commits named above
 
 The locked limits set `cells = 62000`, twice the requirements' estimate of
 about 31,000 cells. The lane count was chosen against 31,000, and this is
@@ -66,8 +78,15 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit `3d50481`. Later RTL changes need a reason from
-a report, a review or a failing test (the setup misses above are one). At
-that commit and `LANES` = 1:
+a report, a review or a failing test. Two have been made since:
+
+| commit | change | reason |
+|---|---|---|
+| `0629fb7` | one-hot copy of the solver's slot count for the operand select | full-2 setup, -0.881 ns from `slot_group` to `mac_operand_a` |
+| `4009a38` | one-hot copy of `pipe_group[2]` for the solver's tap fetch | full-3 setup, -0.028 ns from `pipe_group` to `weight_current` |
+
+The first raised the synthesized count to 46,013 cells. At the freeze commit
+and `LANES` = 1:
 
 | figure | value |
 |---|---|
@@ -89,31 +108,32 @@ workload at a 400 us PRT overloads the array and the pulse latency figure is
 Targets and results
 -------------------
 
-Figures are from run full-2 (commit `ee18ea5`, sign-off configuration of
-`6462b6b`, ECO stage of `60535a5`) unless the row says otherwise. Sign-off figures come from the `signoff`
-command, own figures from the scripts named.
+Figures are from run full-3 (one `make signoff` at commit `76023ce`) unless
+the row says otherwise. Sign-off figures come from the `signoff` command, own
+figures from the scripts named, which read the ECO database with SPEF at
+1.11 (slow), 1.0 (typical) and 0.89 (fast) times nominal RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | clk_core period | 8.333 ns | 8.333 ns | constraints |
-| setup, slow corner, func | >= 0 | -0.881 ns (31 endpoints) | sign-off slack |
-| recovery, slow corner | >= 0 | -0.173 ns (9 endpoints) | sign-off slack |
-| hold, slow, typical, fast, both modes | >= 0 | met | sign-off slack |
-| typical-corner hold | >= 0 | 0.097 ns (func and shift) | scripts/typical_hold.tcl |
+| setup, slow corner, func | >= 0 | -0.028 ns (2 endpoints) | sign-off slack |
+| recovery, slow corner | >= 0 | met | sign-off slack |
+| hold, slow, typical, fast, both modes | >= 0 | met (fast hold 0.084 ns in the ECO round) | sign-off slack |
+| typical-corner hold | >= 0 | 0.158 ns func, 0.209 ns shift | scripts/typical_hold.tcl |
 | setup uncertainty, hold uncertainty | 3% of period, 50 ps | as constrained | sign-off sdc (pass) |
-| skew per clock, shift included | < 0.6 ns | 0.590 ns (clk_core, scan_clk, slow) | scripts/clock_report.tcl |
-| insertion per clock | < 2.7 ns | 2.943 ns clk_core, 3.414 ns scan_clk (slow) | scripts/clock_report.tcl |
-| hold-fixing cells, all corners and modes | < 10% of cell area | 2.72% (1,388 cells, 22,666 um²) | scripts/hold_area.tcl |
-| starting utilization | 52% | 51.84% of the L core | flow/floorplan_size.tcl |
-| static IR drop per rail | < 3% | 3.67% VSS, 4.19% VDD | sign-off ir |
-| placed clk_core WNS | >= -0.42 ns | -0.044 ns | scripts/placed_report.tcl |
-| cells after synthesis | about 31,000 | 45,958 at LANES = 1 | runs/lanes.rst, commit 3d50481 |
-| bench_pulse_cycles | <= 48,000 | 111,921 (one lane) | sign-off bench, commit d72894f |
+| skew per clock, shift included | < 0.6 ns | 0.687 ns clk_core and scan_clk (slow), 0.482 (typical), 0.380 (fast) | scripts/clock_report.tcl |
+| insertion per clock | < 2.7 ns | 3.044 ns clk_core, 3.416 ns scan_clk (slow) | scripts/clock_report.tcl |
+| hold-fixing cells, all corners and modes | < 10% of cell area | 2.73% (1,400 cells, 22,843 um²) | scripts/hold_area.tcl |
+| starting utilization | 52% | 51.92% of the L core | scripts/check_floorplan.tcl |
+| static IR drop per rail | < 3% | 4.24% VSS, 5.24% VDD | sign-off ir |
+| placed clk_core WNS | >= -0.42 ns | -0.063 ns | scripts/placed_report.tcl (trial of 5aa25a0, same flow) |
+| cells after synthesis | about 31,000 | 46,013 at LANES = 1 | synthesis report |
+| bench_pulse_cycles | <= 48,000 | 111,921 (one lane) | sign-off bench |
 | coverage, lines and branches | >= 90% | 100%, 99.66% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants |
-| DRC, LVS | clean | clean (KLayout deck, 4,882 s), clean | sign-off drc, lvs |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| DRC, LVS | clean | DRC not finished at this commit (full-2: clean), LVS clean | sign-off drc, lvs |
 | routing and antennas | clean | clean | sign-off routing, antenna |
-| scan chains | 8, domain-pure | 342, 66, 999 x 4, 998 x 2 | tests/scan_shift, scripts/check_floorplan.tcl |
+| scan chains | 8, domain-pure | 342, 66, 1,002 x 2, 1,001 x 4 (shift simulation timed out) | tests/scan_shift, scripts/check_floorplan.tcl |
 
 Building and testing
 --------------------
@@ -131,8 +151,9 @@ From a clean clone it took 8 to 12 minutes on 4 cores.
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
 the full sign-off and the project's own checks (floorplan rules,
 utilization, hold-fixing area, typical hold, skew and insertion, scan shift
-and four-state simulations). It takes about two and a half hours, most of it
-in the sign-off DRC.
+and four-state simulations). In run full-3 at 8 threads the flow took 78 minutes
+and the ECO stage 40, and the sign-off command had run for over 100 minutes,
+most of it in DRC, when this README was written.
 
 Tools that the project needs, where they are installed on the build machine:
 
