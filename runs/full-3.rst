@@ -118,7 +118,7 @@ electrical   27 slew, 6 capacitance (slow)       1 fanout (clock), 1 capacitance
 clock slew   208.1 ps at typical, 1 pin          205.8 ps at typical, 6 pins
 crossings    passed                              1 entry matches nothing
 ir           3.67% VSS, 4.19% VDD                4.24% VSS, 5.24% VDD
-drc          passed (4,882 s)                    not finished after 100 minutes
+drc          passed (4,882 s)                    not finished (one group over 2.5 h)
 lvs, routing passed                              passed
 ============ =================================== ===================================
 
@@ -154,9 +154,7 @@ floorplan rules                 pass               pass
 The scan shift and four-state figures come from runs of the two scripts on
 the full-3 ECO database beside the sign-off DRC, before ``make signoff``
 reached them. The scan shift bench stopped at its 300 s time-out there,
-which counts as a failure. The flow took 78 minutes, the ECO stage 40, and
-the sign-off command had run for over 100 minutes, most of it in DRC, when
-this record was written.
+which counts as a failure. The flow took 78 minutes and the ECO stage 40.
 
 full-2's slow figures were read with nominal RC, full-3's with 1.11 times
 nominal, which accounts for part of the rise in skew and insertion.
@@ -182,5 +180,13 @@ Diagnosis and next steps
   halo just above line RAM0, so the RAM grid is not what limits it. The
   supplies meet the cells only through via stacks from TopMetal1 to the
   Metal1 rails, which is the next place to look.
+
+The sign-off DRC did not finish. All rule groups but one ended by 04:19,
+and the remaining group (``extra4``) had run for over 2.5 hours on one core
+when the session ended and took the run with it, so ``make signoff`` never
+printed its verdict and never reached its own checks. full-2's whole DRC
+took 81 minutes. The verdict cannot be SIGNOFF PASS, because slack,
+electrical and crossings failed, and the DRC is to be run again on its own
+(``signoff run --only drc``) to learn whether the denser RAM grid slowed it.
 
 Not run: the hand-off LEF with the L footprint and Liberty views per mode.

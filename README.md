@@ -69,6 +69,9 @@ Open:
   ports, and two show only with `clk_core` stopped, which the interface does
   not describe
 - hand-off LEF with the L footprint, Liberty per mode, exported SDC
+- the sign-off DRC of full-3, which did not finish: one of its rule groups
+  was still running after 2.5 hours when the session ended, where full-2's
+  whole DRC took 81 minutes, so the own checks after it did not run either
 
 The locked limits set `cells = 62000`, twice the requirements' estimate of
 about 31,000 cells. The lane count was chosen against 31,000, and this is
@@ -152,8 +155,8 @@ From a clean clone it took 8 to 12 minutes on 4 cores.
 the full sign-off and the project's own checks (floorplan rules,
 utilization, hold-fixing area, typical hold, skew and insertion, scan shift
 and four-state simulations). In run full-3 at 8 threads the flow took 78 minutes
-and the ECO stage 40, and the sign-off command had run for over 100 minutes,
-most of it in DRC, when this README was written.
+and the ECO stage 40. The sign-off command ran for almost three hours
+without finishing, one DRC rule group alone for over 2.5 hours.
 
 Tools that the project needs, where they are installed on the build machine:
 
