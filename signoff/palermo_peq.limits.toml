@@ -56,6 +56,18 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# THROUGHPUT
+# The lane count is 1, the accepted value nearest the cell estimate, and one
+# lane is rated for a PRF of 2 kHz. The workload runs at that rate's 500 us
+# PRT, and a pulse's line must leave within one PRT of its first burst word:
+# 60,000 cycles of clk_core.
 [[goal]]
 figure = "bench_pulse_cycles"
-max = 48000
+max = 60000
+
+# OUTLINE
+# The L at 52% starting utilization of the frozen netlist: a box of about
+# 2,220 x 1,480 um with the DDC's notch in its upper right corner.
+[[goal]]
+figure = "die_area_um2"
+max = 3300000
