@@ -329,15 +329,15 @@ module peq_lms_solver #(
   // TAP WRITES
 
   logic [2:0]  word_count;
+  logic [7:0]  word_select;      // one-hot copy of word_count for the tap word select
   logic [63:0] tap_word;
 
   always_comb begin
     tap_word = '0;
     for (int word = 0; word < 8; word++) begin
-      if (word_count == 3'(word)) begin
-        tap_word = {round_tap(weight[2*word+1][47:31]), round_tap(weight[2*word+1][23:7]),
-                    round_tap(weight[2*word][47:31]), round_tap(weight[2*word][23:7])};
-      end
+      tap_word |= {64{word_select[word]}}
+                  & {round_tap(weight[2*word+1][47:31]), round_tap(weight[2*word+1][23:7]),
+                     round_tap(weight[2*word][47:31]), round_tap(weight[2*word][23:7])};
     end
   end
 
@@ -788,6 +788,7 @@ module peq_lms_solver #(
       seed_request <= '0;
       seed_count <= '0;
       word_count <= '0;
+      word_select <= 8'd1;
     end else begin
       state <= state_next;
       in_rotate_read <= state_next == ROTATE_READ;
@@ -807,6 +808,7 @@ module peq_lms_solver #(
             seed_request <= '0;
             seed_count <= '0;
             word_count <= '0;
+            word_select <= 8'd1;
           end
         end
 
@@ -847,6 +849,7 @@ module peq_lms_solver #(
         SOLVED_WRITE, ROTATED_WRITE: begin
           if (tap_gnt) begin
             word_count <= word_count + 3'd1;
+            word_select <= {word_select[6:0], word_select[7]};
           end
         end
 
@@ -973,13 +976,16 @@ module peq_lms_solver #(
   update_origin: assert property (@(posedge clk) disable iff (in_reset)
     !(weight_write && result_mode == MODE_UPDATE) || $past(update_issue, 5));
 
-  // The operand select and the tap fetch read one-hot copies, which follow
-  // the count and the pipeline.
+  // The operand select, the tap fetch and the tap word select read one-hot
+  // copies, which follow their counts and the pipeline.
   slot_select_onehot: assert property (@(posedge clk) disable iff (in_reset)
     slot_select == PASS'(1) << slot_group);
 
   pipe_select_onehot: assert property (@(posedge clk) disable iff (in_reset)
     pipe_select == PASS'(1) << pipe_group[2]);
+
+  word_select_onehot: assert property (@(posedge clk) disable iff (in_reset)
+    word_select == 8'(1) << word_count);
 
   // A filter pass never reads a tap group whose update is still in flight.
   filter_after_update: assert property (@(posedge clk) disable iff (in_reset)
