@@ -42,30 +42,18 @@ foreach inst [$block getInsts] {
 set placed_area [expr { $cell_area + $tie_extra + $scan_extra + $macro_area }]
 
 # L CORE
-# Solve (1.5 H - 2 mx)(H - 2 my) - notch = area / utilization for the box height H,
-# then round the box up to whole rows and sites until the target holds.
+# The box and the notch are the frozen figures of flow/outline.tcl. The netlist
+# must still fill the L core to 52% within half a point.
 set site [core_site]
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set margin_x [expr { 21 * $site_width }]
 set margin_y [expr { 3 * $row_height }]
-set target [expr { $placed_area / ($::env(CORE_UTIL_TARGET) / 100.0) }]
-
-set a [expr { $::outline_aspect * (1.0 - $::notch_width_share * $::notch_height_share) }]
-set b [expr { -(2.0 * $margin_y * $::outline_aspect + 2.0 * $margin_x) }]
-set c [expr { 4.0 * $margin_x * $margin_y - $target }]
-set height [expr { (-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) }]
-set height [expr { ceil($height / $row_height) * $row_height }]
-while { 1 } {
-  set width [expr { ceil($::outline_aspect * $height / $site_width) * $site_width }]
-  lassign [notch_corner $width $height $site_width $row_height] notch_x notch_y
-  set core_area [expr { ($width - 2 * $margin_x) * ($height - 2 * $margin_y) \
-    - ($width - $notch_x) * ($height - $notch_y) }]
-  if { $placed_area / $core_area <= $::env(CORE_UTIL_TARGET) / 100.0 } {
-    break
-  }
-  set height [expr { $height + $row_height }]
-}
+set width $::box_width
+set height $::box_height
+set core_area [expr { ($width - 2 * $margin_x) * ($height - 2 * $margin_y) \
+  - ($width - $::notch_x) * ($height - $::notch_y) }]
+set utilization [expr { 100.0 * $placed_area / $core_area }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
@@ -74,5 +62,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 puts [format "Floorplan size: cells %.0f um2 (ABC buffers %.0f left out), ties %.0f, scan %.0f, macros %.0f" \
   $cell_area $buffer_area $tie_extra $scan_extra $macro_area]
 puts [format "Floorplan size: box %.2f x %.2f um, notch %.2f x %.2f um, L core %.0f um2, utilization %.2f%%" \
-  $width $height [expr { $width - $notch_x }] [expr { $height - $notch_y }] $core_area \
-  [expr { 100.0 * $placed_area / $core_area }]]
+  $width $height [expr { $width - $::notch_x }] [expr { $height - $::notch_y }] $core_area $utilization]
+if { abs($utilization - $::env(CORE_UTIL_TARGET)) > 0.5 } {
+  utl::error FLW 998 [format "The netlist fills %.2f%% of the frozen L core, outside %s%% +/- 0.5" \
+    $utilization $::env(CORE_UTIL_TARGET)]
+}

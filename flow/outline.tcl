@@ -1,16 +1,12 @@
 # L OUTLINE
-# The box is 1.5 times as wide as it is tall. The notch, kept free for the
-# neighbouring block, takes the upper-right 35% of its width and 45% of its height.
-set ::outline_aspect      1.5
-set ::notch_width_share   0.35
-set ::notch_height_share  0.45
-
-# Lower-left corner of the notch in microns, on the site and row grid
-proc notch_corner { width height site_width row_height } {
-  set x [expr { round($width * (1.0 - $::notch_width_share) / $site_width) * $site_width }]
-  set y [expr { round($height * (1.0 - $::notch_height_share) / $row_height) * $row_height }]
-  return [list $x $y]
-}
+# The outline is frozen. doc/plan.rst derives it at 52% starting utilization
+# from the netlist of commit 14d3002: a box 1.5 times as wide as it is tall,
+# with the notch, kept free for the neighbouring block, in the upper-right 35%
+# of its width and 45% of its height, on the site and row grid.
+set ::box_width    2222.88
+set ::box_height   1481.76
+set ::notch_x      1444.80
+set ::notch_y      816.48
 
 proc core_site { } {
   foreach lib [[ord::get_db] getLibs] {
@@ -22,15 +18,12 @@ proc core_site { } {
   utl::error FLW 900 "Site $::env(PLACE_SITE) not found"
 }
 
-# Notch of the loaded block in DBU, from its die and the core site
+# Notch of the loaded block in DBU
 proc notch_box { } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set site [core_site]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [notch_corner [expr { double([$die dx]) / $dbu }] [expr { double([$die dy]) / $dbu }] \
-    [expr { double([$site getWidth]) / $dbu }] [expr { double([$site getHeight]) / $dbu }]] x y
-  return [list [expr { round($x * $dbu) + [$die xMin] }] [expr { round($y * $dbu) + [$die yMin] }] \
+  return [list [expr { round($::notch_x * $dbu) + [$die xMin] }] [expr { round($::notch_y * $dbu) + [$die yMin] }] \
     [$die xMax] [$die yMax]]
 }
 

@@ -50,8 +50,8 @@ rule scan_chain_count [expr { $::env(SCAN_CHAINS) == 8 }] "$::env(SCAN_CHAINS) c
 set floorplan [read_block $::env(FLOORPLAN_ODB)]
 set target $::env(CORE_UTIL_TARGET)
 set start [utilization_pct $floorplan]
-rule floorplan_utilization [expr { $start <= $target && $start >= $target - 0.5 }] \
-  [format "%.2f%% of the L core at the floorplan, target %s%%" $start $target]
+rule floorplan_utilization [expr { abs($start - $target) <= 0.5 }] \
+  [format "%.2f%% of the L core at the floorplan, target %s%% +/- 0.5" $start $target]
 
 set block [read_block $::env(PLACED_ODB)]
 set tech [[[$block getDataBase] getTech] getName]
@@ -67,6 +67,21 @@ set width [$die dx]
 set height [$die dy]
 rule outline_aspect [near [expr { double($width) / $height }] 1.5 0.005] \
   [format "box %.2f x %.2f um" [um $block $width] [um $block $height]]
+
+# The flow's frozen box and notch corner, in flow/outline.tcl
+set frozen [open [file join [file dirname [info script]] .. flow outline.tcl]]
+set outline [read $frozen]
+close $frozen
+foreach name { box_width box_height notch_x notch_y } {
+  if { ![regexp "set ::$name +(\[0-9.\]+)" $outline -> value] } {
+    error "flow/outline.tcl sets no $name"
+  }
+  set frozen_$name [expr { round($value * $dbu) }]
+}
+rule outline_frozen [expr { $width == $frozen_box_width && $height == $frozen_box_height \
+  && [lindex [notch_blockage $block] 0] + ([$die xMax] - [$core xMax]) == [$die xMin] + $frozen_notch_x \
+  && [lindex [notch_blockage $block] 1] + ([$die yMax] - [$core yMax]) == [$die yMin] + $frozen_notch_y }] \
+  [format "box %.2f x %.2f um and notch corner against flow/outline.tcl" [um $block $width] [um $block $height]]
 
 set notch_x [expr { [$die xMin] + round(0.65 * $width) }]
 set notch_y [expr { [$die yMin] + round(0.55 * $height) }]
