@@ -10,3 +10,4 @@ full-3,76023ce,GDS ECO and sign-off,-0.028 (sign-off slow),-0.056,met,0,drc not 
 clock-1,838a784 and the clock changes after it,clock tree (full-3 placement),,,,,,,runs/clock-1.rst
 full-4,838a784,GDS ECO and sign-off (make signoff end to end),-0.229 (sign-off slow),-0.447,met,0,0,841096,runs/full-4.rst
 full-5,14d3002,GDS ECO and sign-off (make signoff end to end),-0.105 (sign-off slow),-0.144,met,0,0,833626,runs/full-5.rst
+full-5b,d02ab23 ECO on full-5's routed database,ECO stage (no sign-off),+0.136 (eco_check slow 1.11 RC),,,,,,runs/full-5b.rst
