@@ -79,6 +79,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +prt_us=400",
       "+test=resets",
       "+test=resets_step",
       "+test=seeds",
@@ -88,8 +89,7 @@
       "+test=registers",
       "+test=backpressure",
       "+test=short",
-      "+test=resets +seed=2",
-      "+test=backpressure +seed=2"
+      "+test=resets,backpressure +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -245,7 +245,7 @@ def lanes_of(passes):
 
 
 class Case:
-    def __init__(self, name, summary, passes=(6, 8, 16)):
+    def __init__(self, name, summary, passes=(6, 8, 16), seed_name=None):
         self.name = name
         self.summary = summary
         self.passes = passes
@@ -254,7 +254,7 @@ class Case:
         self.entries = []
         self.pending_gap = 0
         self.clock = 0
-        self.rng = random.Random(zlib.crc32(name.encode()))
+        self.rng = random.Random(zlib.crc32((seed_name or name).encode()))
         self.scene = None
         self.notes = []
 
@@ -733,18 +733,22 @@ class Playback:
 SMALL_PRT = 6000  # clk_smp cycles, 150 us
 
 
-def workload(name, passes, pulses):
-    case = Case(name, f"Sustained traffic at a 400 us PRT: {pulses} pulses with full 64-word bursts and "
+# clk_smp cycles of each PRT that the workload cases run at
+PRT_SMP = {500: 20000, 400: 16000}
+
+
+def workload(name, passes, pulses, prt_us, seed_name=None):
+    case = Case(name, f"Sustained traffic at a {prt_us} us PRT: {pulses} pulses with full 64-word bursts and "
                 "2,048-gate lines, 12 epochs and gate_ready high, ID and PULSES read between pulses and "
-                "DROPPED at the end.", passes=passes)
+                "DROPPED at the end.", passes=passes, seed_name=seed_name)
     case.setup(epochs=12, gates=2048)
-    prt = 16000
+    prt = PRT_SMP[prt_us]
     first = case.clock + 200
     for index in range(pulses):
         case.wait_until(first + index * prt)
         case.pulse(echoes=2048)
         if index < pulses - 1:
-            case.wait_until(first + index * prt + 15200)
+            case.wait_until(first + index * prt + prt - 800)
             case.read(peq.REG_ID)
             case.read(peq.REG_PULSES)
     case.idle(2000)
@@ -760,16 +764,24 @@ BUDGET_OVERHEADS = {False: OVERHEADS[False],
 
 
 def case_workload_one_lane():
-    case = workload("workload_lanes_1", (16,), 8)
+    case = workload("workload_500us_lanes_1", (16,), 6, 500)
     case.overheads = BUDGET_OVERHEADS
-    case.note("One lane keeps the array busy for about 57,600 cycles a pulse against a PRT of about "
+    case.note("The rated PRF of one lane, 2 kHz: the array is busy for about 57,600 cycles a pulse against "
+              "a PRT of about 60,000, so no backlog builds up and no pulse is dropped.")
+    return case
+
+
+def case_overload_one_lane():
+    case = workload("workload_400us_lanes_1", (16,), 8, 400, seed_name="workload_lanes_1")
+    case.overheads = BUDGET_OVERHEADS
+    case.note("Overload: one lane keeps the array busy for about 57,600 cycles a pulse against a PRT of about "
               "48,000, so the backlog grows by about 9,600 cycles a pulse until a burst finds its line "
               "buffer still owned.")
     return case
 
 
 def case_workload_more_lanes():
-    return workload("workload_lanes_2_3", (6, 8), 7)
+    return workload("workload_400us_lanes_2_3", (6, 8), 7, 400, seed_name="workload_lanes_2_3")
 
 
 def case_resets_a():
@@ -1224,7 +1236,7 @@ def case_short():
     return case
 
 
-CASES = [case_workload_one_lane, case_workload_more_lanes, case_resets_a, case_resets_b, case_resets_c,
+CASES = [case_workload_one_lane, case_overload_one_lane, case_workload_more_lanes, case_resets_a, case_resets_b, case_resets_c,
          case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
          lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short]
 

@@ -10,6 +10,7 @@ module palermo_peq_tb;
 
   localparam logic [11:0] SINCE_FLAGS = 12'hFD2;   // flags that collect events since the last header
   localparam logic [11:0] OUTPUT_LOST = 12'h100;
+  localparam logic [11:0] PULSE_DROPPED = 12'h002;
 
   // The DDC and moment processor clocks are detuned inside 1% of their nominal periods, so that
   // their phases against clk_core drift and every crossing sees every phase.
@@ -65,6 +66,7 @@ module palermo_peq_tb;
   real core_period = 8.333;
   int unsigned seed = 1;
   int lanes = 1;                        // the top's default LANES
+  int prt_us = 500;                     // PRT of the workload run
   real watchdog_ns = 3.0e6;
 
   initial begin
@@ -76,6 +78,8 @@ module palermo_peq_tb;
       seed = 1;
     if (!$value$plusargs("lanes=%d", lanes))
       lanes = 1;
+    if (!$value$plusargs("prt_us=%d", prt_us))
+      prt_us = 500;
   end
 
   // CLOCKS
@@ -317,6 +321,15 @@ module palermo_peq_tb;
   longint unsigned pulse_cycles_max = 0;
   int interval_checks = 0;
 
+  // pulse drops as the gate stream reports them, for the workload runs
+  int flagged_headers = 0;              // line headers with PULSE_DROPPED
+  int dropped_in_info = 0;              // sum of the line info dropped counts
+  int full_lines = 0;                   // lines of 2,048 gates after a 64-word burst
+  int dropped_replies = 0;              // replies to DROPPED reads
+  logic [15:0] dropped_reply = '0;      // data of the last of them
+  bit header_flagged;
+  bit packet_full_burst;
+
   int reply_count = 0;
   logic [7:0] reply_address [0:255];
   logic [15:0] reply_data [0:255];
@@ -341,6 +354,10 @@ module palermo_peq_tb;
     status_skip = 1'b0;
     output_lost_due = 1'b0;
     opens = 0;
+    flagged_headers = 0;
+    dropped_in_info = 0;
+    full_lines = 0;
+    dropped_replies = 0;
     for (index = 0; index < 256; index++)
       line_done[index] = 1'b0;
   endtask
@@ -363,8 +380,12 @@ module palermo_peq_tb;
     header_time = now;
     interval_line = (now - ready_low_time) > 2000.0;
     compare_packet = 1'b0;
+    header_flagged = (got_flags & PULSE_DROPPED) != 0;
+    packet_full_burst = 1'b0;
     if (monitor_mode != MON_CASE)
       return;
+    if (header_flagged)
+      flagged_headers++;
 
     carried_flags = '0;
     carried_dropped = 0;
@@ -412,6 +433,14 @@ module palermo_peq_tb;
     int dropped;
 
     packet_state = (gates_expected == 0) ? 0 : 2;
+    if (monitor_mode == MON_CASE) begin
+      // PULSE_DROPPED is set exactly when the line info counts a dropped pulse
+      dropped_in_info += int'(payload[31:24]);
+      if (header_flagged != (payload[31:24] != 8'd0) && !mom_skip)
+        fail($sformatf("case %s: pulse %0d has PULSE_DROPPED %0d with %0d pulses dropped in its line info",
+                       case_name, packet_pulse, header_flagged, payload[31:24]));
+      packet_full_burst = payload[7:1] == 7'd64;
+    end
     if (!compare_packet)
       return;
     expect_word = line_word[header_index + 1];
@@ -477,6 +506,9 @@ module palermo_peq_tb;
     if (monitor_mode != MON_CASE)
       return;
     case_lines++;
+    if (packet_full_burst && gates_seen == 2048)
+      full_lines++;
+    packet_full_burst = 1'b0;
     if (!interval_line && gates_seen > 1)
       lines_unspaced++;
     if (compare_packet) begin
@@ -510,6 +542,10 @@ module palermo_peq_tb;
       fail($sformatf("status reply %08h has nonzero bits 23:16", payload));
     if (monitor_mode != MON_CASE)
       return;
+    if (payload[31:24] == 8'h0B) begin
+      dropped_replies++;
+      dropped_reply = payload[15:0];
+    end
 
     if (status_index >= status_count) begin
       fail($sformatf("case %s: status reply %08h beyond the expected replies", case_name, payload));
@@ -1271,7 +1307,7 @@ module palermo_peq_tb;
     int traffic_edges;
     real reset_offset;
 
-    power_on();
+    start_test();
     monitor_mode = MON_STRUCT;
 
     // random start state
@@ -1313,7 +1349,7 @@ module palermo_peq_tb;
     real start;
     real increment;
 
-    power_on();
+    start_test();
     monitor_mode = MON_STRUCT;
     ready_mode = 0;
     settle(40);
@@ -1339,7 +1375,106 @@ module palermo_peq_tb;
       fail($sformatf("%0d line packets while stepping resets", lines_received));
   endtask
 
+  // WORKLOAD
+  // Sustained full pulses at a PRT of +prt_us (500 by default). The rated PRF is 2 kHz at one
+  // lane and 2.5 kHz at two and three: at the rated PRT no pulse may be dropped and the run
+  // prints the latency figure, and one lane at 400 us is an overload run that must drop pulses
+  // and flag each drop in the next line header.
+  task automatic run_workload();
+    int rated_us;
+    string name;
+    bit overload;
+
+    rated_us = (lanes == 1) ? 500 : 400;
+    if (prt_us == 500 && lanes == 1)
+      name = "workload_500us_lanes_1";
+    else if (prt_us == 400)
+      name = (lanes == 1) ? "workload_400us_lanes_1" : "workload_400us_lanes_2_3";
+    else begin
+      fail($sformatf("no workload case at a %0d us PRT for %0d lanes (500 us at one lane, 400 us at any)", prt_us, lanes));
+      finish_run();
+    end
+    overload = prt_us < rated_us;
+    if (overload)
+      $display("workload at a %0d us PRT, %0d lanes rated for %0d us: overload run", prt_us, lanes, rated_us);
+    else
+      $display("workload at a %0d us PRT, %0d lanes rated for %0d us: rated run", prt_us, lanes, rated_us);
+
+    start_test();
+    play_case(name);
+    $display("workload: %0d lines, %0d full, %0d bursts opened a pulse, %0d headers with PULSE_DROPPED, %0d dropped in line info, DROPPED reads %0d",
+             case_lines, full_lines, opens, flagged_headers, dropped_in_info, dropped_reply);
+    if (pulse_cycles_max == 0)
+      fail("no pulse latency measured");
+    if (lines_unspaced != 0 || interval_checks == 0)
+      fail($sformatf("gate spacing went unchecked on %0d workload lines", lines_unspaced));
+    if (dropped_replies != 1)
+      fail($sformatf("%0d replies to the DROPPED read, expected 1", dropped_replies));
+    if (int'(dropped_reply) != dropped_in_info)
+      fail($sformatf("DROPPED reads %0d, but the line info words count %0d dropped pulses", dropped_reply, dropped_in_info));
+    if (!overload) begin
+      if (full_lines < 6 || full_lines != case_lines || opens != case_lines)
+        fail($sformatf("%0d full lines of %0d lines from %0d pulses, expected at least 6 and all full", full_lines,
+                       case_lines, opens));
+      if (flagged_headers != 0 || dropped_in_info != 0 || dropped_reply != 0)
+        fail($sformatf("pulses dropped at the rated PRT: %0d headers with PULSE_DROPPED, DROPPED reads %0d",
+                       flagged_headers, dropped_reply));
+      $display("FIGURE pulse_cycles %0d", pulse_cycles_max);
+    end else begin
+      if (flagged_headers == 0 || dropped_in_info == 0 || dropped_reply == 0)
+        fail($sformatf("no pulse dropped in the overload run: %0d headers with PULSE_DROPPED, DROPPED reads %0d",
+                       flagged_headers, dropped_reply));
+      $display("workload overload: latency up to %0d cycles, no figure", pulse_cycles_max);
+    end
+  endtask
+
+  // One test, or several in one run when +test lists them with commas.
+  bit powered = 1'b0;
+
+  task automatic start_test();
+    if (!powered)
+      power_on();
+    else begin
+      all_resets();
+      settle(40);
+      core_fresh = 1'b1;
+    end
+    powered = 1'b1;
+  endtask
+
+  task automatic run_test(input string name);
+    $display("run %s, clk_core %0.3f ns, seed %0d", name, core_period, seed);
+    if (name == "workload") begin
+      run_workload();
+    end else if (name == "resets") begin
+      run_resets();
+    end else if (name == "resets_step") begin
+      run_resets_step();
+    end else if (name == "seeds") begin
+      start_test();
+      play_case("seeds");
+      play_case("seeds_after");
+    end else if (name == "short") begin
+      start_test();
+      check_line_before_next = 1'b1;
+      play_case("short");
+      check_line_before_next = 1'b0;
+    end else if (name == "overrun") begin
+      start_test();
+      play_case($sformatf("overrun_lanes_%0d", lanes));
+    end else if (name == "malformed" || name == "solver" || name == "registers" || name == "backpressure") begin
+      start_test();
+      play_case(name);
+    end else begin
+      fail({"unknown run ", name});
+    end
+  endtask
+
   initial begin
+    string tests [$];
+    int from;
+    int index;
+
     #0.2;
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     ready_state = ready_state ^ (seed * 32'h85EB_CA6B);
@@ -1347,40 +1482,18 @@ module palermo_peq_tb;
       random_state = 32'h1;
     if (ready_state == 0)
       ready_state = 32'h1;
-    if (test_name == "workload" || test_name == "overrun")
-      watchdog_ns = 4.0e6;
-    $display("run %s, clk_core %0.3f ns, seed %0d", test_name, core_period, seed);
-
-    if (test_name == "workload") begin
-      power_on();
-      play_case((lanes == 1) ? "workload_lanes_1" : "workload_lanes_2_3");
-      $display("FIGURE pulse_cycles %0d", pulse_cycles_max);
-      if (pulse_cycles_max == 0)
-        fail("no pulse latency measured");
-      if (lines_unspaced != 0 || interval_checks == 0)
-        fail($sformatf("gate spacing went unchecked on %0d workload lines", lines_unspaced));
-    end else if (test_name == "resets") begin
-      run_resets();
-    end else if (test_name == "resets_step") begin
-      run_resets_step();
-    end else if (test_name == "seeds") begin
-      power_on();
-      play_case("seeds");
-      play_case("seeds_after");
-    end else if (test_name == "short") begin
-      power_on();
-      check_line_before_next = 1'b1;
-      play_case("short");
-    end else if (test_name == "overrun") begin
-      power_on();
-      play_case($sformatf("overrun_lanes_%0d", lanes));
-    end else if (test_name == "malformed" || test_name == "solver" || test_name == "registers" ||
-                 test_name == "backpressure") begin
-      power_on();
-      play_case(test_name);
-    end else begin
-      fail({"unknown run ", test_name});
+    from = 0;
+    for (index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
     end
+    watchdog_ns = 0.0;
+    foreach (tests[index])
+      watchdog_ns += (tests[index] == "workload" || tests[index] == "overrun") ? 4.0e6 : 3.0e6;
+    foreach (tests[index])
+      run_test(tests[index]);
     finish_run();
   end
 

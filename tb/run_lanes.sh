@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-build=build/tb/lanes
+# LANES_BUILD moves the build folder, e.g. LANES_BUILD=build/tb_helper/lanes
+build=${LANES_BUILD:-build/tb/lanes}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
@@ -23,7 +24,12 @@ verdict() {
   awk '/^- (.*: Verilog \$finish|S i m u l a t i o n)/ { exit } NF { last = $0 } END { print last }' "$1"
 }
 
-# The sign-off bench runs the top's default of one lane, so this covers the other two.
+# The sign-off bench runs the top's default of one lane, so this covers the other two. Two and
+# three lanes are rated for 2.5 kHz, so every run gets +prt_us=400: the workload runs at that
+# PRT (the bench's default of 500 us is the one-lane rating), and the workload's 400 us entry,
+# the one-lane overload run, is then the same run and is not repeated.
+prt=+prt_us=400
+limit=48000
 failed=0
 for lanes in 2 3; do
   out=$build/lanes$lanes
@@ -40,10 +46,17 @@ for lanes in 2 3; do
       exit 1
     }
 
+  declare -A done_runs=()
   for run in "${runs[@]}"; do
+    key=$(echo $run $prt | tr ' ' '\n' | sort -u | tr '\n' ' ')
+    if [ -n "${done_runs[$key]:-}" ]; then
+      echo "LANES=$lanes $run: same as $(echo ${done_runs[$key]}) with $prt"
+      continue
+    fi
+    done_runs[$key]=$run
     name=$(echo "$run" | tr -d '+' | tr ' =' ',-')
     log=$out.$name.log
-    if timeout 300 "$out/tb" $run +lanes=$lanes +period_ns=8.333 > "$log" 2>&1 &&
+    if timeout 300 "$out/tb" $run $prt +lanes=$lanes +period_ns=8.333 > "$log" 2>&1 &&
        [ "$(verdict "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
       echo "LANES=$lanes $run: pass"
     else
@@ -51,13 +64,13 @@ for lanes in 2 3; do
       failed=1
     fi
 
-    # The specification holds the latency to 48,000 cycles at two lanes. One lane misses it,
-    # and that figure is judged by sign-off from the default bench.
+    # The specification holds the latency to 48,000 cycles at two and three lanes at a 400 us
+    # PRT. The one-lane figure, 60,000 at 500 us, is judged by sign-off from the default bench.
     figure=$(awk '/^FIGURE pulse_cycles/ { print $3 }' "$log")
     if [ -n "$figure" ]; then
       echo "LANES=$lanes $run: pulse_cycles $figure"
-      if [ "$lanes" = 2 ] && [ "$figure" -gt 48000 ]; then
-        echo "LANES=$lanes $run: FAIL, pulse_cycles $figure is above 48000"
+      if [ "$figure" -gt "$limit" ]; then
+        echo "LANES=$lanes $run: FAIL, pulse_cycles $figure is above $limit"
         failed=1
       fi
     elif [[ "$run" == *test=workload* ]]; then
