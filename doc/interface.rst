@@ -253,11 +253,28 @@ Throughput
 ~~~~~~~~~~
 
 With ``gate_ready`` high a line leaves at one gate every P ``clk_core``
-cycles (8 at two lanes), so at two lanes the time between two gates of a line
-at the port is 66.7 ns within one ``clk_mom`` cycle. The time from a pulse's
-first burst word at ``smp_data`` to the last gate of its line at
-``gate_data`` is at most 48,000 ``clk_core`` cycles at a 400 us PRT with full
-bursts and lines, 12 epochs and two lanes.
+cycles (16 at one lane, 8 at two, 6 at three), so at two lanes the time
+between two gates of a line at the port is 66.7 ns within one ``clk_mom``
+cycle.
+
+Each lane count is rated for a PRF. With full 64-word bursts, 2,048-gate
+lines, 12 epochs and ``gate_ready`` high, pulses at the rated PRF are all
+taken, none is dropped, and the time from a pulse's first burst word at
+``smp_data`` to the last gate of its line at ``gate_data`` stays within one
+PRT:
+
+===== ========= ======= ==================================
+LANES rated PRF PRT     latency limit, ``clk_core`` cycles
+===== ========= ======= ==================================
+1     2 kHz     500 us  60,000
+2     2.5 kHz   400 us  48,000
+3     2.5 kHz   400 us  48,000
+===== ========= ======= ==================================
+
+Above the rated PRF the MAC array falls behind. A burst that finds its
+window or line buffer still owned is dropped whole, ``DROPPED`` counts it and
+the next line header sets ``PULSE_DROPPED`` with the count in its line info
+word. One lane at a 400 us PRT is such a case.
 
 Shared resources
 ----------------

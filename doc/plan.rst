@@ -311,12 +311,59 @@ RTL and in the flow.
 One lane gives the array half the rate of two, so the area saved costs PRF:
 
 - The array is busy about 57,600 cycles a pulse, more than the 48,000 cycles
-  of a 400 us PRT. The highest sustained PRF is therefore 2 kHz.
+  of a 400 us PRT and less than the 60,000 of a 500 us PRT. One lane is
+  therefore rated for 2 kHz, and two and three lanes for 2.5 kHz.
 - The line takes 32,768 cycles after its last echo word, which arrives
-  25,344 cycles after the first burst word. ``pulse_cycles`` therefore
-  exceeds the interface's limit of 48,000 cycles at a 400 us PRT for every
-  EPOCHS value. That limit is stated for two lanes and is not met at one
-  lane. It is listed under Open items.
+  25,344 cycles after the first burst word, so at one lane the latency is
+  about 58,400 cycles for every EPOCHS value. That is inside the one-lane
+  limit of 60,000 cycles at 500 us, and could not meet 48,000 at 400 us.
+
+Rated PRF and latency limit, from the interface, with the figures we
+measured (full bursts and 2,048-gate lines, 12 epochs, ``gate_ready`` high):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - rated PRF
+     - PRT
+     - latency limit (cycles)
+     - measured ``pulse_cycles``
+     - pulses dropped
+   * - 1
+     - 2 kHz
+     - 500 us
+     - 60,000
+     - 58,389
+     - 0 of 6
+   * - 2
+     - 2.5 kHz
+     - 400 us
+     - 48,000
+     - 41,769
+     - 0 of 7
+   * - 3
+     - 2.5 kHz
+     - 400 us
+     - 48,000
+     - 37,673
+     - 0 of 7
+   * - 1, overload
+     - (2.5 kHz)
+     - 400 us
+     - none
+     - 111,921
+     - 1 of 8
+
+The one-lane rows are the bench's runs ``+test=workload`` and
+``+test=workload +prt_us=400`` in ``signoff run signoff/palermo_peq.toml -j 4
+--only lock,design,bench`` on the tree of commit baa63bc (bench passed,
+``bench_pulse_cycles`` = 58,389). The two- and three-lane rows are ``bash
+tb/run_lanes.sh`` on the same tree, which runs every bench run with
+``+prt_us=400``; both passed. The overload run must drop: its one dropped
+pulse sets ``PULSE_DROPPED`` on the next header with a count of 1 in the line
+info word, and ``DROPPED`` reads 1. Its latency is measured but is no figure,
+since one lane is not rated for 400 us.
 
 Cycle and latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,11 +781,6 @@ hop crosses between trees in shift.
 Open items
 ----------
 
-- At one lane ``pulse_cycles`` is about 58,400 cycles, against the
-  interface's limit of 48,000 at a 400 us PRT, for every EPOCHS value. The
-  interface also states that the EPOCHS bounds keep busy time inside a
-  400 us PRT at every lane count, which at one lane holds only for a 500 us
-  PRT.
 - The array overhead of about 250 cycles a pulse is an estimate.
 - Root delay on ``clk_smp`` and ``clk_mom`` for shift skew is not built into
   the flow, and the clock report that checks skew and insertion per clock
