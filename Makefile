@@ -53,8 +53,69 @@ route:
 final:
 	$(ORFS) finish
 
-views: final
-	$(ORFS) generate_abstract
+# VIEWS
+# The hand-off views of the ECO database, all in one folder. Each timing
+# model is written in a session of its own with one corner and its SPEF, from
+# the mode's SDC without the driving cell, which write_timing_model would
+# count into every arc. Four sessions run at a time, one thread each.
+VIEWS          = $(CURDIR)/$(BUILD)/views
+VIEWS_ODB     ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_INPUT    = $(patsubst %/,%,$(dir $(VIEWS_ODB)))
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+VIEWS_SPEF_slow = $(VIEWS_INPUT)/6_final_slow.spef
+VIEWS_SPEF_typ  = $(VIEWS_INPUT)/6_final.spef
+VIEWS_SPEF_fast = $(VIEWS_INPUT)/6_final_fast.spef
+VIEWS_INPUTS   = $(VIEWS_ODB) $(VIEWS_INPUT)/6_final.gds $(VIEWS_SPEF_slow) $(VIEWS_SPEF_typ) $(VIEWS_SPEF_fast)
+PYTHON_EXE    ?= python3
+
+.PHONY: views-check
+views:
+	@for file in $(VIEWS_INPUTS); do \
+	  [ -f $$file ] || { echo "views: $$file is missing; build the ECO database first (make eco)"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	cp $(VIEWS_INPUT)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	for corner in slow typ fast; do \
+	  case $$corner in slow) spef=$(VIEWS_SPEF_slow);; typ) spef=$(VIEWS_SPEF_typ);; fast) spef=$(VIEWS_SPEF_fast);; esac; \
+	  cp $$spef $(VIEWS)/$(DESIGN_NAME)_$$corner.spef; \
+	done
+	for mode in func shift; do \
+	  grep -q '^set_driving_cell' constraints/$$mode.sdc || { echo "views: no set_driving_cell in $$mode.sdc"; exit 1; }; \
+	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/work/$${mode}_model.sdc; \
+	done
+	FLOW_DIR=$(CURDIR)/flow ODB=$(VIEWS_ODB) LEF_OUTPUT=$(VIEWS)/$(DESIGN_NAME).lef \
+	  NETLIST_OUTPUT=$(VIEWS)/$(DESIGN_NAME).v SUPPLY_NETLIST_OUTPUT=$(VIEWS)/$(DESIGN_NAME)_pg.v \
+	  $(VIEWS_OPENROAD) scripts/views/abstract.tcl > $(VIEWS)/work/abstract.log 2>&1
+	FLOW_DIR=$(CURDIR)/flow ODB=$(VIEWS_ODB) OUTPUT=$(VIEWS)/integration_tables.rst \
+	  $(VIEWS_OPENROAD) scripts/views/integration_tables.tcl > $(VIEWS)/work/integration_tables.log 2>&1
+	printf '%s\n' "slow func" "slow shift" "typ func" "typ shift" "fast func" "fast shift" | \
+	xargs -P 4 -L 1 sh -c 'corner=$$0; mode=$$1; \
+	  case $$corner in slow) libs=$$SLOW_LIB_FILES;; typ) libs=$$TYP_LIB_FILES;; fast) libs=$$FAST_LIB_FILES;; esac; \
+	  CORNER=$$corner MODE=$$mode ODB=$(VIEWS_ODB) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef LIB_FILES="$$libs" \
+	    SDC=$(VIEWS)/work/$${mode}_model.sdc \
+	    REFERENCE_OUTPUT=$(VIEWS)/work/$${mode}_$${corner}_references.txt \
+	    OUTPUT=$(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib \
+	    $(VIEWS_OPENROAD) scripts/views/timing_model.tcl > $(VIEWS)/work/model_$${mode}_$$corner.log 2>&1 || \
+	  { echo "views: timing model $$mode $$corner failed, see $(VIEWS)/work/model_$${mode}_$$corner.log"; exit 255; }'
+	for mode in func shift; do \
+	  tclsh scripts/views/export_sdc.tcl constraints/$$mode.sdc $(VIEWS)/work/$${mode}_slow_references.txt \
+	    $(VIEWS)/$(DESIGN_NAME)_$$mode.sdc || exit 1; \
+	done
+	$(MAKE) --no-print-directory views-check
+
+# The port figures of the database are timed on the exported SDC, so that
+# it is read once before hand-off.
+views-check:
+	for mode in func shift; do \
+	  grep -v '^set_driving_cell' $(VIEWS)/$(DESIGN_NAME)_$$mode.sdc > $(VIEWS)/work/$${mode}_check.sdc || exit 1; \
+	done
+	printf '%s\n' func shift | xargs -P 2 -I MODE sh -c \
+	  'ODB=$(VIEWS_ODB) SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef LIB_FILES="$$SLOW_LIB_FILES" SDC=$(VIEWS)/work/MODE_check.sdc \
+	    OUTPUT=$(VIEWS)/work/port_timing_MODE_slow.txt \
+	    $(VIEWS_OPENROAD) scripts/views/port_timing.tcl > $(VIEWS)/work/port_timing_MODE.log 2>&1 || \
+	  { echo "views-check: port timing MODE failed, see $(VIEWS)/work/port_timing_MODE.log"; exit 255; }'
+	$(PYTHON_EXE) scripts/views/check_views.py $(VIEWS)
 
 # CI
 # Through detailed placement, because the keep-out rules judge legal
