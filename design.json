@@ -81,7 +81,7 @@
       "+test=workload",
       "+test=workload +prt_us=400",
       "+test=resets",
-      "+test=resets_step",
+      "+test=resets_step,clock_stop",
       "+test=seeds",
       "+test=malformed",
       "+test=overrun",

@@ -376,6 +376,33 @@ after the previous exchange of the same FIFO has finished, which is at most
 ten ``clk_smp`` cycles (250 ns) after the later release. The first word
 accepted after any reset carries the loss mark.
 
+Stopped clocks
+--------------
+
+Any one functional clock may stop while the other two run and no reset is
+asserted. Its domain stands still with its state kept and goes on where it
+stopped once the clock runs again.
+
+- ``clk_core`` stopped: the sample port goes on taking words into the
+  sample FIFO, which holds 8 words. No word is dropped while the FIFO has
+  room. When ``clk_core`` runs again the words that waited are decoded in
+  order, one per ``clk_core`` cycle, and burst and echo words among them give
+  the same lines as at the DDC's rate; a burst's reference sample is kept
+  while the CORDIC works on the other window's. A word that finds the FIFO
+  full is dropped, and the first word written after a drop carries the loss
+  mark, so the decoder cuts the open packet and resynchronizes as after a
+  reset (a cut burst loses its pulse, and the next header sets ``RESYNC``).
+  On ``gate_data`` the words that had reached the ``clk_mom`` side still
+  leave while ``gate_ready`` is high, then ``gate_valid`` stays low until
+  ``clk_core`` runs again. A line that was leaving then goes on whole.
+- ``clk_smp`` stopped: no word is taken. Everything already in the block
+  goes on, lines leave at their rate, and an open burst or line waits for
+  its next word.
+- ``clk_mom`` stopped: ``gate_valid`` and ``gate_data`` hold their values
+  and nothing is transferred. The block goes on as with ``gate_ready`` low:
+  the gate FIFO fills and then the line in flight waits. When ``clk_mom``
+  runs again the words leave as usual and the line goes on whole.
+
 Scan shift
 ----------
 

@@ -227,6 +227,17 @@ OP_DRAIN = 4
 OP_IDLE = 5
 OP_DROPPED = 6
 OP_OPENED = 7
+OP_CLOCK = 8
+
+CLOCK_CORE = 0
+CLOCK_SMP = 1
+CLOCK_MOM = 2
+
+# While clk_core is stopped the sample FIFO takes this many words and the sample port drops the
+# rest. The first word written after a drop carries the loss mark.
+SAMPLE_FIFO_DEPTH = 8
+CORE_QUIET = 8     # clk_smp cycles without a word before clk_core stops
+CORE_ROOM = 40     # and after it runs again, before the next word can find room
 
 RESET_CORE = 1
 RESET_SMP = 2
@@ -294,6 +305,14 @@ class Case:
 
     def momcut(self, gate):
         self._command(("momcut", gate))
+
+    def core_clock(self, running):
+        """Stops clk_core (low) or lets it run again. Words in between wait in the sample FIFO."""
+        self._command(("core", running))
+
+    def clock_stop(self, clock, ns):
+        """Holds clk_smp or clk_mom low for ns, between two words."""
+        self._command(("clockstop", clock, ns))
 
     def ready(self, mode, percent=0):
         self._command(("ready", mode, percent))
@@ -390,6 +409,11 @@ class Playback:
         drop_window = None
         first_after_window = False
         concurrent_assertion = None
+        core_stopped = False
+        stopped_words = 0
+        core_loss = False
+        last_word = -math.inf
+        core_changed = -math.inf
         for entry in self.case.entries:
             kind = entry[0]
             if kind == "word":
@@ -402,6 +426,18 @@ class Playback:
                     drop_window = None
                     loss = first_after_window
                     first_after_window = False
+                if core_stopped:
+                    stopped_words += 1
+                    if stopped_words > SAMPLE_FIFO_DEPTH:
+                        dropped = True
+                        core_loss = True
+                else:
+                    if time - core_changed < CORE_ROOM:
+                        raise CaseError(f"{self.case.name}: a word comes too soon after clk_core runs again")
+                    if core_loss and not dropped:
+                        loss = True
+                        core_loss = False
+                last_word = time
                 timed.append((entry, segment, time, dropped, loss))
             elif kind == "idle":
                 time += entry[1]
@@ -426,11 +462,28 @@ class Playback:
                 timed.append((entry, segment, time, False, False))
             elif kind == "momcut":
                 timed.append((entry, segment, time, False, False))
+            elif kind == "core":
+                if entry[1] != core_stopped:
+                    raise CaseError(f"{self.case.name}: clk_core is already {'running' if entry[1] else 'stopped'}")
+                if not entry[1] and time - last_word < CORE_QUIET:
+                    raise CaseError(f"{self.case.name}: clk_core stops too soon after a word")
+                core_stopped = not entry[1]
+                stopped_words = 0
+                core_changed = time
+                timed.append((entry, segment, time, False, False))
+            elif kind == "clockstop":
+                if core_stopped:
+                    raise CaseError(f"{self.case.name}: a second clock stops while clk_core is stopped")
+                timed.append((entry, segment, time, False, False))
             elif kind == "drain":
+                if core_stopped:
+                    raise CaseError(f"{self.case.name}: DRAIN with clk_core stopped")
                 timed.append((entry, segment, time, False, False))
                 mode = ready_changes[segment][-1]
                 segment += 1
                 time = 0
+                last_word = -math.inf
+                core_changed = -math.inf
                 ready_changes[segment] = [(0, mode[1], mode[2])]
         return timed, ready_changes
 
@@ -516,6 +569,13 @@ class Playback:
                 self.stim.append((0, (OP_MOMCUT << 30) | entry[1]))
                 model.momcut(entry[1])
                 self._record_item(core_time)
+            elif kind == "core":
+                self.stim.append((0, (OP_CLOCK << 30) | CLOCK_CORE | (int(entry[1]) << 2)))
+            elif kind == "clockstop":
+                _, clock, ns = entry
+                if clock not in (CLOCK_SMP, CLOCK_MOM) or not 0 < ns < 1 << 22:
+                    raise CaseError(f"{self.case.name}: bad clock stop {clock} for {ns} ns")
+                self.stim.append((0, (OP_CLOCK << 30) | clock | (ns << 8)))
             elif kind == "ready":
                 self.stim.append((0, (OP_READY << 30) | entry[1] | (entry[2] << 8)))
             elif kind == "drain":
@@ -1236,9 +1296,96 @@ def case_short():
     return case
 
 
+def case_clock_stop():
+    case = Case("clock_stop", "clk_core stopped while the DDC sends and while a line leaves: eight words wait "
+                "in the sample FIFO and are decoded back to back, ten overflow it, and a line pauses and goes on.")
+    case.scene = Scene(case.rng, 256)
+    case.setup(epochs=2, gates=1)
+    case.write(peq.REG_REF_INDEX, 63)
+    pulse = case.transmit()
+    samples = burst_samples(case.rng, pulse, peq.WINDOW)
+    echo = case.echo(pulse, 1, words=[])
+    case.send(peq.KIND_BURST, samples, range(61))
+    case.write(peq.REG_REF_INDEX, 0)
+    case.write(peq.REG_GATES, 256)
+    case.idle(CORE_QUIET)
+    case.core_clock(False)
+    case.send(peq.KIND_BURST, samples, range(61, 64))
+    case.send(peq.KIND_ECHO, echo)
+    pulse = case.transmit()
+    samples = burst_samples(case.rng, pulse, peq.WINDOW)
+    case.send(peq.KIND_BURST, samples, range(4))
+    case.idle(40)
+    case.core_clock(True)
+    case.idle(CORE_ROOM)
+    case.send(peq.KIND_BURST, samples, range(4, len(samples)))
+    case.echo(pulse, 256)
+    case.drain()
+    case.note("Pulse 0 takes its reference at burst word 63 and has one gate, pulse 1 takes it at word 0. "
+              "clk_core stops before word 61 of pulse 0, so words 61 to 63, the echo word of pulse 0 and "
+              "words 0 to 3 of pulse 1 fill the sample FIFO (8 words) with none dropped. When clk_core runs "
+              "they are decoded back to back: the reference of pulse 1 waits while the CORDIC works on "
+              "pulse 0, and three more burst words arrive meanwhile.")
+
+    pulse = case.transmit()
+    samples = burst_samples(case.rng, pulse, peq.WINDOW)
+    case.idle(CORE_QUIET)
+    case.core_clock(False)
+    case.send(peq.KIND_BURST, samples, range(10))
+    case.idle(40)
+    case.core_clock(True)
+    case.idle(CORE_ROOM)
+    case.send(peq.KIND_BURST, samples, range(10, len(samples)))
+    case.echo(pulse, 256)
+    case.drain()
+    case.pulse()
+    case.drain()
+    case.note("clk_core stops before pulse 2, whose first 10 burst words come during the stop: 8 fill the "
+              "sample FIFO and 2 are dropped, so word 10 carries the loss mark. It cuts the burst (pulse 2 is "
+              "lost) and the decoder resynchronizes, so line 3 has PULSE_LOST, RESYNC and DROPPED_WORDS.")
+
+    case.write(peq.REG_GATES, 2048)
+    case.pulse(echoes=2048)
+    case.idle(1500)
+    case.core_clock(False)
+    case.idle(400)
+    case.core_clock(True)
+    case.idle(CORE_ROOM)
+    case.drain()
+    case.write(peq.REG_GATES, 256)
+    case.pulse()
+    case.drain()
+    case.note("Line 4 has 2,048 gates, and clk_core stops for 10 us about 37 us after its last echo word, "
+              "while it leaves at every lane count. It pauses and goes on whole, and pulse 5 follows.")
+
+    pulse = case.transmit()
+    case.burst(pulse)
+    samples = case.echo(pulse, 256, words=range(100))
+    case.clock_stop(CLOCK_SMP, 10000)
+    case.send(peq.KIND_ECHO, samples, range(100, len(samples)))
+    case.drain()
+    case.note("clk_smp stops for 10 us after echo word 99 of pulse 6, and line 6 goes on whole when it runs.")
+
+    case.write(peq.REG_GATES, 2048)
+    case.pulse(echoes=2048)
+    case.idle(1500)
+    case.ready(1)
+    case.idle(10)
+    case.clock_stop(CLOCK_MOM, 10000)
+    case.ready(0)
+    case.drain()
+    case.read(peq.REG_PULSES)
+    case.read(peq.REG_LOST)
+    case.read(peq.REG_DROPPED)
+    case.note("clk_mom stops for 10 us while line 7 (2,048 gates) leaves, with a gate held at the port by "
+              "gate_ready low. gate_valid and gate_data hold, and the line goes on whole.")
+    return case
+
+
 CASES = [case_workload_one_lane, case_overload_one_lane, case_workload_more_lanes, case_resets_a, case_resets_b, case_resets_c,
          case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
-         lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short]
+         lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short,
+         case_clock_stop]
 
 
 def lane_neutral(packets):

@@ -11,6 +11,7 @@ module palermo_peq_tb;
   localparam logic [11:0] SINCE_FLAGS = 12'hFD2;   // flags that collect events since the last header
   localparam logic [11:0] OUTPUT_LOST = 12'h100;
   localparam logic [11:0] PULSE_DROPPED = 12'h002;
+  localparam int CORE_STOP_WORDS = 17;        // gate FIFO and port register
 
   // The DDC and moment processor clocks are detuned inside 1% of their nominal periods, so that
   // their phases against clk_core drift and every crossing sees every phase.
@@ -83,11 +84,27 @@ module palermo_peq_tb;
   end
 
   // CLOCKS
+  // A case can stop a functional clock: it then stands low from its next falling edge until its
+  // hold bit falls, and rises half a period after that.
+  bit core_hold = 1'b0;
+  bit core_held = 1'b0;
+  bit smp_hold = 1'b0;
+  bit smp_held = 1'b0;
+  bit mom_hold = 1'b0;
+  bit mom_held = 1'b0;
+  realtime core_resume_time = -1.0;     // when a stopped clock last ran again
+  int core_stop_words = 0;
+
   initial begin
     #0.4;
     forever begin
       #(core_period / 2.0);
       clk_core = ~clk_core;
+      if (!clk_core && core_hold) begin
+        core_held = 1'b1;
+        wait (!core_hold);
+        core_held = 1'b0;
+      end
     end
   end
 
@@ -96,6 +113,11 @@ module palermo_peq_tb;
     forever begin
       #(SMP_PERIOD / 2.0);
       clk_smp = ~clk_smp;
+      if (!clk_smp && smp_hold) begin
+        smp_held = 1'b1;
+        wait (!smp_hold);
+        smp_held = 1'b0;
+      end
     end
   end
 
@@ -104,6 +126,11 @@ module palermo_peq_tb;
     forever begin
       #(MOM_PERIOD / 2.0);
       clk_mom = ~clk_mom;
+      if (!clk_mom && mom_hold) begin
+        mom_held = 1'b1;
+        wait (!mom_hold);
+        mom_held = 1'b0;
+      end
     end
   end
 
@@ -481,8 +508,8 @@ module palermo_peq_tb;
       end
     end
 
-    // gate spacing at the port, on lines that gate_ready never held back
-    if (ready_low_time >= header_time)
+    // gate spacing at the port, on lines that gate_ready, clk_core and clk_mom never held back
+    if (ready_low_time >= header_time || core_resume_time >= header_time || core_held)
       interval_line = 1'b0;
     if (monitor_mode == MON_CASE && gates_seen > 0 && interval_line) begin
       interval = now - previous_gate_time;
@@ -682,6 +709,8 @@ module palermo_peq_tb;
       if (gate_ready !== 1'b1)
         ready_low_time = edge_time;
       if (rst_mom_n === 1'b1 && rst_core_n === 1'b1 && gate_valid === 1'b1 && gate_ready === 1'b1) begin
+        if (core_held)
+          core_stop_words++;
         take_word(gate_data, edge_time);
         if (mom_cut_armed && packet_state == 2 && gates_seen == mom_cut_gate + 1) begin
           mom_cut_armed = 1'b0;
@@ -939,6 +968,69 @@ module palermo_peq_tb;
     monitor_mode = MON_CASE;
   endtask
 
+  // STOPPED CLOCKS
+  // argument[1:0]: 0 clk_core, 1 clk_smp, 2 clk_mom. clk_core stops (argument[2] = 0) and runs
+  // again (1) in two commands, with words sent in between. The other two stop for argument[29:8] ns.
+  task automatic clock_command(input logic [29:0] argument);
+    bit valid_held;
+    logic [35:0] data_held;
+    real hold_ns;
+
+    hold_ns = real'(argument[29:8]);
+    case (argument[1:0])
+      2'd0: begin
+        if (argument[2]) begin
+          core_hold = 1'b0;
+          wait (!core_held);
+          core_resume_time = $realtime;
+          $display("case %s: clk_core runs again, %0d gate words left while it was stopped", case_name, core_stop_words);
+          if (core_stop_words > CORE_STOP_WORDS)
+            fail($sformatf("case %s: %0d gate words left while clk_core was stopped, at most %0d wait past the core side",
+                           case_name, core_stop_words, CORE_STOP_WORDS));
+        end else begin
+          core_hold = 1'b1;
+          wait (core_held);
+          core_stop_words = 0;
+          if (packet_state == 2)
+            $display("case %s: clk_core stopped at gate %0d of pulse %0d", case_name, gates_seen, packet_pulse);
+          else
+            $display("case %s: clk_core stopped between packets", case_name);
+        end
+      end
+      2'd1: begin
+        smp_hold = 1'b1;
+        wait (smp_held);
+        $display("case %s: clk_smp stopped for %0.0f ns, %0d lines out", case_name, hold_ns, case_lines);
+        #(hold_ns);
+        smp_hold = 1'b0;
+        wait (!smp_held);
+      end
+      2'd2: begin
+        mom_hold = 1'b1;
+        wait (mom_held);
+        valid_held = gate_valid;
+        data_held = gate_data;
+        $display("case %s: clk_mom stopped for %0.0f ns at gate %0d of pulse %0d, gate_valid %0d", case_name,
+                 hold_ns, gates_seen, packet_pulse, valid_held);
+        if (packet_state != 2)
+          fail($sformatf("case %s: clk_mom stopped outside a line", case_name));
+        repeat (10) begin
+          #(hold_ns / 10.0);
+          if (gate_valid !== valid_held || gate_data !== data_held)
+            fail($sformatf("case %s: gate_valid %0d gate_data %09h changed to %0d %09h while clk_mom was stopped",
+                           case_name, valid_held, data_held, gate_valid, gate_data));
+        end
+        mom_hold = 1'b0;
+        wait (!mom_held);
+        core_resume_time = $realtime;
+      end
+      default: begin
+        fail($sformatf("case %s: unknown clock %0d", case_name, argument[1:0]));
+        finish_run();
+      end
+    endcase
+  endtask
+
   task automatic command(input logic [3:0] opcode, input logic [29:0] argument);
     bit reached;
     case (opcode)
@@ -971,6 +1063,8 @@ module palermo_peq_tb;
         repeat (int'(argument)) @(posedge clk_smp);
       4'h6:
         drop_next_open = 1'b1;
+      4'h8:
+        clock_command(argument);
       4'h7: begin
         if (opens != int'(argument) || drop_next_open)
           fail($sformatf("case %s: %0d bursts opened a pulse, expected %0d", case_name, opens, argument));
@@ -1459,6 +1553,9 @@ module palermo_peq_tb;
       check_line_before_next = 1'b1;
       play_case("short");
       check_line_before_next = 1'b0;
+    end else if (name == "clock_stop") begin
+      start_test();
+      play_case("clock_stop");
     end else if (name == "overrun") begin
       start_test();
       play_case($sformatf("overrun_lanes_%0d", lanes));
