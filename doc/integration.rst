@@ -3,107 +3,348 @@ palermo_peq integration
 
 palermo_peq is a flat hard block of the receiver SoC. It sits beside the DDC,
 which takes the notch of the block's L outline, receives the DDC's samples on
-``clk_smp`` and sends each equalized range line to the moment processor on
+``clk_smp``, and sends each equalized range line to the moment processor on
 ``clk_mom``. Ports, registers, resets and shift are specified in the
 interface note, and the floorplan and clocking in the plan.
+
+The views below come from the ECO database of run full-5, which did not pass
+sign-off: setup at the slow corner missed by 0.105 ns on 2 of 13,286
+endpoints, and the ``bench_pulse_cycles`` goal is open (runs/full-5.rst).
+Every figure in this note names the run that made it. Figures of run full-5
+are to be replaced from the release run.
 
 Views
 -----
 
-``make views`` runs the flow to its finish stage and then the flow's
-abstract step, in ``build/flow/results/ihp-sg13g2/palermo_peq/base``. The
-ECO stage (``make eco``) writes the final database as the flow variant
-``eco``, whose ``6_final`` GDS, netlist and SPEF are the hand-off views. Run
-full-3 built them, and the sign-off command read that GDS for DRC and LVS.
-The abstract step, which writes the LEF and Liberty, has not been run on
-the ``eco`` variant.
+``make views`` reads the ECO database (``build/flow/.../eco/6_final.*``,
+written by ``make eco``) and never starts the flow. It stops with a message
+when that database is missing. ``VIEWS_ODB`` points it at another
+``6_final.odb``, beside which the GDS and SPEF files are expected. Every view
+goes into ``build/views/``, and the folder is emptied first.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - state
-   * - GDS
-     - ``6_final.gds``, with the kit RAMs merged
-     - ``eco`` variant, built by ``make eco``
-   * - netlist
-     - ``6_final.v``
-     - ``eco`` variant, built by ``make eco``
-   * - SPEF
-     - ``6_final.spef`` (nominal), ``6_final_slow.spef`` and ``6_final_fast.spef``
-       (1.11 and 0.89 times nominal RC), extracted by OpenRCX
-     - ``eco`` variant, built by ``make eco``
-   * - LEF
-     - ``palermo_peq.lef``
-     - built as a rectangle, not the L (open)
-   * - Liberty
-     - ``palermo_peq_slow.lib``, ``palermo_peq_fast.lib``
-     - built for the slow and fast corners under the flow's constraints,
-       not per mode and not at the typical corner (open)
-   * - SDC
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - kept in the repository, not exported by ``make views`` (open)
+   * - file
+     - contents and origin
+   * - ``palermo_peq.gds``
+     - the ECO variant's ``6_final.gds`` with the kit RAMs merged, as
+       sign-off read it for DRC and LVS
+   * - ``palermo_peq.lef``
+     - abstract written from the database by ``scripts/views/abstract.tcl``
+   * - ``palermo_peq_MODE_CORNER.lib``
+     - timing models for ``func`` and ``shift`` at ``slow``, ``typ`` and
+       ``fast``, by ``write_timing_model`` (``scripts/views/timing_model.tcl``)
+   * - ``palermo_peq.v``
+     - netlist without supply pins
+   * - ``palermo_peq_pg.v``
+     - netlist with ``VDD`` and ``VSS``
+   * - ``palermo_peq_CORNER.spef``
+     - copies of the ECO SPEF files at 1.11 (``slow``), 1.00 (``typ``) and
+       0.89 (``fast``) times the nominal RC, extracted by OpenRCX
+   * - ``palermo_peq_MODE.sdc``
+     - each mode's constraints, exported to stand alone
+   * - ``integration_tables.rst``
+     - the pin, strap and chain tables of this note
 
-The flow's abstract step describes the block as its whole box, and because it
-bloats the obstruction of every layer in use, it also blocks those layers
-over the notch. The hand-off LEF must give the box as its size, the two legs as OVERLAP
-rectangles and no obstruction over the notch. Its timing models come from the
-flow's constraints, which leave ``scan_en`` free, so a model for each mode
-needs that mode's own constraints. Both SDC files source a helper of the
-installed sign-off tool for port delays at the mean clock arrival, so the
-exported constraints must carry that definition with them.
+Both netlists leave out fill, antenna and other physical-only cells, as the
+flow's own ``6_final.v`` does. The corners are slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C).
 
-Outline and keep-outs
----------------------
+Timing models
+~~~~~~~~~~~~~
 
-The box is 2,228.64 x 1,485.54 um, and the notch is its upper-right
-780.00 x 669.06 um, from x = 1,448.64 um and y = 816.48 um (flow run base at
-commit 4b1bb23, floorplan stage). The outline is derived from the netlist on
-every run until it is frozen at RTL freeze.
+Each model is written in an OpenROAD session of its own, with one corner's
+Liberty files, that corner's SPEF and propagated clocks. With several corners
+loaded, every model would get the slow clock-to-output. The session reads a
+copy of the mode's SDC without ``set_driving_cell``, made under
+``build/views/work/``, because ``write_timing_model`` would count the clock
+port's driving cell into every arc.
 
-- The notch holds no cell, row, wire, supply strap or fill of the block on
-  any layer, so the DDC can use it whole.
-- The block routes signals on Metal2 to Metal5 and builds its grid on
-  Metal1, Metal5 and TopMetal1.
-- TopMetal2 is left to the chip over the whole block.
+- The models carry no on-chip variation derate. The chip applies its own
+  derate to them as to any cell, and the view check confirms that input
+  setup then equals the database's to the picosecond.
+- The output tables are built from the port buffer with the table's load and
+  leave out the wire from that buffer to the pin. Clock-to-output in the
+  models is therefore optimistic by that wire's delay, by up to 0.57 ns
+  (``scan_out[4]``, slow corner, run full-5). The database figures in the
+  section Port timing are the ones to budget with.
+- The kit characterizes its RAMs at -55 C only, so the fast models pair
+  -40 C cells with -55 C RAM views. They are estimates, and each fast file
+  says so in its header comment and its ``comment`` attribute.
 
-Supply
+Constraints
+~~~~~~~~~~~
+
+``scripts/views/export_sdc.tcl`` runs each mode's SDC in a Tcl interpreter
+whose SDC commands record their arguments, and writes the commands out with
+loops and variables resolved. Every comment of the source is kept above the
+commands that follow it, so each exception keeps its written reason. The
+source's port delays count from the mean clock arrival through a helper of
+the sign-off tool. The export names the register that the helper chose at
+the slow corner with ``-reference_pin`` instead, and gives its arrival in a
+comment. Delays are the plain budgets (for example 10.0 ns on ``smp_data``).
+The file sources nothing.
+
+View check
+~~~~~~~~~~
+
+``make views`` ends with ``make views-check``, which runs
+``scripts/views/check_views.py``. It fails on a missing file or a section that
+it cannot read, and otherwise checks that:
+
+- the LEF's pins equal the GDS labels of the top cell, on the same layer and
+  inside the pin's shape, and the ports of both netlists;
+- the OVERLAP footprint leaves exactly one rectangle free in the upper-right
+  corner, with 35% of the width and 45% of the height to within 0.5%, no
+  pin or obstruction reaches into it, and the GDS has no shape there on
+  Metal1 to TopMetal2;
+- the obstructions cover the L on Metal1 to Metal5 and nothing else, the
+  supplies are on TopMetal1 only, and every ``smp_*`` pin lies on a notch edge;
+- the slow models' input setup lies within 0.02 ns of the database's, and
+  their clock-to-output between 0.60 ns faster and 0.02 ns slower, both
+  timed without derates on the exported SDC.
+
+runs/views-check.rst records the check on run full-5 and on three bad
+inputs.
+
+Outline and notch
+-----------------
+
+The box is 2,222.88 x 1,481.76 um. The notch is its upper-right 778.08 x
+665.28 um, from x = 1,444.80 um and y = 816.48 um, which is 35.0% of the
+width and 44.9% of the height (run full-5, ``make views``). The LEF gives the
+box as its SIZE and the two legs as OVERLAP rectangles:
+
+- the long leg, 0 to 2,222.88 um by 0 to 816.48 um;
+- the arm, 0 to 1,444.80 um by 816.48 to 1,481.76 um.
+
+The block holds no cell, row, wire, supply strap or fill in the notch on any
+layer, so the DDC can use it whole and abut both notch edges. The
+``smp_*`` pins sit on those edges, half a pin length inside the L, so the
+DDC's pins can face them directly. The block routes signals on Metal2 to
+Metal5, and the LEF obstructs Metal1 to Metal5 over the whole L. TopMetal1
+carries only the supply straps, and TopMetal2 is left to the chip over the
+whole block.
+
+Pins
+----
+
+Pins are placed by ``flow/pins.tcl`` and snapped to tracks. The table is
+written by ``scripts/views/integration_tables.tcl`` from the full-5 database
+(``make views``, file ``build/views/integration_tables.rst``). Within a row
+the pins are listed in their order along the edge, from left to right or
+from bottom to top. Coordinates are pin centres in microns. Pins are 0.8 um
+long into the block and 0.22 um wide.
+
+============== ====== ============================================================================= ===== ================== ================ ==========
+edge           layer  pins                                                                          count x (um)             y (um)           pitch (um)
+============== ====== ============================================================================= ===== ================== ================ ==========
+bottom         Metal2 gate_data[0:17], gate_valid, clk_mom, rst_mom_n, gate_ready, gate_data[18:35] 40    1834.08 to 2067.84 0.40             5.99
+left           Metal3 scan_clk, clk_core, rst_core_n                                                3     0.40               796.32 to 836.64 20.16
+left           Metal3 scan_mode, scan_en, scan_in[0:7], scan_out[0:7]                               18    0.40               841.68 to 926.52 4.99
+notch, level   Metal2 smp_data[16:33]                                                               18    1451.04 to 1518.72 816.08           3.98
+notch, upright Metal3 clk_smp, rst_smp_n, smp_valid, smp_data[0:15]                                 19    1444.40            822.36 to 894.60 4.01
+============== ====== ============================================================================= ===== ================== ================ ==========
+
+``clk_core`` enters at the height of the junction of the two legs. The level
+notch edge is the arm's bottom edge right of x = 1,444.80 um, and the
+upright one is the arm's right edge above y = 816.48 um.
+
+Power
+-----
+
+VDD and VSS are LEF pins on the block's TopMetal1 straps, which run
+vertically over the whole L (from the strap table of
+``scripts/views/integration_tables.tcl``, run full-5):
+
+=== ========= ====== ========== ========== ============ =========== ================
+net layer     straps width (um) pitch (um) first x (um) last x (um) y (um)
+=== ========= ====== ========== ========== ============ =========== ================
+VDD TopMetal1 58     2.20       37.80      42.58        2197.18     11.12 to 1470.64
+VSS TopMetal1 58     2.20       37.80      23.68        2178.28     10.71 to 1471.05
+=== ========= ====== ========== ========== ============ =========== ================
+
+VDD and VSS alternate every 18.9 um. Right of x = 1,444.80 um the straps
+stop below the notch. The chip connects them from TopMetal2 through TopVia2
+anywhere along their length.
+
+The static IR drop limit of the specification is 3% per rail, and the drops
+of the block and the chip add, so the chip's grid must hold its own drop to
+the block's pins within what the block leaves. Fed at its TopMetal1 pins,
+the block dropped 0.129% on VSS and 0.145% on VDD (sign-off ``ir`` check, run
+full-5).
+
+==== ============= ================== ==========================
+rail block's drop  share of the 3%    left to the chip's grid
+==== ============= ================== ==========================
+VDD  0.145%        4.8%               2.855%
+VSS  0.129%        4.3%               2.871%
+==== ============= ================== ==========================
+
+Clocks
 ------
 
-VDD and VSS are pins on the block's TopMetal1 straps, which run vertically
-over the whole L, 2.2 um wide at a 75.6 um pitch. The chip connects them from
-TopMetal2. The block's static IR drop is held under 3% per rail from these
-pins, and the drops of the two levels add, so the chip's own grid must keep
-its drop to the pins inside the chip's share.
+The three functional clocks are asynchronous to each other, and
+``scan_clk`` drives every flop in shift. Insertion is the latest arrival of
+the rising edge at a flop's clock pin from the clock port, and skew is the
+latest less the earliest (``make clock-report``, ``scripts/clock_report.tcl``,
+in run full-5, with each corner's SPEF and the SDC's derates). These figures
+are run full-5's and are to be replaced from the release run.
 
-Ports and clocks
-----------------
+========== ===== ============ ============= ============ ============= ============ =============
+clock      mode  slow skew    slow insert.  typ skew     typ insert.   fast skew    fast insert.
+========== ===== ============ ============= ============ ============= ============ =============
+clk_core   func  0.534 ns     2.599 ns      0.364 ns     1.655 ns      0.276 ns     1.114 ns
+clk_smp    func  0.033 ns     0.867 ns      0.026 ns     0.549 ns      0.020 ns     0.359 ns
+clk_mom    func  0.019 ns     0.782 ns      0.014 ns     0.493 ns      0.012 ns     0.324 ns
+scan_clk   shift 0.534 ns     2.566 ns      0.364 ns     1.655 ns      0.276 ns     1.135 ns
+========== ===== ============ ============= ============ ============= ============ =============
 
-========================================= ==============================================
-edge                                      ports
-========================================= ==============================================
-left, at the junction of the two legs     ``clk_core``, ``rst_core_n``, ``scan_clk``,
-                                          ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
-                                          ``scan_out[7:0]``
-both notch edges, from the inner corner   ``clk_smp``, ``rst_smp_n``, ``smp_valid``,
-                                          ``smp_data[33:0]``
-bottom, right of the line RAMs            ``clk_mom``, ``rst_mom_n``, ``gate_valid``,
-                                          ``gate_ready``, ``gate_data[35:0]``
-========================================= ==============================================
+The specification holds skew under 0.6 ns per clock and insertion under
+2.7 ns, so that the chip can balance the block with its neighbours. These
+figures include the SDC's ``sg13g2_buf_4`` driving cell on the clock port.
+The timing models leave it out, and their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs give the latency from the port without it.
+The RAM clock pins hang on the ``clk_core`` register tree and lie inside the
+flop range above.
 
-The plan gives each pin's layer and position. The port budgets that the block
-is timed to are in ``constraints/func.sdc`` and count from the mean clock
-arrival at the port registers. Each clock's insertion is to stay under 2.7 ns
-so that the chip can balance it with the neighbouring blocks. It has not been
-measured yet.
+Resets
+------
 
-Resets and shift
-----------------
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in its own clock. The interface
+note (section Resets) gives the behaviour in full. The minimum lengths are:
 
-The interface note gives each reset's minimum length, what it clears and how
-the ports behave around it (section Resets), and the order in which shift is
-entered and left (section Scan shift). The chip's reset and test controllers
-must follow those rules. In shift every flop runs on ``scan_clk`` in 8
-chains, each inside one clock domain (chain 0 ``clk_smp``, chain 1
-``clk_mom``, chains 2 to 7 ``clk_core``), and the RAMs are disabled.
+=========== ================================= ======================================
+reset       minimum length                    clears
+=========== ================================= ======================================
+rst_core_n  8 ``clk_smp`` cycles (200 ns)     every ``clk_core`` register and both
+                                              FIFOs' core sides
+rst_smp_n   8 ``clk_smp`` cycles (200 ns)     sample port, sample FIFO write side
+rst_mom_n   16 ``clk_mom`` cycles (160 ns)    gate port, gate FIFO read side
+=========== ================================= ======================================
+
+A reset of one domain alone never clears another domain's registers
+asynchronously. Each FIFO side that is reset runs a handshake with the far
+side, which the minimum lengths cover.
+
+- ``rst_smp_n`` alone: the sample port drops words, and the decoder closes
+  its open packet as cut. A word is accepted from the third rising
+  ``clk_smp`` edge after the release.
+- ``rst_mom_n`` alone: ``gate_valid`` is low, the formatter discards the rest
+  of the current packet and every later one until the release, and the next
+  line header sets ``OUTPUT_LOST``. ``gate_valid`` stays low for at least two
+  ``clk_mom`` cycles after the release.
+- ``rst_core_n`` alone: all processing stops and every word in flight is
+  lost. The sample port drops words, ``gate_valid`` falls, and the first line
+  header after the release sets ``RESTART``. A word is accepted from the fifth
+  rising ``clk_smp`` edge after the release.
+
+No port accepts a transfer while the logic behind it is in reset. The first
+word accepted after any reset carries the loss mark.
+
+In shift every flop runs on ``scan_clk`` and takes random state. The chip
+must therefore assert all three resets before it raises ``scan_mode``, lower
+``scan_mode`` with all three still asserted, and hold them for their minimum
+lengths afterwards. The reset synchronizers are bypassed to inactive while
+``scan_mode`` is high.
+
+Scan
+----
+
+In shift ``scan_mode`` and ``scan_en`` are 1, each domain's clock mux passes
+``scan_clk``, and the RAMs are disabled, so shift never writes them. The 8
+chains each stay in one clock domain, so no chain needs a lockup latch. The
+table is traced from ``scan_in`` to ``scan_out`` through the database by
+``scripts/views/integration_tables.tcl`` (run full-5), and the chains are
+stitched by ``flow/scan_stitch.tcl``.
+
+===== ============ =====
+chain clock domain flops
+===== ============ =====
+0     clk_smp      342
+1     clk_mom      66
+2     clk_core     1004
+3     clk_core     1004
+4     clk_core     1004
+5     clk_core     1004
+6     clk_core     1004
+7     clk_core     1004
+===== ============ =====
+
+A full load therefore takes 1,004 ``scan_clk`` cycles (40.16 us at 25 MHz).
+
+Port timing
+-----------
+
+The block is timed to the port budgets of its SDC, which count from the mean
+clock arrival at the port registers:
+
+- ``smp_valid`` and ``smp_data`` on ``clk_smp``: input delay 10.0 ns max,
+  1.0 ns min;
+- ``gate_ready`` on ``clk_mom``: input delay 5.0 ns max, 1.0 ns min;
+- ``gate_valid`` and ``gate_data`` on ``clk_mom``: output delay 5.0 ns max,
+  0.0 ns min;
+- in shift, every data port on ``scan_clk``: 10.0 ns max, 1.0 ns min on
+  inputs and 0.0 ns on outputs;
+- in func, the scan ports on their chain's clock with half a period, which
+  is no budget of the specification because ``scan_en`` is held low.
+
+The tables give the worst arc of each interface in the models, relative to
+the clock edge at the clock port, without derates. Setup and hold are
+required times at the port, and clock-to-output is at the SDC's 10 fF
+load. The models come from ``make views`` on the full-5 database at commit
+c7efcb4. Fast figures are estimates because they rest on the kit's -55 C RAM
+views. The last column is the database's own clock-to-output at the slow
+corner, from the same run's view check, which includes the wire that the
+models leave out.
+
+Functional mode:
+
+=============================== ======== ======= ======= ================ ==========
+arc                             clock    slow    typ     fast (estimate)  database,
+                                                                          slow
+=============================== ======== ======= ======= ================ ==========
+``smp_*`` setup                 clk_smp  0.442   0.219   0.095
+``smp_*`` hold                  clk_smp  0.382   0.246   0.167
+``gate_ready`` setup            clk_mom  2.724   1.586   0.976
+``gate_ready`` hold             clk_mom  -0.130  -0.063  -0.021
+``gate_*`` clock-to-output      clk_mom  1.521   0.937   0.605            1.667
+``rst_core_n`` setup            clk_core 0.797   0.354   0.090
+``rst_smp_n`` setup             clk_smp  0.087   0.014   -0.016
+``rst_mom_n`` setup             clk_mom  0.323   0.153   0.066
+=============================== ======== ======= ======= ================ ==========
+
+Shift:
+
+=============================== ======== ======= ======= ================ ==========
+arc                             clock    slow    typ     fast (estimate)  database,
+                                                                          slow
+=============================== ======== ======= ======= ================ ==========
+``scan_in`` setup               scan_clk -0.297  -0.267  -0.256
+``scan_in`` hold                scan_clk 1.348   0.884   0.631
+``scan_out`` clock-to-output    scan_clk 3.379   2.121   1.411            3.628
+``smp_*`` setup                 scan_clk -0.789  -0.569  -0.446
+``smp_*`` hold                  scan_clk 1.613   1.035   0.708
+``gate_ready`` setup            scan_clk 1.466   0.776   0.419
+``gate_ready`` hold             scan_clk 1.128   0.748   0.536
+``gate_*`` clock-to-output      scan_clk 2.779   1.748   1.162            2.925
+=============================== ======== ======= ======= ================ ==========
+
+All figures are in ns. The reset arcs time only the release into the first
+synchronizer stage, which the SDC bounds at 8.333 ns without hold.
+
+Not run
+-------
+
+- The kit's extra DRC rule groups. Sign-off runs the main rules only, as a
+  release of over 10,000 cells does. In run full-3 the extra groups had not
+  finished after 2.5 hours on this die (the group extra0 took 98 minutes,
+  and the latch-up group was still running), and the groups that finished
+  had no marker.
+- No chip-level flow has read the views, and the LEF has not been checked
+  against the DDC's abstract.
+- The view check compares the slow models with the database. The typical
+  and fast models, and every hold arc, are not compared.
+- The LEF carries no antenna data for its pins.

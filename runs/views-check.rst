@@ -1,0 +1,86 @@
+View check on the full-5 database (views-1)
+===========================================
+
+Run views-1 is ``make views VIEWS_ODB=<full-5 ECO results>/6_final.odb`` at
+commit ``c7efcb4``, on the ECO database of run full-5, with 4 sessions of
+one thread each at a time. It built every view and its check passed. The
+whole target took 4 min 42 s on a shared machine, of which
+``make views-check`` takes about 1 min 35 s when run alone. Each timing
+model session took about 2 minutes.
+The check's last line::
+
+    PASS views: LEF, GDS labels and netlists agree, notch free, slow Liberty setup within 0.02 ns and clock-to-output from -0.6 to +0.02 ns of the database
+
+Model against database
+----------------------
+
+The first version of the check timed the database with the SDC's derates
+and allowed 0.15 ns either way. It failed on ``gate_ready``::
+
+    FAIL func slow setup gate_ready on clk_mom: Liberty 2.724 ns, database 2.901 ns
+
+``write_timing_model`` leaves the SDC's derates out of its arcs. The chip
+applies its own derate to the model, so the models stay as they are, and the
+check now times the database without derates. Every input setup then agrees
+to the picosecond, but the outputs still failed::
+
+    FAIL shift slow output scan_out[4] on scan_clk: Liberty 2.769 ns, database 3.343 ns
+
+The model's output tables are built from the port buffer and the table's
+load, without the wire from that buffer to the pin. ``scan_out[4]`` is driven
+by ``output3423`` (``sg13g2_buf_1``), placed beside the chain's last flop,
+which drives 0.15 pF of wire to the left edge at a 0.96 ns slew, 0.74 ns of
+delay where the model has its lightly loaded table. No option of the model
+writer includes that wire. The check therefore allows the model to read up to
+0.60 ns faster than the database and never more than 0.02 ns slower, and
+doc/integration.rst gives the database's clock-to-output to budget with.
+The 0.60 ns bound is views-1's worst case (0.574 ns) with a small margin, so a
+later database with a longer wire behind a port buffer fails the check, and
+that buffer's placement is then to be looked at.
+
+==================================== =============== =============== ==================
+worst difference, Liberty - database with derates    views-1         tolerance
+==================================== =============== =============== ==================
+func setup ``gate_ready``            -0.177 ns       0.000 ns        -0.02 to +0.02 ns
+func setup ``smp_*``                 -0.064 ns       0.000 ns        -0.02 to +0.02 ns
+shift setup ``scan_in``              not recorded    0.000 ns        -0.02 to +0.02 ns
+func output ``gate_*``               -0.305 ns       -0.233 ns       -0.60 to +0.02 ns
+func output ``scan_out``             -0.733 ns       -0.574 ns       -0.60 to +0.02 ns
+shift output ``scan_out``            not recorded    -0.574 ns       -0.60 to +0.02 ns
+==================================== =============== =============== ==================
+
+The first version also reported missing arcs for every bus bit, because its
+Liberty reader did not look inside ``bus`` groups, and it took the ``$`` in
+register names of the exported SDC for Tcl variables. Both were fixed before
+views-1.
+
+Bad inputs
+----------
+
+Each case is a copy of the views-1 folder with one file changed, checked by
+``python3 scripts/views/check_views.py <copy>``. Every one exited 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - check's lines
+   * - LEF without pin ``smp_data[5]``
+     - ``FAIL GDS labels and LEF pins differ: only in GDS ['smp_data[5]'], only in LEF []``,
+       and the same for both netlists
+   * - LEF with the long leg's Metal3 obstruction stretched over the whole box
+     - ``FAIL LEF: Metal3 obstruction (0.0, 0.0, 2222.88, 1481.76) reaches into the notch (1444.8, 816.48, 2222.88, 1481.76)``
+   * - no ``palermo_peq_shift_fast.lib``
+     - ``FAIL views: .../palermo_peq_shift_fast.lib is missing or empty``
+
+``make views`` without an ECO database stops before any step::
+
+    views: /work/main/build/flow/results/ihp-sg13g2/palermo_peq/eco/6_final.odb is missing; build the ECO database first (make eco)
+
+Not checked
+-----------
+
+The typical and fast models and all hold arcs are not compared with the
+database. The exported SDC is read without STA warnings in the check's own
+sessions, but no other tool has read it. The fast models rest on the kit's
+-55 C RAM views and are estimates.
