@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/outline.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The outline procedures look up the flow's PLACE_SITE, which this session
+# does not have, so it is taken from the rows.
 set ::env(PLACE_SITE) [[[lindex [$block getRows] 0] getSite] getName]
 
 proc microns { value } {
@@ -25,7 +27,7 @@ set legs [list \
   [list [$die xMin] [$die yMin] [$die xMax] $notch_y] \
   [list [$die xMin] $notch_y $notch_x [$die yMax]]]
 
-# PINS
+# MACRO
 set lines {}
 lappend lines "VERSION 5.8 ;" "BUSBITCHARS \"\[\]\" ;" "DIVIDERCHAR \"/\" ;" ""
 lappend lines "MACRO [$block getName]"
@@ -34,9 +36,9 @@ lappend lines "    ORIGIN 0 0 ;"
 lappend lines "    FOREIGN [$block getName] 0 0 ;"
 lappend lines "    SIZE [microns [$die dx]] BY [microns [$die dy]] ;"
 
-foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]] {
-  set bterm [$block findBTerm $bterm]
-  set name [$bterm getName]
+# PINS
+foreach name [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName }]] {
+  set bterm [$block findBTerm $name]
   set use [$bterm getSigType]
   set supply [expr { $use in { POWER GROUND } }]
   lappend lines "    PIN $name"

@@ -351,7 +351,7 @@ def liberty_arcs(library, load):
     return arcs
 
 
-def check_liberty(views, failures, notes):
+def check_liberty(views, failures):
     libraries = {}
     for mode in MODES:
         for corner, (voltage, temperature) in CORNERS.items():
@@ -441,7 +441,6 @@ def main():
     work = views / "work"
     failures = []
     report = []
-    notes = []
     try:
         lef = parse_lef(views / f"{DESIGN}.lef")
         notch, legs = footprint_notch(lef, failures)
@@ -461,7 +460,7 @@ def main():
                 failures.append(f"{spef.name}: no *DESIGN {DESIGN} header")
 
         check_sdc(views, failures)
-        libraries = check_liberty(views, failures, notes)
+        libraries = check_liberty(views, failures)
         check_timing(views, work, libraries, failures, report)
         summarize_liberty(views, libraries, report)
     except (ViewError, OSError, ValueError, IndexError, ImportError) as error:

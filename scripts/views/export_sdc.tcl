@@ -1,4 +1,3 @@
-# Usage: tclsh export_sdc.tcl MODE_SDC REFERENCE_REGISTERS OUTPUT
 lassign $argv source_file reference_file output_file
 foreach file [list $source_file $reference_file] {
   if { ![file exists $file] } {

@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/outline.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The outline procedures look up the flow's PLACE_SITE, which this session
+# does not have, so it is taken from the rows.
 set ::env(PLACE_SITE) [[[lindex [$block getRows] 0] getSite] getName]
 set die [$block getDieArea]
 lassign [notch_box] notch_x notch_y
