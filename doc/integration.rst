@@ -192,20 +192,40 @@ latest less the earliest (``make clock-report``, ``scripts/clock_report.tcl``,
 in run full-5, with each corner's SPEF and the SDC's derates). These figures
 are run full-5's and are to be replaced from the release run.
 
-========== ===== ============ ============= ============ ============= ============ =============
-clock      mode  slow skew    slow insert.  typ skew     typ insert.   fast skew    fast insert.
-========== ===== ============ ============= ============ ============= ============ =============
-clk_core   func  0.534 ns     2.599 ns      0.364 ns     1.655 ns      0.276 ns     1.114 ns
-clk_smp    func  0.033 ns     0.867 ns      0.026 ns     0.549 ns      0.020 ns     0.359 ns
-clk_mom    func  0.019 ns     0.782 ns      0.014 ns     0.493 ns      0.012 ns     0.324 ns
-scan_clk   shift 0.534 ns     2.566 ns      0.364 ns     1.655 ns      0.276 ns     1.135 ns
-========== ===== ============ ============= ============ ============= ============ =============
+======== ===== ====== ========= ==============
+clock    mode  corner skew (ns) insertion (ns)
+======== ===== ====== ========= ==============
+clk_core func  slow   0.534     2.599
+clk_core func  typ    0.364     1.655
+clk_core func  fast   0.276     1.114
+clk_smp  func  slow   0.033     0.867
+clk_smp  func  typ    0.026     0.549
+clk_smp  func  fast   0.020     0.359
+clk_mom  func  slow   0.019     0.782
+clk_mom  func  typ    0.014     0.493
+clk_mom  func  fast   0.012     0.324
+scan_clk shift slow   0.534     2.566
+scan_clk shift typ    0.364     1.655
+scan_clk shift fast   0.276     1.135
+======== ===== ====== ========= ==============
 
 The specification holds skew under 0.6 ns per clock and insertion under
 2.7 ns, so that the chip can balance the block with its neighbours. These
 figures include the SDC's ``sg13g2_buf_4`` driving cell on the clock port.
-The timing models leave it out, and their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs give the latency from the port without it.
+The timing models leave it out, together with the derates, and their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency
+from the port (models of run views-1):
+
+======== ===== ================ ================ ================
+clock    mode  slow min/max     typ min/max      fast min/max
+                                                 (estimate)
+======== ===== ================ ================ ================
+clk_core func  1.697 / 2.327 ns 1.081 / 1.521 ns 0.719 / 1.033 ns
+clk_smp  func  0.653 / 0.740 ns 0.415 / 0.482 ns 0.279 / 0.324 ns
+clk_mom  func  0.606 / 0.689 ns 0.385 / 0.448 ns 0.259 / 0.301 ns
+scan_clk shift 1.863 / 2.493 ns 1.187 / 1.627 ns 0.792 / 1.106 ns
+======== ===== ================ ================ ================
+
 The RAM clock pins hang on the ``clk_core`` register tree and lie inside the
 flop range above.
 
@@ -293,12 +313,12 @@ clock arrival at the port registers:
 
 The tables give the worst arc of each interface in the models, relative to
 the clock edge at the clock port, without derates. Setup and hold are
-required times at the port, and clock-to-output is at the SDC's 10 fF
-load. The models come from ``make views`` on the full-5 database at commit
-c7efcb4. Fast figures are estimates because they rest on the kit's -55 C RAM
-views. The last column is the database's own clock-to-output at the slow
-corner, from the same run's view check, which includes the wire that the
-models leave out.
+required times at the port, and clock-to-output is at the SDC's 10 fF load.
+The models come from ``make views`` on the full-5 database at commit
+c7efcb4 (run views-1, runs/views-check.rst). Fast figures are estimates
+because they rest on the kit's -55 C RAM views. The last column is the
+database's own clock-to-output at the slow corner, from the same run's view
+check, which includes the wire that the models leave out.
 
 Functional mode:
 
