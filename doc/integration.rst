@@ -80,8 +80,8 @@ Constraints
 whose SDC commands record their arguments, and writes the commands out with
 loops and variables resolved. Every comment of the source is kept above the
 commands that follow it, so each exception keeps its written reason. The
-source's port delays count from the mean clock arrival through a helper of
-the sign-off tool. The export names the register that the helper chose at
+source's port delays count from the mean clock arrival through a procedure
+of the sign-off tool. The export names the register that it chose at
 the slow corner with ``-reference_pin`` instead, and gives its arrival in a
 comment. Delays are the plain budgets (for example 10.0 ns on ``smp_data``).
 The file sources nothing.

@@ -4,7 +4,7 @@ View check on the full-5 database (views-1)
 Run views-1 is ``make views VIEWS_ODB=<full-5 ECO results>/6_final.odb`` at
 commit ``c7efcb4``, on the ECO database of run full-5, with 4 sessions of
 one thread each at a time. It built every view and its check passed. The
-whole target took 4 min 42 s on a shared machine, of which
+whole target took 4 min 42 s on a busy machine, of which
 ``make views-check`` takes about 1 min 35 s when run alone. Each timing
 model session took about 2 minutes.
 The check's last line::

@@ -81,8 +81,9 @@ interp alias recorder at_mean_arrival {} mean_arrival
 
 # COMMANDS WITH THEIR COMMENTS
 # Each top-level command of the source runs alone, and the comments in and
-# above it are written ahead of what it recorded. The helper source line is
-# left out, because the reference registers replace it.
+# above it are written ahead of what it recorded. The line that sources the
+# sign-off tool's procedures is left out, because the reference registers
+# replace them.
 set channel [open $source_file]
 set lines [split [read $channel] "\n"]
 close $channel
