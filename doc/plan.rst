@@ -778,6 +778,68 @@ cells go on the branches. The remaining 58,000 to 61,000 um² cover scan hops
 and short functional paths. Each chain stays inside one clock domain, so no
 hop crosses between trees in shift.
 
+Verification notes
+------------------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 in
+control logic. With the bench of commit ee2b832, ``signoff run
+signoff/palermo_peq.toml -j 4 --only mutants`` caught 27 of 30 and 18 of 20,
+and five survived: 15, 16, 21, 92 and 109. Two of them showed only with
+``clk_core`` stopped, which the interface did not describe. It now does
+(section Stopped clocks), and the case ``clock_stop``, run by
+``+test=resets_step,clock_stop``, tests it. At commit 798fbb9 the same
+command catches 28 of 30 and 19 of 20, and the survivors are 15, 16 and 109.
+
+- Survivor 21, ``rtl/peq_sample_port.sv:38``, ``valid_q`` stuck at 1 in
+  ``valid_q && fifo_full``: the sample port marks a loss whenever the sample
+  FIFO is full, also with no word dropped. With ``clk_core`` running at its
+  rate the FIFO is never full outside a reset, which sets the mark anyway.
+  The case stops ``clk_core`` and sends exactly 8 words, which fill the FIFO
+  with none dropped; the mutant marks the next word and loses pulse 1.
+- Survivor 92, ``rtl/peq_capture.sv:103``, the condition that loads
+  ``pending_sample`` stuck at 1: the pending reference sample follows every
+  later word until the CORDIC takes it. At the DDC's rate every reference is
+  taken before the next word arrives. In the case the 8 words that waited
+  during the stop reach the capture unit back to back, so pulse 1's
+  reference at word 0 waits while the CORDIC works on pulse 0's at word 63,
+  and three more burst words arrive meanwhile; the mutant gives pulse 1 the
+  wrong phase.
+
+The other three change nothing at any port or readable register. We list
+them as equivalent, and no test claims them:
+
+- Survivor 15, ``rtl/peq_clock_gate.sv:9``, pin SCE of the solver's bank
+  clock gate (``u_lms_solver.u_bank_gate.u_gate``) stuck at 1. The gate then
+  passes every ``clk_core`` edge to the 16 weight registers, not only edges
+  after a cycle with ``busy | start``. A weight register loads only when its
+  ``seed_load`` or ``update_load`` flop is set. ``seed_load`` follows
+  ``seed_write``, which is high only in SEED and SOLVED_WRITE, and the state
+  after each (EPOCH, TAP_ROTATE) is busy. ``update_load`` follows
+  ``pipe_valid[3]`` in MODE_UPDATE or MODE_TAP, which are issued only in
+  EPOCH and TAP_ROTATE, and DRAIN and TAP_DRAIN wait for the pipeline to
+  empty, so the last such load falls in DRAIN or ROTATED_WRITE, both busy.
+  The weights reset asynchronously. The extra edges therefore load nothing,
+  and the mutant changes only clock activity. It is what ``scan_en`` high
+  does at this pin, which functional mode holds low.
+- Survivor 16, ``rtl/peq_sram_64x64.sv:20``, the tap RAM wrapper's
+  ``enable_q`` not reset. It differs from the design only from the fall of
+  the core reset to the next ``clk_core`` edge, where it keeps its old value
+  while the design's is 0; after that edge both hold ``enable``, which is 0
+  in reset. So the tap RAM makes at most one extra access, at that edge, and
+  it is a read, because ``write_q`` is reset. Its data reach no output: the
+  read-return pipelines ``solver_reading`` and ``equalizer_reading`` are
+  reset at the same time, the equalizer loads taps only with
+  ``equalizer_rvalid``, and the solver takes a seed from the RAM only with
+  ``solver_rvalid`` (with no valid seed it takes the unit impulse).
+- Survivor 109, ``rtl/peq_line_buffer.sv:108``, ``ram0_enable`` stuck at 1.
+  Line RAM 0 then reads at ``line_addr`` in every cycle without a write. Its
+  writes (``ram0_write``, address and data) do not change, so its contents
+  do not either. ``line_rdata`` takes RAM 0's data only for reads granted on
+  RAM 0, three cycles after the grant, and those reads are the design's own.
+  The wrapper's output flop takes a read's data on the edge at which the
+  macro makes the next access, so an extra read after it changes only data
+  that nothing selects. The mutant changes the RAM's power, not its output.
+
 Open items
 ----------
 
