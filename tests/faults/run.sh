@@ -17,6 +17,7 @@ cases=(
   "hold_cells hold-area slow func typical-hold:typ:func clock-report:slow:func"
   "hold_buffer typical-hold typ func hold-area:fast:func clock-report:typ:func"
   "clock_leaf clock-report slow func typical-hold:typ:func typical-hold:typ:shift hold-area:slow:shift"
+  "ram_clock clock-report slow func"
   "scan_swap scan-shift - - four-state:-:-"
   "gate_valid_reset four-state - -"
 )
@@ -56,7 +57,7 @@ plant() {
     ln -s "$eco_results/$file" "$folder/$file"
   done
   case $fault in
-    notch_cell|hold_cells|hold_buffer|clock_leaf)
+    notch_cell|hold_cells|hold_buffer|clock_leaf|ram_clock)
       INPUT_ODB=$eco_results/6_final.odb OUTPUT_ODB=$folder/6_final.odb \
         openroad -no_init -no_splash -threads 4 -exit "$faults/$fault.tcl" > "$folder/plant.log" 2>&1 &&
         [ -s "$folder/6_final.odb" ] && ! grep -q "^\[ERROR" "$folder/plant.log"
