@@ -107,9 +107,7 @@ proc regroup_level { drivers max_loads rounds } {
   set block [ord::get_db_block]
   set loads {}
   set dummies 0
-  set fanout 0
   foreach driver $drivers {
-    set here 0
     foreach iterm [[regroup_output_net $driver] getITerms] {
       if { ![$iterm isInputSignal] } {
         continue
@@ -122,14 +120,13 @@ proc regroup_level { drivers max_loads rounds } {
         continue
       }
       lappend loads $iterm
-      incr here
     }
-    set fanout [expr { max($fanout, $here) }]
   }
-  set capacity [expr { min($max_loads, max($fanout, 1)) }]
-  if { [llength $loads] > $capacity * [llength $drivers] } {
-    set capacity $max_loads
-  }
+  # Every buffer may take up to max_loads. With the builder's own fanout as
+  # the cap, the buffers of a level were full to the last load, and the last
+  # loads were dealt to whichever buffer had room: in place-5 a level-2
+  # buffer drove four branches up to 1,100 um apart.
+  set capacity $max_loads
   if { [llength $loads] > $capacity * [llength $drivers] } {
     utl::error FLW 991 "[llength $loads] loads for [llength $drivers] buffers of $capacity"
   }
@@ -222,6 +219,53 @@ proc regroup_level { drivers max_loads rounds } {
   return [list $kept $moved $dummies $emptied]
 }
 
+# Moves each leaf buffer to the middle of its loads. The tree builder left
+# about one leaf in six of full-5 and of place-5 over 150 um from its
+# farthest load (up to 418 um), most of them in a band along the notch's
+# lower edge, and those leaves gave the latest clk_core sinks.
+proc regroup_center_leaves { tree leaves } {
+  set moved 0
+  set far 0
+  foreach leaf $leaves {
+    set net [regroup_output_net $leaf]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y]
+      }
+    }
+    if { [llength $points] == 0 } {
+      continue
+    }
+    lassign [regroup_location $leaf] leaf_x leaf_y
+    set sx 0
+    set sy 0
+    set reach 0
+    foreach point $points {
+      lassign $point x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+      set reach [expr { max($reach, abs($x - $leaf_x) + abs($y - $leaf_y)) }]
+    }
+    if { $reach > 150 * [[ord::get_db_block] getDbUnitsPerMicron] } {
+      incr far
+    }
+    set master [$leaf getMaster]
+    set x [expr { round($sx / double([llength $points]) - [$master getWidth] / 2.0) }]
+    set y [expr { round($sy / double([llength $points]) - [$master getHeight] / 2.0) }]
+    if { [list $x $y] ne [lrange [$leaf getLocation] 0 1] } {
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::info FLW 988 "$tree: $moved of [llength $leaves] leaf buffers moved to the middle of their loads, $far of them had a load over 150 um away"
+}
+
 proc regroup_clock_trees { levels rounds max_loads } {
   set block [ord::get_db_block]
   set trees [dict create]
@@ -231,6 +275,7 @@ proc regroup_clock_trees { levels rounds max_loads } {
     }
   }
   dict for { tree children } $trees {
+    regroup_center_leaves $tree $children
     for { set level 1 } { $level <= $levels } { incr level } {
       lassign [regroup_parents $children] parents repeaters
       if { [llength $parents] < 2 } {

@@ -12,3 +12,4 @@ full-4,838a784,GDS ECO and sign-off (make signoff end to end),-0.229 (sign-off s
 full-5,14d3002,GDS ECO and sign-off (make signoff end to end),-0.105 (sign-off slow),-0.144,met,0,0,833626,runs/full-5.rst
 full-5b,d02ab23 ECO on full-5's routed database,ECO stage (no sign-off),+0.136 (eco_check slow 1.11 RC),,,,,,runs/full-5b.rst
 place-5,3cc0454,detailed placement,-0.058 (placed slow),-0.069,-0.258 (placed fast),,,,runs/place-5.rst
+clock-2,3cc0454 and the tree changes after it,clock tree (place-5 placement),,,,,,,runs/clock-2.rst
