@@ -458,11 +458,12 @@ Floorplan
 ---------
 
 The block is an L. Its box is 1.5 times as wide as it is tall, and the DDC's
-notch takes the upper-right 35% of the width and 45% of the height.
-``flow/floorplan_size.tcl`` derives the outline from the synthesized netlist
-on every run, so the sizes below move with the netlist until the outline is
-frozen. They are from the flow run base at commit 4b1bb23, floorplan stage,
-or derived from it where this is said.
+notch takes the upper-right 35% of the width and 45% of the height. The
+outline is frozen: ``flow/outline.tcl`` holds the box and the notch corner
+below, and ``flow/floorplan_size.tcl`` only checks that the netlist still
+fills the L core to 52% within half a point (FLW-0998 otherwise). The
+derivation is kept here. It used the netlist of commit 14d3002 at its
+floorplan stage in run full-5.
 
 Outline
 ~~~~~~~
@@ -473,11 +474,11 @@ cells are counted as the floorplan stage will leave them.
 ============================================================ ============
 area                                                         um²
 ============================================================ ============
-standard cells, with ABC buffers (98,954 um²) removed        590,614
-tie cells, one for every load                                23,711
-scan flops, extra area over plain flops                      91,925
+standard cells, with ABC buffers (93,139 um²) removed        577,179
+tie cells, one for every load                                24,175
+scan flops, extra area over plain flops                      93,362
 macros                                                       700,387
-placed area                                                  1,406,637
+placed area                                                  1,395,103
 ============================================================ ============
 
 Let H be the box height, so the width is 1.5H, and let the core margins be
@@ -487,20 +488,23 @@ the core rectangle at its size in the box, so the L core is::
    A(H) = (1.5 H - 2 m_x) (H - 2 m_y) - (0.35 · 1.5 H) (0.45 H)
         = 1.26375 H² - (3 m_y + 2 m_x) H + 4 m_x m_y
 
-Setting A(H) to 1,406,637 / 0.52 = 2,705,071 um² gives H = 1,484.52 um. The
-script rounds H up to whole rows and the width up to whole sites, puts the
-notch corner on the site and row grid, and adds rows until the target holds.
+Setting A(H) to 1,395,103 / 0.52 = 2,682,890 um² gives H = 1,478.51 um. We
+round H up to whole rows (392 rows of 3.78 um) and the width up to whole
+sites (4,631 sites of 0.48 um), and put the notch corner on the site and row
+grid. The target then holds without more rows.
 
 ============================ ===============================================
 quantity                     value
 ============================ ===============================================
-box                          2,228.64 x 1,485.54 um (1.5 : 1)
-notch                        780.00 x 669.06 um (35.0% x 45.0%)
-notch corner                 x = 1,448.64 um, y = 816.48 um
+box                          2,222.88 x 1,481.76 um (1.5 : 1), 3,293,776 um²
+notch                        778.08 x 665.28 um (35.0% x 44.9%)
+notch corner                 x = 1,444.80 um, y = 816.48 um
 core margins                 10.08 um (21 sites), 11.34 um (3 rows)
-L core                       2,708,830 um²
-utilization over the L core  51.93%
+L core                       2,696,304 um²
+utilization over the L core  51.74% (14d3002), 51.77% (3cc0454, place-5)
 ============================ ===============================================
+
+The box is inside the limit of 3,300,000 um² on the die area.
 
 Macros
 ~~~~~~
@@ -605,7 +609,7 @@ are derived from the outline of run base.
        ``scan_out[7:0]``
      - Metal3
      - y = 836.6 to 926.5, 5 um pitch
-   * - notch, upright edge at x = 1,448.64
+   * - notch, upright edge at x = 1,444.80
      - ``clk_smp``, ``rst_smp_n``, ``smp_valid``, ``smp_data[15:0]``
      - Metal3
      - y = 822.4 to 894.6, 4 um pitch
