@@ -28,8 +28,8 @@ cases are the files of ``tests/cases`` and the runs of
        the last U of an epoch keeps its samples, and a closing U follows the
        last epoch.
      - model against RTL bit for bit over 12 epochs (cases
-       ``workload_lanes_1`` and ``workload_lanes_2_3``) and 2 epochs (most
-       other cases)
+       ``workload_500us_lanes_1``, ``workload_400us_lanes_1`` and
+       ``workload_400us_lanes_2_3``) and 2 epochs (most other cases)
    * - R2
      - At three lanes a pass is 6 cycles, so a 7-cycle update path lands
        one cycle after F(n+2) reads the taps.
@@ -71,8 +71,9 @@ cases are the files of ``tests/cases`` and the runs of
      - Owner bits on windows and line buffers, whole-pulse drop with a
        count and a flag, and an EPOCHS bound for each lane count.
      - cases ``overrun_lanes_1``, ``overrun_lanes_2`` and
-       ``overrun_lanes_3``, and the one-lane workload, in which burst 5 of 8
-       is dropped whole and flagged in the next header
+       ``overrun_lanes_3``, and the one-lane overload run at a 400 us PRT
+       (``+test=workload +prt_us=400``), in which burst 5 of 8 is dropped
+       whole and flagged in the next header
    * - R7
      - A 100 um channel with 40 um halos cannot hold the 560 wrapper flops,
        hold cells and ties, and spilled flops miss the RAM read path.
@@ -89,8 +90,10 @@ cases are the files of ``tests/cases`` and the runs of
      - Box as the working die, empty notch, notch pins by coordinates,
        hand-off LEF with the L footprint.
      - floorplan rule script (``notch_empty``, ``pin_sides``: pass on the
-       final database of run full-2). The hand-off LEF with the L footprint
-       is not built yet, so that half stays open
+       final database of run full-2). ``make views`` writes the hand-off LEF
+       with the two legs as OVERLAP rectangles, and its check passed on
+       full-5's database and failed on an obstruction drawn into the notch
+       (runs/views-check.rst)
    * - R9
      - A solve can start before its phasor exists.
      - minor
@@ -102,9 +105,11 @@ cases are the files of ``tests/cases`` and the runs of
      - The figure of the workload is latency, not busy time.
      - minor
      - Budgets kept apart. ``pulse_cycles`` is latency over at least six
-       pulses, limit 48,000.
-     - run ``workload``: 111,921 cycles at one lane (a listed miss) and
-       41,769 at two lanes in ``tb/run_lanes.sh``
+       pulses at the rated PRT of the lane count: 60,000 at one lane
+       (500 us), 48,000 at two and three (400 us).
+     - run ``workload``: 58,389 cycles at one lane and 500 us, no pulse
+       dropped (sign-off bench, commit baa63bc). ``tb/run_lanes.sh`` at
+       400 us: 41,769 at two lanes and 37,673 at three
    * - R11
      - A target write during a stalled solve splits it across two targets.
      - minor
