@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# LANES_BUILD moves the build folder, e.g. LANES_BUILD=build/tb_helper/lanes
+# LANES_BUILD moves the build folder, e.g. LANES_BUILD=build/tb/lanes_trial
 build=${LANES_BUILD:-build/tb/lanes}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
