@@ -19,6 +19,7 @@ cases=(
   "clock_leaf clock-report slow func typical-hold:typ:func typical-hold:typ:shift hold-area:slow:shift"
   "ram_clock clock-report slow func"
   "scan_swap scan-shift - - four-state:-:-"
+  "scan_enable scan-shift - -"
   "gate_valid_reset four-state - -"
 )
 selected=("$@")
@@ -67,13 +68,13 @@ plant() {
         openroad -no_init -no_splash -threads 4 -exit "$faults/$fault.tcl" > "$folder/plant.log" 2>&1 &&
         [ -s "$folder/2_floorplan.odb" ] && ! grep -q "^\[ERROR" "$folder/plant.log"
       ;;
-    scan_swap)
+    scan_swap|scan_enable)
       sed -f "$faults/$fault.sed" "$eco_results/6_final.v" > "$folder/6_final.v" &&
-        [ "$(diff "$eco_results/6_final.v" "$folder/6_final.v" | grep -c '^>')" -eq 2 ]
+        [ "$(diff "$eco_results/6_final.v" "$folder/6_final.v" | grep -c '^>')" -eq "$(grep -c '^/' "$faults/$fault.sed")" ]
       ;;
     gate_valid_reset)
       sed -f "$faults/$fault.sed" "$results/1_2_yosys.v" > "$folder/1_2_yosys.v" &&
-        [ "$(diff "$results/1_2_yosys.v" "$folder/1_2_yosys.v" | grep -c '^>')" -eq 1 ]
+        [ "$(diff "$results/1_2_yosys.v" "$folder/1_2_yosys.v" | grep -c '^>')" -eq "$(grep -c '^/' "$faults/$fault.sed")" ]
       ;;
   esac
 }

@@ -1,0 +1,193 @@
+Own checks against planted faults (own-faults)
+==============================================
+
+Each of the project's own checks was run once on clean inputs and once on a
+copy with one planted fault, through its Makefile target, by
+``tests/faults/run.sh``. The inputs were run full-5's ECO database
+(``6_final.odb`` with ``6_final_slow.spef``, ``6_final.spef`` and
+``6_final_fast.spef``, and its netlist ``6_final.v``) and the base variant's
+``2_floorplan.odb`` and synthesized ``1_2_yosys.v``. Every fault is a small
+script in ``tests/faults/`` that writes a damaged copy, and the runner links
+the clean files that the fault leaves alone next to it. The checks were those
+of commit ``c7efcb4``. The first run took the cases of ``40487c5`` and the
+other two the cases added after it::
+
+    RESULTS=<full-5 base results> ECO_RESULTS=<full-5 ECO results> tests/faults/run.sh              # 33 min
+    RESULTS=<full-5 base results> ECO_RESULTS=<full-5 ECO results> tests/faults/run.sh ram_clock
+    RESULTS=<full-5 base results> ECO_RESULTS=<full-5 ECO results> tests/faults/run.sh scan_enable
+
+The first run ended with ``FAULTS FAIL`` because of the utilization target,
+and the second because of the RAM clock case. Both are weaknesses of the
+checks and are described below. They were left as they are. The third
+ended with ``FAULTS PASS``.
+
+Results
+-------
+
+Timing faults were run in one corner and mode, chosen where the fault
+shows first. The scan simulation was given the netlist file, where the
+Makefile passes the database and the script writes the same netlist from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - planted by
+     - FAIL line on the damaged copy
+     - PASS line on the clean inputs
+   * - check-floorplan
+     - buffer ``fanout11000`` moved 20 um into the notch
+     - ``notch_cell.tcl`` on ``6_final.odb``
+     - ``FAIL notch_empty rows 0, instances 1 fanout11000, supply shapes 0,
+       signal nets 0``, ``FAIL keepouts rows in halos or notch 0, cells 1
+       fanout11000``, ``FLOORPLAN RULES FAILED: 2``
+     - ``PASS notch_empty rows 0, instances 0 , supply shapes 0, signal nets
+       0``, ``PASS keepouts rows in halos or notch 0, cells 0``,
+       ``FLOORPLAN RULES PASSED``
+   * - check-floorplan
+     - 500 ``sg13g2_buf_16`` added at the floorplan
+     - ``floorplan_cells.tcl`` on ``2_floorplan.odb``
+     - ``FAIL floorplan_utilization 52.58% of the L core at the floorplan,
+       target 52% +/- 0.5``, ``FLOORPLAN RULES FAILED: 1``
+     - ``PASS floorplan_utilization 51.74% of the L core at the floorplan,
+       target 52% +/- 0.5``
+   * - utilization
+     - the same 500 buffers
+     - ``floorplan_cells.tcl`` on ``2_floorplan.odb``
+     - none, exit 0 (``utilization over the L core 52.58 %``)
+     - none, exit 0 (``utilization over the L core 51.74 %``)
+   * - hold-area
+     - 4,700 ``sg13g2_dlygate4sd3_1`` added, unplaced and unconnected
+     - ``hold_cells.tcl`` on ``6_final.odb``
+     - ``FAIL hold cells, all corners and modes: 10.56% of standard-cell area
+       (limit 10%)`` (slow, func)
+     - ``PASS hold cells, all corners and modes: 2.32% of standard-cell area
+       (limit 10%)``
+   * - typical-hold
+     - ``hold9838`` made a ``sg13g2_buf_1``
+     - ``hold_buffer.tcl`` on ``6_final.odb``
+     - ``FAIL typical hold, func: 1 endpoints with negative slack, worst
+       -0.172 ns``
+     - ``PASS typical hold, func: worst slack 0.132 ns``
+   * - clock-report
+     - leaf buffer ``clkbuf_leaf_628_core_clock_regs`` made a
+       ``sg13g2_buf_1``
+     - ``clock_leaf.tcl`` on ``6_final.odb``
+     - ``FAIL clk_core skew at slow, func: 0.682 ns (limit 0.6 ns)``,
+       ``FAIL clk_core insertion at slow, func: 2.747 ns (limit 2.7 ns)``
+     - ``PASS clk_core skew at slow, func: 0.534 ns (limit 0.6 ns)``,
+       ``PASS clk_core insertion at slow, func: 2.599 ns (limit 2.7 ns)``
+   * - clock-report
+     - RAM clock buffer of ``u_line_ram2`` made a ``sg13g2_dlygate4sd3_1``
+     - ``ram_clock.tcl`` on ``6_final.odb``
+     - none, exit 0 (``PASS clk_core insertion at slow, func: 2.591 ns
+       (limit 2.7 ns)``)
+     - as above
+   * - scan-shift
+     - SCD nets of flop 500 of chains 2 and 3 swapped
+     - ``scan_swap.sed`` on ``6_final.v``
+     - ``chain 2 broken after 1004 flops from scan_out: reaches
+       scan_in[3]``, ``chain 2 length 1004 traced -1 marker_pulses 1
+       mismatches 520 first_mismatch 1004 FAIL``, ``SCAN FAIL``
+     - ``chain 2 length 1004 traced 1004 marker_pulses 1 mismatches 0
+       first_mismatch -1 pass``, ``SCAN PASS``
+   * - scan-shift
+     - ``SCE`` of flop 500 of chain 4 (``u_equalizer.sample[52]``) tied low
+     - ``scan_enable.sed`` on ``6_final.v``
+     - ``chain 4 length -1 traced 1004 marker_pulses 0 mismatches 537
+       first_mismatch 1006 FAIL``, ``SCAN FAIL``
+     - ``chain 4 length 1004 traced 1004 marker_pulses 1 mismatches 0
+       first_mismatch -1 pass``, ``SCAN PASS``
+   * - four-state
+     - ``RESET_B`` of the ``gate_valid`` flop tied high
+     - ``gate_valid_reset.sed`` on ``1_2_yosys.v``
+     - ``108.00 ns gate_valid is x during or just after rst_mom_n``,
+       ``FOUR-STATE FAIL``
+     - ``FOUR-STATE PASS`` on the synthesized and the final netlist
+
+The sizes of the faults follow from the clean figures:
+
+- The floorplan holds 1,395,103 um² of cells and macros in an L core of
+  2,696,304 um² (51.74%). The tolerance ends at 52.5%, so 500 buffers of
+  45.36 um² (22,680 um²) take it to 52.58%.
+- Delay cells take 19,367 of 833,626 um² (2.32%). The limit needs at least
+  71,100 um² more, so 4,700 delay cells of 16.33 um² were added (96,116 of
+  910,375 um², 10.56%).
+- ``hold9838`` adds 0.436 ns to the worst typical hold path in func
+  (``u_burst_ram.write_data_q[13]`` to ``A_DIN[13]``, 0.133 ns). As a
+  ``buf_1`` it adds 0.12 ns, and the path misses by 0.172 ns.
+- ``clkbuf_leaf_628_core_clock_regs`` drives eight flops, among them the
+  latest clk_core sink (2.599 ns). As a ``buf_1`` it moves that leaf to
+  2.747 ns, while the earliest sink stays at 2.065 ns.
+- The two swapped flops sit at the same position of two chains of 1,004
+  flops, so both chains keep their length. The trace finds each chain running
+  into the other one's ``scan_in``, and the bench, which drives a sequence of
+  its own into every chain, counts 520 mismatches on each.
+- With ``SCE`` low, the chain 4 flop keeps its ``SCD`` link, so the trace
+  passes and only the bench sees the fault. The marker never reaches
+  ``scan_out[4]`` and the pattern misses on 537 cycles.
+- With its reset tied high, the ``gate_valid`` flop starts unknown and
+  stays so until its enable logic settles, which is at one clk_mom edge
+  inside ``rst_mom_n``. The bench flags it there.
+
+Other checks on the damaged inputs
+----------------------------------
+
+Each fault should fail only its own check. The runner ran these checks on
+the damaged copies as well, and all of them passed:
+
+- delay cells added: ``typical-hold`` (func) and ``clock-report`` (slow,
+  func)
+- ``hold9838`` as ``buf_1``: ``hold-area`` (fast, func) and
+  ``clock-report`` (typ, func)
+- leaf buffer as ``buf_1``: ``typical-hold`` (func and shift) and
+  ``hold-area`` (slow, shift). Before the fault the leaf's flops had at
+  least 0.278 ns of typical hold slack in func, which the later leaf clock
+  did not use up.
+- swapped scan inputs: ``four-state`` on the synthesized netlist and on the
+  damaged final netlist
+
+The floorplan faults change only databases that no timing check reads
+(``2_floorplan.odb``) or a cell position that the timing checks do not use,
+because they read SPEF. The four-state fault changes only the synthesized
+netlist, which the scan simulation does not read. No cross-check was run for
+these, nor for the RAM clock case or the scan enable tied low.
+
+Weaknesses
+----------
+
+- ``make utilization`` (``scripts/utilization.tcl``) prints the areas and
+  the utilization and always exits 0. It has no limit and no PASS or FAIL
+  line, so it cannot fail on any input. On the floorplan with 500 extra
+  buffers it printed 52.58% and exited 0. The 52% +/- 0.5 tolerance is held
+  only by the ``floorplan_utilization`` rule of ``check-floorplan``, which
+  caught the same fault. The placed utilization (56.89% in full-5) is held
+  to no figure.
+- ``make clock-report`` (``scripts/clock_report.tcl``) judges skew and
+  insertion over flop clock pins only. The RAM clock pins are printed in
+  the ``RAMs`` and ``both`` rows but are not part of the verdict. With the
+  ``buf_16`` in front of ``u_line_ram2``'s ``A_CLK`` made a
+  ``sg13g2_dlygate4sd3_1``, the report read::
+
+      clk_core   flops    6024     2.065     2.591     0.526   ...
+                 RAMs        6     2.429     3.084     0.655   u_line_ram1.u_macro/A_CLK / u_line_ram2.u_macro/A_CLK
+                 both     6030     2.065     3.084     1.019
+      PASS clk_core skew at slow, func: 0.526 ns (limit 0.6 ns)
+      PASS clk_core insertion at slow, func: 2.591 ns (limit 2.7 ns)
+
+  A RAM clock pin 3.084 ns after the port, with 1.019 ns of skew to the
+  earliest flop, passes. This matches the definition in the integration
+  notes (latest arrival at a flop's clock pin), but the RAMs are sinks of
+  clk_core as well.
+
+Not checked
+-----------
+
+- The timing faults were run in the one corner and mode listed, not in all
+  six combinations that the Makefile runs.
+- The clean inputs give ``utilization`` no PASS line either, so the runner
+  also reports its clean run as having no pass verdict.
+- No fault was planted in the flow settings that ``check-floorplan`` reads
+  (routing layers, chain count), in pin or macro placement, or in the
+  supply layers. The two floorplan faults exercise three of its rules.
