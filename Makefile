@@ -137,7 +137,7 @@ check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 utilization:
-	ODB=$(PLACED_ODB) $(OPENROAD) scripts/utilization.tcl
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb ODB=$(PLACED_ODB) $(OPENROAD) scripts/utilization.tcl
 
 cell-count:
 	ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/cell_count.tcl

@@ -18,8 +18,8 @@ other two the cases added after it::
 
 The first run ended with ``FAULTS FAIL`` because of the utilization target,
 and the second because of the RAM clock case. Both are weaknesses of the
-checks and are described below. They were left as they are. The third
-ended with ``FAULTS PASS``.
+checks, fixed afterwards as described below. The third ended with
+``FAULTS PASS``.
 
 Results
 -------
@@ -55,8 +55,11 @@ Makefile passes the database and the script writes the same netlist from it.
    * - utilization
      - the same 500 buffers
      - ``floorplan_cells.tcl`` on ``2_floorplan.odb``
-     - none, exit 0 (``utilization over the L core 52.58 %``)
-     - none, exit 0 (``utilization over the L core 51.74 %``)
+     - first none, exit 0; after the fix below ``FAIL starting
+       utilization: 52.58% of the L core at the floorplan (target 52% +/-
+       0.5)``
+     - after the fix ``PASS starting utilization: 51.74% of the L core at
+       the floorplan (target 52% +/- 0.5)``
    * - hold-area
      - 4,700 ``sg13g2_dlygate4sd3_1`` added, unplaced and unconnected
      - ``hold_cells.tcl`` on ``6_final.odb``
@@ -81,9 +84,10 @@ Makefile passes the database and the script writes the same netlist from it.
    * - clock-report
      - RAM clock buffer of ``u_line_ram2`` made a ``sg13g2_dlygate4sd3_1``
      - ``ram_clock.tcl`` on ``6_final.odb``
-     - none, exit 0 (``PASS clk_core insertion at slow, func: 2.591 ns
-       (limit 2.7 ns)``)
-     - as above
+     - first none, exit 0; after the fix below ``FAIL clk_core skew at
+       slow, func: 1.019 ns (limit 0.6 ns)``, ``FAIL clk_core insertion at
+       slow, func: 3.084 ns (limit 2.7 ns)``
+     - ``PASS clk_core skew at slow, func: 0.534 ns (limit 0.6 ns)``
    * - scan-shift
      - SCD nets of flop 500 of chains 2 and 3 swapped
      - ``scan_swap.sed`` on ``6_final.v``
@@ -154,21 +158,18 @@ because they read SPEF. The four-state fault changes only the synthesized
 netlist, which the scan simulation does not read. No cross-check was run for
 these, nor for the RAM clock case or the scan enable tied low.
 
-Weaknesses
-----------
+Weaknesses and their fixes
+--------------------------
 
-- ``make utilization`` (``scripts/utilization.tcl``) prints the areas and
-  the utilization and always exits 0. It has no limit and no PASS or FAIL
-  line, so it cannot fail on any input. On the floorplan with 500 extra
-  buffers it printed 52.58% and exited 0. The 52% +/- 0.5 tolerance is held
-  only by the ``floorplan_utilization`` rule of ``check-floorplan``, which
-  caught the same fault. The placed utilization (56.89% in full-5) is held
-  to no figure.
-- ``make clock-report`` (``scripts/clock_report.tcl``) judges skew and
-  insertion over flop clock pins only. The RAM clock pins are printed in
-  the ``RAMs`` and ``both`` rows but are not part of the verdict. With the
-  ``buf_16`` in front of ``u_line_ram2``'s ``A_CLK`` made a
-  ``sg13g2_dlygate4sd3_1``, the report read::
+The first runs found two checks that could not fail on their fault:
+
+- ``make utilization`` (``scripts/utilization.tcl``) printed the areas and
+  the utilization and always exited 0. On the floorplan with 500 extra
+  buffers it printed 52.58% and exited 0.
+- ``make clock-report`` (``scripts/clock_report.tcl``) judged skew and
+  insertion over flop clock pins only. With the ``buf_16`` in front of
+  ``u_line_ram2``'s ``A_CLK`` made a ``sg13g2_dlygate4sd3_1``, the report
+  read::
 
       clk_core   flops    6024     2.065     2.591     0.526   ...
                  RAMs        6     2.429     3.084     0.655   u_line_ram1.u_macro/A_CLK / u_line_ram2.u_macro/A_CLK
@@ -176,18 +177,31 @@ Weaknesses
       PASS clk_core skew at slow, func: 0.526 ns (limit 0.6 ns)
       PASS clk_core insertion at slow, func: 2.591 ns (limit 2.7 ns)
 
-  A RAM clock pin 3.084 ns after the port, with 1.019 ns of skew to the
-  earliest flop, passes. This matches the definition in the integration
-  notes (latest arrival at a flop's clock pin), but the RAMs are sinks of
-  clk_core as well.
+Both checks were then changed. ``utilization`` now judges the starting
+utilization of the floorplan database against 52% +/- 0.5 and reports the
+placed one, and ``clock-report`` takes every sink of a clock, RAM clock pins
+included, into its verdict. The same two faults, run again on full-5's
+inputs (``tests/faults/run.sh floorplan_cells ram_clock``), now fail::
+
+    clean   utilization (-, -): passes
+            PASS starting utilization: 51.74% of the L core at the floorplan (target 52% +/- 0.5)
+    fault   floorplan_cells: utilization fails (exit 2)
+            FAIL starting utilization: 52.58% of the L core at the floorplan (target 52% +/- 0.5)
+    clean   clock-report (slow, func): passes
+            PASS clk_core skew at slow, func: 0.534 ns (limit 0.6 ns)
+    fault   ram_clock: clock-report fails (exit 2)
+            FAIL clk_core skew at slow, func: 1.019 ns (limit 0.6 ns)
+            FAIL clk_core insertion at slow, func: 3.084 ns (limit 2.7 ns)
+    FAULTS PASS
+
+The placed utilization (56.89% in full-5) is reported and held to no
+figure, since the requirements set only the starting one.
 
 Not checked
 -----------
 
 - The timing faults were run in the one corner and mode listed, not in all
   six combinations that the Makefile runs.
-- The clean inputs give ``utilization`` no PASS line either, so the runner
-  also reports its clean run as having no pass verdict.
 - No fault was planted in the flow settings that ``check-floorplan`` reads
   (routing layers, chain count), in pin or macro placement, or in the
   supply layers. The two floorplan faults exercise three of its rules.

@@ -184,7 +184,14 @@ foreach clock [lsort [dict keys $flops]] {
       [expr { max($late, $ram_late) - min($early, $ram_early) }]]
   }
 
-  lappend verdicts [list $clock skew $skew $skew_limit] [list $clock insertion $late $insertion_limit]
+  # RAM clock pins are sinks of the clock too, so the verdict takes every sink.
+  set first $early
+  set last $late
+  if { [llength $ram_sinks] > 0 } {
+    set first [expr { min($early, $ram_early) }]
+    set last [expr { max($late, $ram_late) }]
+  }
+  lappend verdicts [list $clock skew [expr { $last - $first }] $skew_limit] [list $clock insertion $last $insertion_limit]
 }
 puts ""
 

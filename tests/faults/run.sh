@@ -89,7 +89,7 @@ run_check() {
     check-floorplan)
       "${checks[@]}" check-floorplan RESULTS="$base" PLACED_ODB="$routed/6_final.odb" ;;
     utilization)
-      "${checks[@]}" utilization PLACED_ODB="$base/2_floorplan.odb" ;;
+      "${checks[@]}" utilization RESULTS="$base" PLACED_ODB="$routed/6_final.odb" ;;
     hold-area|clock-report)
       "${checks[@]}" "$check" TIMING_ODB="$routed/6_final.odb" TIMING_CORNERS="$corner" TIMING_MODES="$mode" \
         REPORTS="$reports" ;;
