@@ -137,18 +137,29 @@ if { $electrical > 0 } {
   if { [dict size $missing] == 0 } {
     utl::error FLW 981 "ECO: $electrical misses counted, but the check report lists none"
   }
+  # A net driven straight from an input port (scan_mode, which the port
+  # buffering leaves out because it is held by case analysis) gets its
+  # buffer beside the port pin.
   set index 0
   dict for { name net } $missing {
     set driver ""
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
-        set driver $iterm
+        lassign [$iterm getAvgXY] found x y
+        set driver [$iterm getInst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { $driver eq "" && [$bterm getIoType] eq "INPUT" } {
+        set box [$bterm getBBox]
+        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        set driver $bterm
       }
     }
     if { $driver eq "" } {
       utl::error FLW 982 "ECO: net $name has no driver"
     }
-    lassign [$driver getAvgXY] found x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $name -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
       -buffer_name eco_buffer_$index -net_name eco_net_$index
