@@ -25,69 +25,44 @@ notch at the upper right kept free for the DDC.
 Status
 ------
 
-The design is **not signed off**. Run full-4 is one `make signoff` from a
-clean checkout of commit `838a784` (flow, ECO stage, sign-off in both modes
-at every corner, own checks), which ran end to end in 165 minutes at 8
-threads. The sign-off command's verdict was
+The design is **not signed off** yet. The last complete run is full-5, one
+`make signoff` from a clean checkout of `14d3002`: SIGNOFF FAIL only on
+pending rows that nothing failed any more, with setup at the slow corner
+(-0.105 ns on 2 endpoints) and the throughput goal open, and every own
+check passing (runs/full-5.rst).
 
-    SIGNOFF FAIL palermo_peq (not signed off): 24 passed; failed: ir, electrical; open: slack, clocks, goals; not applicable: frozen, rebuilt, levels, faults, record
+Since then:
 
-`ir` and `electrical` failed only because their pending rows from full-3
-(fanout, capacitance, IR drop) no longer had anything to cover: those items
-passed, and the rows are removed. Open in the run: setup at the slow corner
-(-0.229 ns on 3 endpoints), clock-pin slew at the typical corner (223 ps on
-2 pins), the `bench_pulse_cycles` goal that one lane cannot meet, and among
-the own checks the clock tree at the slow corner. `runs/full-4.rst` has the
-record and `signoff/pending` every open item with its figure.
+- the tap word select reads a one-hot copy of the solver's count
+  (`f89e0b7`), which took the count out of the worst placed paths
+  (runs/place-5.rst), and the ECO round resizes weak drivers on missed paths
+  (runs/full-5b.rst: -0.105 -> +0.136 ns on full-5's database)
+- the box and notch are frozen at full-5's figures (`flow/outline.tcl`)
+- the bench runs the one-lane workload at its rated 500 us PRT:
+  `bench_pulse_cycles` 58,389 against 60,000; the 400 us run stays as an
+  overload run with its drop checked
+- mutants: 28 of 30 and 19 of 20 caught; 15, 16 and 109 are argued
+  equivalent in the plan's verification notes
+- clock leaves are moved to the middle of their loads (runs/clock-2.rst)
+- every own check is seen to fail on a planted fault (runs/own-faults.rst),
+  and `make views` builds and checks the hand-off views (runs/views-check.rst)
 
-Run full-5, one `make signoff` from a clean checkout of `14d3002`, came
-after: its verdict was again SIGNOFF FAIL only on pending rows that nothing
-failed any more (IR, clock-pin slew, fanout, capacitance passed); open were
-setup (-0.105 ns on 2 endpoints) and the goal, and every own check passed,
-the clock tree at every corner included (runs/full-5.rst). Commit `2c2d744`
-resizes weak drivers on missed paths in the ECO round; no sign-off has run
-on it yet. `signoff/pending` now lists only the goal and the cell limit.
-
-Commit `14d3002`, after full-4, regroups the clock tree's last two levels,
-shortens the register branch and buffers `scan_clk` (runs/clock-1.rst: on
-the full-3 placement, skew 0.865 -> 0.532 ns and insertion 3.485 -> 2.981 ns
-at the slow corner with placement parasitics).
-
-Closed:
-
-- specification, reference model, RTL, testbench and constraints for both modes
-- full-size synthesis, the L floorplan, scan chains, clock trees, routing, fill and GDS
-- `make signoff` end to end in one command from a clean checkout (full-4)
-- DRC (main rules) and LVS clean, no router violation or antenna fault (full-4)
-- static IR drop 0.148% (VSS) and 0.141% (VDD) (full-4)
-- fanout and capacitance limits, reset recovery and removal (full-4)
-- hold at every corner and mode, hold-fixing cells 2.83% of standard-cell area (full-4)
-- typical-corner hold, scan shift and four-state simulations, floorplan rules (full-4)
-- coverage and mutants in CI
+Run full-8, one `make signoff` from a clean checkout of `3fe6cf3` at 8
+threads, is under way. Its preview on `a349cfd` (same layout up to the ECO
+round) stopped in the ECO round on a port-driven net, which `3fe6cf3`
+mends. That preview, routed and read at 1.15 times nominal RC at the slow
+corner, gave clk_core 0.487 / 2.534 ns and scan_clk 0.487 / 2.563 ns of skew
+and insertion.
 
 Open:
 
-- setup at the slow corner, -0.229 ns on 3 endpoints (`u_lms_solver.word_count[0]`
-  to `seed_held[49]` through weak fanout buffers; the ECO stage does not
-  resize drivers)
-- clock-pin slew at the typical corner, 223.3 ps against 150 ps on 2 pins beside line RAM2
-- clock skew and insertion at the slow corner: 0.651 / 2.746 ns (clk_core),
-  0.698 / 3.162 ns (scan_clk in shift), against 0.6 and 2.7 ns
-- `bench_pulse_cycles` above 48,000 at one lane (see below)
-- five surviving mutants (15, 16, 21, 92, 109): three change nothing at the
-  ports, and two show only with `clk_core` stopped, which the interface does
-  not describe
-- hand-off LEF with the L footprint, Liberty per mode, exported SDC
+- sign-off of the current layout (run full-8)
 - the kit's extra DRC rule groups: sign-off leaves them out (`[decks]
   extra_rules = false`), as a release of over 10,000 cells does. In full-3
   they ran for over 2.5 hours without finishing; the groups that finished
   there had no marker, and the latch-up group (LU.c, LU.c1) did not finish.
-  A separate run of that group alone on full-3's checked GDS was stopped by
-  hand after about three hours, still deriving its layers.
-
-The locked limits set `cells = 62000`, twice the requirements' estimate of
-about 31,000 cells. The lane count was chosen against 31,000, and this is
-listed as an open item.
+- the timing models' clock-to-output leaves out the port wire (up to
+  0.57 ns optimistic at the slow corner, doc/integration.rst)
 
 RTL freeze
 ----------
