@@ -7,11 +7,10 @@ which takes the notch of the block's L outline, receives the DDC's samples on
 ``clk_mom``. Ports, registers, resets and shift are specified in the
 interface note, and the floorplan and clocking in the plan.
 
-The views below come from the ECO database of run full-5, which did not pass
-sign-off: setup at the slow corner missed by 0.105 ns on 2 of 13,286
-endpoints, and the ``bench_pulse_cycles`` goal is open (runs/full-5.rst).
-Every figure in this note names the run that made it. Figures of run full-5
-are to be replaced from the release run.
+The views of release 1.0 come from the ECO database of run full-8, one
+``make signoff`` of commit 3fe6cf3 that gave SIGNOFF PASS (runs/full-8.rst).
+Every figure in this note names the run that made it. The port timing
+tables further down are still those of run full-5's views.
 
 Views
 -----
@@ -66,9 +65,10 @@ port's driving cell into every arc.
   setup then equals the database's to the picosecond.
 - The output tables are built from the port buffer with the table's load and
   leave out the wire from that buffer to the pin. Clock-to-output in the
-  models is therefore optimistic by that wire's delay, by up to 0.57 ns
-  (``scan_out[4]``, slow corner, run full-5). The database figures in the
-  section Port timing are the ones to budget with.
+  models is therefore optimistic by that wire's delay and its load, by up
+  to 0.727 ns (``scan_out[2]``, slow corner, run full-8; 0.57 ns on
+  ``scan_out[4]`` in run full-5). The database figures in the section Port
+  timing are the ones to budget with.
 - The kit characterizes its RAMs at -55 C only, so the fast models pair
   -40 C cells with -55 C RAM views. They are estimates, and each fast file
   says so in its header comment and its ``comment`` attribute.
@@ -113,7 +113,7 @@ Outline and notch
 
 The box is 2,222.88 x 1,481.76 um. The notch is its upper-right 778.08 x
 665.28 um, from x = 1,444.80 um and y = 816.48 um, which is 35.0% of the
-width and 44.9% of the height (run full-5, ``make views``). The LEF gives the
+width and 44.9% of the height (runs full-5 and full-8, ``make views``). The LEF gives the
 box as its SIZE and the two legs as OVERLAP rectangles:
 
 - the long leg, 0 to 2,222.88 um by 0 to 816.48 um;
@@ -131,7 +131,7 @@ Pins
 ----
 
 Pins are placed by ``flow/pins.tcl`` and snapped to tracks. The table is
-written by ``scripts/views/integration_tables.tcl`` from the full-5 database
+written by ``scripts/views/integration_tables.tcl`` from the full-8 database
 (``make views``, file ``build/views/integration_tables.rst``). Within a row
 the pins are listed in their order along the edge, from left to right or
 from bottom to top. Coordinates are pin centres in microns. Pins are 0.8 um
@@ -156,7 +156,7 @@ Power
 
 VDD and VSS are LEF pins on the block's TopMetal1 straps, which run
 vertically over the whole L (from the strap table of
-``scripts/views/integration_tables.tcl``, run full-5):
+``scripts/views/integration_tables.tcl``, run full-8):
 
 === ========= ====== ========== ========== ============ =========== ================
 net layer     straps width (um) pitch (um) first x (um) last x (um) y (um)
@@ -172,14 +172,14 @@ anywhere along their length.
 The static IR drop limit of the specification is 3% per rail, and the drops
 of the block and the chip add, so the chip's grid must hold its own drop to
 the block's pins within what the block leaves. Fed at its TopMetal1 pins,
-the block dropped 0.129% on VSS and 0.145% on VDD (sign-off ``ir`` check, run
-full-5).
+the block dropped 0.059% on VSS and 0.048% on VDD (sign-off ``ir`` check, run
+full-8).
 
 ==== ============= ================== ==========================
 rail block's drop  share of the 3%    left to the chip's grid
 ==== ============= ================== ==========================
-VDD  0.145%        4.8%               2.855%
-VSS  0.129%        4.3%               2.871%
+VDD  0.048%        1.6%               2.952%
+VSS  0.059%        2.0%               2.941%
 ==== ============= ================== ==========================
 
 Clocks
@@ -189,24 +189,25 @@ The three functional clocks are asynchronous to each other, and
 ``scan_clk`` drives every flop in shift. Insertion is the latest arrival of
 the rising edge at a flop's clock pin from the clock port, and skew is the
 latest less the earliest (``make clock-report``, ``scripts/clock_report.tcl``,
-in run full-5, with each corner's SPEF and the SDC's derates). These figures
-are run full-5's and are to be replaced from the release run.
+in run full-8, with each corner's SPEF and the SDC's derates). The RAM clock
+pins are sinks too and lie inside the flops' spread (2.219 to 2.450 ns at
+the slow corner).
 
 ======== ===== ====== ========= ==============
 clock    mode  corner skew (ns) insertion (ns)
 ======== ===== ====== ========= ==============
-clk_core func  slow   0.534     2.599
-clk_core func  typ    0.364     1.655
-clk_core func  fast   0.276     1.114
-clk_smp  func  slow   0.033     0.867
-clk_smp  func  typ    0.026     0.549
-clk_smp  func  fast   0.020     0.359
-clk_mom  func  slow   0.019     0.782
-clk_mom  func  typ    0.014     0.493
-clk_mom  func  fast   0.012     0.324
-scan_clk shift slow   0.534     2.566
-scan_clk shift typ    0.364     1.655
-scan_clk shift fast   0.276     1.135
+clk_core func  slow   0.477     2.497
+clk_core func  typ    0.298     1.569
+clk_core func  fast   0.216     1.052
+clk_smp  func  slow   0.058     0.890
+clk_smp  func  typ    0.039     0.562
+clk_smp  func  fast   0.027     0.366
+clk_mom  func  slow   0.018     0.796
+clk_mom  func  typ    0.016     0.502
+clk_mom  func  fast   0.015     0.329
+scan_clk shift slow   0.477     2.525
+scan_clk shift typ    0.298     1.612
+scan_clk shift fast   0.216     1.102
 ======== ===== ====== ========= ==============
 
 The specification holds skew under 0.6 ns per clock and insertion under
@@ -277,7 +278,7 @@ In shift ``scan_mode`` and ``scan_en`` are 1, each domain's clock mux passes
 ``scan_clk``, and the RAMs are disabled, so shift never writes them. The 8
 chains each stay in one clock domain, so no chain needs a lockup latch. The
 table is traced from ``scan_in`` to ``scan_out`` through the database by
-``scripts/views/integration_tables.tcl`` (run full-5), and the chains are
+``scripts/views/integration_tables.tcl`` (run full-8), and the chains are
 stitched by ``flow/scan_stitch.tcl``.
 
 ===== ============ =====
@@ -285,15 +286,15 @@ chain clock domain flops
 ===== ============ =====
 0     clk_smp      342
 1     clk_mom      66
-2     clk_core     1004
-3     clk_core     1004
-4     clk_core     1004
-5     clk_core     1004
-6     clk_core     1004
-7     clk_core     1004
+2     clk_core     1006
+3     clk_core     1006
+4     clk_core     1005
+5     clk_core     1005
+6     clk_core     1005
+7     clk_core     1005
 ===== ============ =====
 
-A full load therefore takes 1,004 ``scan_clk`` cycles (40.16 us at 25 MHz).
+A full load therefore takes 1,006 ``scan_clk`` cycles (40.24 us at 25 MHz).
 
 Port timing
 -----------
@@ -314,8 +315,11 @@ clock arrival at the port registers:
 The tables give the worst arc of each interface in the models, relative to
 the clock edge at the clock port, without derates. Setup and hold are
 required times at the port, and clock-to-output is at the SDC's 10 fF load.
-The models come from ``make views`` on the full-5 database at commit
-c7efcb4 (run views-1, runs/views-check.rst). Fast figures are estimates
+The models of these tables come from ``make views`` on the full-5 database
+at commit c7efcb4 (run views-1, runs/views-check.rst). On the full-8
+database the view check found the slow models' clock-to-output of
+``scan_out[2]`` 0.727 ns faster than the database (2.530 against 3.257 ns
+in func), over its stated 0.60 ns, and failed (runs/full-8.rst). Fast figures are estimates
 because they rest on the kit's -55 C RAM views. The last column is the
 database's own clock-to-output at the slow corner, from the same run's view
 check, which includes the wire that the models leave out.
