@@ -642,8 +642,8 @@ Power grid
   the macro's Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and connect up
   to TopMetal1. ``VDD!`` and ``VDDARRAY!`` both join VDD.
 
-There is no Metal5 over the logic. Static IR drop has not been analyzed, so
-the strap pitch is not yet shown to meet the limit of 3% per rail.
+There is no Metal5 over the logic. With this grid the sign-off ``ir`` check
+read 0.059% on VSS and 0.048% on VDD in run full-8, against 3% per rail.
 
 Clocking
 --------
@@ -731,7 +731,8 @@ corners and modes. At the floorplan the standard cells cover 706,250 um²
 stage), which gives a budget of about 70,600 um². The clock trees and repair
 buffers will raise both the area and the budget, so the limit is judged on
 the routed database, per corner and mode, by the project's hold-area script
-(``scripts/hold_area.tcl``). That script is not written yet.
+(``scripts/hold_area.tcl``). In run full-8 the hold-fixing cells took 2.03%
+of the standard-cell area (1,033 cells, 16,869 um²).
 
 We expect most hold cells at the RAM inputs, because the kit's RAMs need
 their inputs held long after the clock. The RAM's clock and its driving flop's
@@ -848,12 +849,7 @@ Open items
 ----------
 
 - The array overhead of about 250 cycles a pulse is an estimate.
-- Root delay on ``clk_smp`` and ``clk_mom`` for shift skew is not built into
-  the flow, and the clock report that checks skew and insertion per clock
-  and mode is not written.
-- The hold-area script that measures hold-fixing cells per corner and mode
-  on the routed database is not written.
-- Static IR drop has not been analyzed.
-- The hand-off LEF with the L footprint, a timing model per mode and the
-  export of the constraints are not built. The integration notes give the
-  state of each view.
+- The timing models leave out the wire from an output port's buffer to its
+  pin, and the view check fails on ``scan_out[2]`` in run full-8 (0.727 ns
+  against 0.60 ns). An output buffer beside each port pin would put that
+  wire inside the models; it needs a new layout.
