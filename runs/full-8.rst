@@ -85,6 +85,15 @@ four-state simulation               pass, synthesized and final netlist
 The skew and insertion now include the RAM clock pins (2.219 to 2.450 ns
 at the slow corner), which fall inside the flops' spread.
 
+Release run
+-----------
+
+``signoff run signoff/palermo_peq.toml --release -j 6`` on the same build,
+into a folder of its own, 32 minutes::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS palermo_peq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Views
 -----
 

@@ -32,8 +32,9 @@ build folder, gave
     SIGNOFF PASS palermo_peq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 in both modes (`func`, `shift`) at every corner, and every own check
-passed (runs/full-8.rst). `signoff run --release` on the same build is
-recorded there too. The figures below are from full-8 unless a row says
+passed (runs/full-8.rst). `signoff run --release` on the same build also
+gave SIGNOFF PASS (30 passed), and `make views` built every view, whose
+check fails on one port (see Open). The figures below are from full-8 unless a row says
 otherwise; later commits change records and documents only.
 
 Closed:
