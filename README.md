@@ -157,9 +157,16 @@ From a clean clone it took 8 to 12 minutes on 4 cores.
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
 the full sign-off and the project's own checks (floorplan rules,
 utilization, hold-fixing area, typical hold, skew and insertion, scan shift
-and four-state simulations). In run full-4 at 8 threads the whole command
-took 165 minutes: the flow 81, the ECO stage 37, the sign-off command 24 and
-the own checks 23. Run full-8 took about the same.
+and four-state simulations). In run full-8 at 8 threads the whole command
+took 170 minutes: the flow about 80, the ECO stage about 45, the sign-off
+command 24 and the own checks 20.
+
+`make views` builds the hand-off views from the ECO database into
+`build/views/` (GDS, LEF with the L footprint, timing models per mode and
+corner, netlists, SPEF, stand-alone SDC) and checks them against each other
+and the database, in about 5 minutes. doc/integration.rst describes them.
+`tests/faults/run.sh` plants a fault for each own check and fails unless
+each check catches its fault (runs/own-faults.rst).
 
 Tools that the project needs, where they are installed on the build machine:
 
