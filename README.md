@@ -158,8 +158,8 @@ From a clean clone it took 8 to 12 minutes on 4 cores.
 the full sign-off and the project's own checks (floorplan rules,
 utilization, hold-fixing area, typical hold, skew and insertion, scan shift
 and four-state simulations). In run full-8 at 8 threads the whole command
-took 170 minutes: the flow about 80, the ECO stage about 45, the sign-off
-command 24 and the own checks 20.
+took 170 minutes: the flow 68, the ECO stage 49, the sign-off
+command 29 and the own checks 24 (from the log times).
 
 `make views` builds the hand-off views from the ECO database into
 `build/views/` (GDS, LEF with the L footprint, timing models per mode and
