@@ -38,3 +38,6 @@ foreach net { VDD VSS } {
 
 # Moves before the placed netlist is buffered
 source $::env(FLOW_DIR)/reset_place.tcl
+
+# Port buffers beside their pins, also before the placed netlist is buffered
+source $::env(FLOW_DIR)/port_place.tcl
