@@ -56,8 +56,11 @@ final:
 # VIEWS
 # The hand-off views of the ECO database, all in one folder. Each timing
 # model is written in a session of its own with one corner and its SPEF, from
-# the mode's SDC without the driving cell, which write_timing_model would
-# count into every arc. Four sessions run at a time, one thread each.
+# the mode's SDC without the driving cell and without the output load, both
+# of which write_timing_model would count into every arc: with the SDC's
+# 10 fF on the outputs, each output table read 10 fF more load than its
+# index, and the slow models of run full-9 gave clock-to-output 0.033 to
+# 0.047 ns over the database. Four sessions run at a time, one thread each.
 VIEWS          = $(CURDIR)/$(BUILD)/views
 VIEWS_ODB     ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_INPUT    = $(patsubst %/,%,$(dir $(VIEWS_ODB)))
@@ -82,7 +85,8 @@ views:
 	done
 	for mode in func shift; do \
 	  grep -q '^set_driving_cell' constraints/$$mode.sdc || { echo "views: no set_driving_cell in $$mode.sdc"; exit 1; }; \
-	  grep -v '^set_driving_cell' constraints/$$mode.sdc > $(VIEWS)/work/$${mode}_model.sdc; \
+	  grep -q '^set_load' constraints/$$mode.sdc || { echo "views: no set_load in $$mode.sdc"; exit 1; }; \
+	  grep -v -e '^set_driving_cell' -e '^set_load' constraints/$$mode.sdc > $(VIEWS)/work/$${mode}_model.sdc; \
 	done
 	FLOW_DIR=$(CURDIR)/flow ODB=$(VIEWS_ODB) LEF_OUTPUT=$(VIEWS)/$(DESIGN_NAME).lef \
 	  NETLIST_OUTPUT=$(VIEWS)/$(DESIGN_NAME).v SUPPLY_NETLIST_OUTPUT=$(VIEWS)/$(DESIGN_NAME)_pg.v \
