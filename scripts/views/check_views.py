@@ -16,12 +16,14 @@ GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 6
 TEXT_DATATYPE = 25
 # Both sides are timed without derates, as write_timing_model writes its
 # arcs. Input setup then agrees to the picosecond. The model's output tables
-# leave out the wire from the port buffer to the pin, so clock-to-output may
-# read faster than the database by that wire's delay (0.57 ns on scan_out[4]
-# at the slow corner in run full-5), never slower.
+# start at the port buffer and leave out its wire to the pin. Since the flow
+# puts each port buffer beside its pin (flow/port_place.tcl, within 40 um in
+# run full-9), that wire is short and the models read clock-to-output at
+# most 0.019 ns faster than the database (full-9). Before that, the wire
+# cost up to 0.73 ns (scan_out[2], full-8), which this bound now fails.
 SETUP_TOLERANCE_NS = 0.02
 OUTPUT_SLOWER_NS = 0.02
-OUTPUT_FASTER_NS = 0.60
+OUTPUT_FASTER_NS = 0.05
 
 
 class ViewError(Exception):
