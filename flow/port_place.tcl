@@ -77,6 +77,6 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 if { $moved == 0 } {
-  utl::error FLW 970 "No port buffer found to place beside its pin"
+  utl::error FLW 978 "No port buffer found to place beside its pin"
 }
-utl::info FLW 971 [format "%d port buffers moved beside their pins, the farthest by %.0f um" $moved $longest]
+utl::info FLW 979 [format "%d port buffers moved beside their pins, the farthest by %.0f um" $moved $longest]
