@@ -7,10 +7,11 @@ which takes the notch of the block's L outline, receives the DDC's samples on
 ``clk_mom``. Ports, registers, resets and shift are specified in the
 interface note, and the floorplan and clocking in the plan.
 
-The views of release 1.0 come from the ECO database of run full-8, one
-``make signoff`` of commit 3fe6cf3 that gave SIGNOFF PASS (runs/full-8.rst).
-Every figure in this note names the run that made it. The port timing
-tables further down are still those of run full-5's views.
+The views described here come from the ECO database of run full-9, one
+``make signoff`` of commit eb0456b that gave SIGNOFF PASS (runs/full-9.rst),
+built by ``make views`` of commit 0794349 (run views-2), whose flow is that
+of eb0456b and whose view rule writes the timing models without the SDC's
+output load. Every figure in this note names the run that made it.
 
 Views
 -----
@@ -56,19 +57,21 @@ Timing models
 Each model is written in an OpenROAD session of its own, with one corner's
 Liberty files, that corner's SPEF and propagated clocks. With several corners
 loaded, every model would get the slow clock-to-output. The session reads a
-copy of the mode's SDC without ``set_driving_cell``, made under
-``build/views/work/``, because ``write_timing_model`` would count the clock
-port's driving cell into every arc.
+copy of the mode's SDC without ``set_driving_cell`` and ``set_load``, made
+under ``build/views/work/``, because ``write_timing_model`` would count the
+clock port's driving cell into every arc, and the SDC's 10 fF output load
+into every output table on top of the table's own load (run full-9: 0.033
+to 0.047 ns of clock-to-output at the slow corner).
 
 - The models carry no on-chip variation derate. The chip applies its own
   derate to them as to any cell, and the view check confirms that input
   setup then equals the database's to the picosecond.
 - The output tables are built from the port buffer with the table's load and
-  leave out the wire from that buffer to the pin. Clock-to-output in the
-  models is therefore optimistic by that wire's delay and its load, by up
-  to 0.727 ns (``scan_out[2]``, slow corner, run full-8; 0.57 ns on
-  ``scan_out[4]`` in run full-5). The database figures in the section Port
-  timing are the ones to budget with.
+  leave out the wire from that buffer to the pin. The flow places each port
+  buffer beside its pin (``flow/port_place.tcl``), within 40 um in run
+  full-9, so that wire is short: the slow models read clock-to-output 0.008
+  to 0.019 ns under the database (views-2). Before that change the wire
+  cost up to 0.727 ns (``scan_out[2]``, run full-8).
 - The kit characterizes its RAMs at -55 C only, so the fast models pair
   -40 C cells with -55 C RAM views. They are estimates, and each fast file
   says so in its header comment and its ``comment`` attribute.
@@ -102,18 +105,18 @@ it cannot read, and otherwise checks that:
 - the obstructions cover the L on Metal1 to Metal5 and nothing else, the
   supplies are on TopMetal1 only, and every ``smp_*`` pin lies on a notch edge;
 - the slow models' input setup lies within 0.02 ns of the database's, and
-  their clock-to-output between 0.60 ns faster and 0.02 ns slower, both
+  their clock-to-output between 0.05 ns faster and 0.02 ns slower, both
   timed without derates on the exported SDC.
 
-runs/views-check.rst records the check on run full-5 and on three bad
-inputs.
+runs/views-check.rst records the check on runs full-5 (views-1) and full-9
+(views-2) and on four bad inputs.
 
 Outline and notch
 -----------------
 
 The box is 2,222.88 x 1,481.76 um. The notch is its upper-right 778.08 x
 665.28 um, from x = 1,444.80 um and y = 816.48 um, which is 35.0% of the
-width and 44.9% of the height (runs full-5 and full-8, ``make views``). The LEF gives the
+width and 44.9% of the height (runs full-5, full-8 and full-9, ``make views``). The LEF gives the
 box as its SIZE and the two legs as OVERLAP rectangles:
 
 - the long leg, 0 to 2,222.88 um by 0 to 816.48 um;
@@ -131,7 +134,7 @@ Pins
 ----
 
 Pins are placed by ``flow/pins.tcl`` and snapped to tracks. The table is
-written by ``scripts/views/integration_tables.tcl`` from the full-8 database
+written by ``scripts/views/integration_tables.tcl`` from the full-9 database
 (``make views``, file ``build/views/integration_tables.rst``). Within a row
 the pins are listed in their order along the edge, from left to right or
 from bottom to top. Coordinates are pin centres in microns. Pins are 0.8 um
@@ -156,7 +159,7 @@ Power
 
 VDD and VSS are LEF pins on the block's TopMetal1 straps, which run
 vertically over the whole L (from the strap table of
-``scripts/views/integration_tables.tcl``, run full-8):
+``scripts/views/integration_tables.tcl``, run full-9, the same as full-8):
 
 === ========= ====== ========== ========== ============ =========== ================
 net layer     straps width (um) pitch (um) first x (um) last x (um) y (um)
@@ -172,14 +175,14 @@ anywhere along their length.
 The static IR drop limit of the specification is 3% per rail, and the drops
 of the block and the chip add, so the chip's grid must hold its own drop to
 the block's pins within what the block leaves. Fed at its TopMetal1 pins,
-the block dropped 0.059% on VSS and 0.048% on VDD (sign-off ``ir`` check, run
-full-8).
+the block dropped 0.052% on VDD (0.63 mV) and 0.045% on VSS (0.54 mV)
+(sign-off ``ir`` check, run full-9).
 
 ==== ============= ================== ==========================
 rail block's drop  share of the 3%    left to the chip's grid
 ==== ============= ================== ==========================
-VDD  0.048%        1.6%               2.952%
-VSS  0.059%        2.0%               2.941%
+VDD  0.052%        1.7%               2.948%
+VSS  0.045%        1.5%               2.955%
 ==== ============= ================== ==========================
 
 Clocks
@@ -189,25 +192,25 @@ The three functional clocks are asynchronous to each other, and
 ``scan_clk`` drives every flop in shift. Insertion is the latest arrival of
 the rising edge at a flop's clock pin from the clock port, and skew is the
 latest less the earliest (``make clock-report``, ``scripts/clock_report.tcl``,
-in run full-8, with each corner's SPEF and the SDC's derates). The RAM clock
-pins are sinks too and lie inside the flops' spread (2.219 to 2.450 ns at
+in run full-9, with each corner's SPEF and the SDC's derates). The RAM clock
+pins are sinks too and lie inside the flops' spread (2.324 to 2.498 ns at
 the slow corner).
 
 ======== ===== ====== ========= ==============
 clock    mode  corner skew (ns) insertion (ns)
 ======== ===== ====== ========= ==============
-clk_core func  slow   0.477     2.497
-clk_core func  typ    0.298     1.569
-clk_core func  fast   0.216     1.052
-clk_smp  func  slow   0.058     0.890
-clk_smp  func  typ    0.039     0.562
-clk_smp  func  fast   0.027     0.366
-clk_mom  func  slow   0.018     0.796
-clk_mom  func  typ    0.016     0.502
-clk_mom  func  fast   0.015     0.329
-scan_clk shift slow   0.477     2.525
-scan_clk shift typ    0.298     1.612
-scan_clk shift fast   0.216     1.102
+clk_core func  slow   0.469     2.534
+clk_core func  typ    0.305     1.599
+clk_core func  fast   0.219     1.063
+clk_smp  func  slow   0.064     0.870
+clk_smp  func  typ    0.047     0.552
+clk_smp  func  fast   0.035     0.362
+clk_mom  func  slow   0.022     0.814
+clk_mom  func  typ    0.020     0.514
+clk_mom  func  fast   0.017     0.335
+scan_clk shift slow   0.492     2.511
+scan_clk shift typ    0.316     1.604
+scan_clk shift fast   0.219     1.085
 ======== ===== ====== ========= ==============
 
 The specification holds skew under 0.6 ns per clock and insertion under
@@ -215,16 +218,17 @@ The specification holds skew under 0.6 ns per clock and insertion under
 figures include the SDC's ``sg13g2_buf_4`` driving cell on the clock port.
 The timing models leave it out, together with the derates, and their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the latency
-from the port (models of run views-1):
+from the port (models of run views-2; the least value of the minimum arc's
+table and the largest of the maximum arc's):
 
 ======== ===== ================ ================ ================
 clock    mode  slow min/max     typ min/max      fast min/max
                                                  (estimate)
 ======== ===== ================ ================ ================
-clk_core func  1.697 / 2.327 ns 1.081 / 1.521 ns 0.719 / 1.033 ns
-clk_smp  func  0.653 / 0.740 ns 0.415 / 0.482 ns 0.279 / 0.324 ns
-clk_mom  func  0.606 / 0.689 ns 0.385 / 0.448 ns 0.259 / 0.301 ns
-scan_clk shift 1.863 / 2.493 ns 1.187 / 1.627 ns 0.792 / 1.106 ns
+clk_core func  1.716 / 2.171 ns 1.093 / 1.389 ns 0.727 / 0.939 ns
+clk_smp  func  0.644 / 0.729 ns 0.406 / 0.470 ns 0.271 / 0.314 ns
+clk_mom  func  0.610 / 0.657 ns 0.384 / 0.422 ns 0.257 / 0.283 ns
+scan_clk shift 1.843 / 2.336 ns 1.175 / 1.495 ns 0.800 / 1.013 ns
 ======== ===== ================ ================ ================
 
 The RAM clock pins hang on the ``clk_core`` register tree and lie inside the
@@ -278,7 +282,7 @@ In shift ``scan_mode`` and ``scan_en`` are 1, each domain's clock mux passes
 ``scan_clk``, and the RAMs are disabled, so shift never writes them. The 8
 chains each stay in one clock domain, so no chain needs a lockup latch. The
 table is traced from ``scan_in`` to ``scan_out`` through the database by
-``scripts/views/integration_tables.tcl`` (run full-8), and the chains are
+``scripts/views/integration_tables.tcl`` (run full-9, as in full-8), and the chains are
 stitched by ``flow/scan_stitch.tcl``.
 
 ===== ============ =====
@@ -315,46 +319,45 @@ clock arrival at the port registers:
 The tables give the worst arc of each interface in the models, relative to
 the clock edge at the clock port, without derates. Setup and hold are
 required times at the port, and clock-to-output is at the SDC's 10 fF load.
-The models of these tables come from ``make views`` on the full-5 database
-at commit c7efcb4 (run views-1, runs/views-check.rst). On the full-8
-database the view check found the slow models' clock-to-output of
-``scan_out[2]`` 0.727 ns faster than the database (2.530 against 3.257 ns
-in func), over its stated 0.60 ns, and failed (runs/full-8.rst). Fast figures are estimates
-because they rest on the kit's -55 C RAM views. The last column is the
-database's own clock-to-output at the slow corner, from the same run's view
-check, which includes the wire that the models leave out.
+They are written by ``scripts/views/port_tables.py`` from the views of run
+views-2 (``make views`` of commit 0794349 on the full-9 database). Fast
+figures are estimates because they rest on the kit's -55 C RAM views. The
+last column is the database's own figure at the slow corner, from the view
+check's sessions, which time the exported SDC without derates; the check
+does not time hold or the reset release in the database.
+
+.. Generated by scripts/views/port_tables.py from the views of run full-9
+.. (make views at commit 0794349). Do not edit by hand.
 
 Functional mode:
 
-=============================== ======== ======= ======= ================ ==========
-arc                             clock    slow    typ     fast (estimate)  database,
-                                                                          slow
-=============================== ======== ======= ======= ================ ==========
-``smp_*`` setup                 clk_smp  0.442   0.219   0.095
-``smp_*`` hold                  clk_smp  0.382   0.246   0.167
-``gate_ready`` setup            clk_mom  2.724   1.586   0.976
-``gate_ready`` hold             clk_mom  -0.130  -0.063  -0.021
-``gate_*`` clock-to-output      clk_mom  1.521   0.937   0.605            1.667
-``rst_core_n`` setup            clk_core 0.797   0.354   0.090
-``rst_smp_n`` setup             clk_smp  0.087   0.014   -0.016
-``rst_mom_n`` setup             clk_mom  0.323   0.153   0.066
-=============================== ======== ======= ======= ================ ==========
+========================== ======== ====== ====== =============== ==============
+arc                        clock    slow   typ    fast (estimate) database, slow
+========================== ======== ====== ====== =============== ==============
+``smp_*`` setup            clk_smp  0.148  0.039  -0.003          0.148
+``smp_*`` hold             clk_smp  0.410  0.267  0.180
+``gate_ready`` setup       clk_mom  2.844  1.700  1.029           2.844
+``gate_ready`` hold        clk_mom  -0.206 -0.094 -0.044
+``gate_*`` clock-to-output clk_mom  1.733  1.059  0.678           1.739
+``rst_core_n`` setup       clk_core 0.637  0.270  0.030
+``rst_smp_n`` setup        clk_smp  0.127  0.037  -0.004
+``rst_mom_n`` setup        clk_mom  0.387  0.190  0.087
+========================== ======== ====== ====== =============== ==============
 
 Shift:
 
-=============================== ======== ======= ======= ================ ==========
-arc                             clock    slow    typ     fast (estimate)  database,
-                                                                          slow
-=============================== ======== ======= ======= ================ ==========
-``scan_in`` setup               scan_clk -0.297  -0.267  -0.256
-``scan_in`` hold                scan_clk 1.348   0.884   0.631
-``scan_out`` clock-to-output    scan_clk 3.379   2.121   1.411            3.628
-``smp_*`` setup                 scan_clk -0.789  -0.569  -0.446
-``smp_*`` hold                  scan_clk 1.613   1.035   0.708
-``gate_ready`` setup            scan_clk 1.466   0.776   0.419
-``gate_ready`` hold             scan_clk 1.128   0.748   0.536
-``gate_*`` clock-to-output      scan_clk 2.779   1.748   1.162            2.925
-=============================== ======== ======= ======= ================ ==========
+============================ ======== ====== ====== =============== ==============
+arc                          clock    slow   typ    fast (estimate) database, slow
+============================ ======== ====== ====== =============== ==============
+``scan_in`` setup            scan_clk -0.708 -0.507 -0.379          -0.708
+``scan_in`` hold             scan_clk 1.504  1.005  0.702
+``scan_out`` clock-to-output scan_clk 3.773  2.354  1.544           3.782
+``smp_*`` setup              scan_clk -1.072 -0.743 -0.539          -1.072
+``smp_*`` hold               scan_clk 1.630  1.049  0.716
+``gate_ready`` setup         scan_clk 1.612  0.909  0.486           1.612
+``gate_ready`` hold          scan_clk 1.026  0.697  0.500
+``gate_*`` clock-to-output   scan_clk 2.965  1.851  1.221           2.971
+============================ ======== ====== ====== =============== ==============
 
 All figures are in ns. The reset arcs time only the release into the first
 synchronizer stage, which the SDC bounds at 8.333 ns without hold.

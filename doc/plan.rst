@@ -643,7 +643,8 @@ Power grid
   to TopMetal1. ``VDD!`` and ``VDDARRAY!`` both join VDD.
 
 There is no Metal5 over the logic. With this grid the sign-off ``ir`` check
-read 0.059% on VSS and 0.048% on VDD in run full-8, against 3% per rail.
+read 0.045% on VSS and 0.052% on VDD in run full-9 (full-8: 0.059% and
+0.048%), against 3% per rail.
 
 Clocking
 --------
@@ -731,8 +732,8 @@ corners and modes. At the floorplan the standard cells cover 706,250 um²
 stage), which gives a budget of about 70,600 um². The clock trees and repair
 buffers will raise both the area and the budget, so the limit is judged on
 the routed database, per corner and mode, by the project's hold-area script
-(``scripts/hold_area.tcl``). In run full-8 the hold-fixing cells took 2.03%
-of the standard-cell area (1,033 cells, 16,869 um²).
+(``scripts/hold_area.tcl``). In run full-9 the hold-fixing cells took 2.13%
+of the standard-cell area (1,088 cells, 17,767 um²; full-8: 2.03%).
 
 We expect most hold cells at the RAM inputs, because the kit's RAMs need
 their inputs held long after the clock. The RAM's clock and its driving flop's
@@ -849,7 +850,12 @@ Open items
 ----------
 
 - The array overhead of about 250 cycles a pulse is an estimate.
-- The timing models leave out the wire from an output port's buffer to its
-  pin, and the view check fails on ``scan_out[2]`` in run full-8 (0.727 ns
-  against 0.60 ns). An output buffer beside each port pin would put that
-  wire inside the models; it needs a new layout.
+- Release: run full-9 signed off commit eb0456b, and the views of
+  0794349 (same flow, models without the SDC's output load) pass their
+  check on its database. 0794349 itself has not yet had a clean-checkout
+  ``make signoff`` of its own (run full-10 was started for it).
+- Hold margins in full-9 are 0.068 ns at the fast corner and 0.123 ns at
+  the typical one, and slow ``clk_core`` insertion is 2.534 ns against
+  2.7 ns: all met, thinner than in full-8.
+- The port buffers' message numbers in flow/port_place.tcl (970, 971) are
+  those of flow/layer_rc.tcl too.

@@ -77,6 +77,57 @@ Each case is a copy of the views-1 folder with one file changed, checked by
 
     views: /work/main/build/flow/results/ihp-sg13g2/palermo_peq/eco/6_final.odb is missing; build the ECO database first (make eco)
 
+Full-9 database (views-2)
+=========================
+
+Run views-2 is ``make views`` on the ECO database of run full-9 (commit
+``eb0456b``, every port buffer within 40 um of its pin, runs/full-9.rst).
+At ``eb0456b`` the check failed on all 88 outputs, now with the models
+slower than the database::
+
+    FAIL func slow output scan_out[7] on clk_core: Liberty 3.324 ns, database 3.277 ns
+
+The models carried the SDC's ``set_load`` of 10 fF on top of each table's
+load index. Timing the database at 0, 10 and 50 fF on ``scan_out[7]`` gave
+3.224, 3.271 and 3.456 ns; the model read 3.277 ns at 1 fF, which is the
+database at 11 fF. Commit ``0196460`` writes the models from the SDC
+without ``set_load``, as it already did without ``set_driving_cell``. A
+trial model so written gave 3.271 ns at 10 fF.
+
+``make views`` at ``0794349`` on the same database took 3 min 55 s and
+passed::
+
+    PASS views: LEF, GDS labels and netlists agree, notch free, slow Liberty setup within 0.02 ns and clock-to-output from -0.05 to +0.02 ns of the database
+
+==================================== =============== ==================
+worst difference, Liberty - database views-2         tolerance
+==================================== =============== ==================
+func setup, every input interface    0.000 ns        -0.02 to +0.02 ns
+shift setup, every input interface   0.000 ns        -0.02 to +0.02 ns
+func output ``gate_*``               -0.019 ns       -0.05 to +0.02 ns
+func output ``scan_out``             -0.013 ns       -0.05 to +0.02 ns
+shift output ``gate_*``              -0.019 ns       -0.05 to +0.02 ns
+shift output ``scan_out``            -0.013 ns       -0.05 to +0.02 ns
+==================================== =============== ==================
+
+With the wire behind each port buffer down to tens of microns, the bound
+for models faster than the database moved from 0.60 to 0.05 ns in
+``0794349``. The check is seen to fail on a bad input under the new bound:
+run on the views of full-8 (views built at ``3fe6cf3``, port buffers up to
+2,272 um from their pins), it exits 1 with 86 lines such as::
+
+    FAIL func slow output gate_data[34] on clk_mom: Liberty 1.247 ns, database 1.493 ns
+
+Port-timing tables
+------------------
+
+``scripts/views/port_tables.py`` writes the port-timing tables of
+doc/integration.rst from a views folder. On a copy of the views-2 folder
+with the database's ``gate_ready`` line deleted from
+``work/port_timing_func_slow.txt``, it exits 1::
+
+    port_tables: func database: no arc for ``gate_ready`` setup
+
 Not checked
 -----------
 

@@ -17,7 +17,7 @@ shift. The outline is an L around the DDC's notch.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed block of run full-8: the four line RAMs in two facing rows along
+The routed block of run full-9: the four line RAMs in two facing rows along
 the bottom with their channel between them, the burst and tap RAMs on the top
 edge, the logic in the upper arm and the column under the notch, and the
 notch at the upper right kept free for the DDC.
@@ -25,43 +25,58 @@ notch at the upper right kept free for the DDC.
 Status
 ------
 
-Release 1.0 is commit `3fe6cf3`, tagged `v1.0`. Run full-8, one `make
-signoff` from a clean checkout of that commit at 8 threads with an empty
-build folder, gave
+Run full-9, one `make signoff` from a clean checkout of commit `eb0456b`
+at 8 threads with an empty build folder, gave
 
     SIGNOFF PASS palermo_peq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 in both modes (`func`, `shift`) at every corner, and every own check
-passed (runs/full-8.rst). `signoff run --release` on the same build also
-gave SIGNOFF PASS (30 passed), and `make views` built every view, whose
-check fails on one port (see Open). The figures below are from full-8 unless a row says
-otherwise; later commits change records and documents only.
+passed (runs/full-9.rst). `signoff run --release` on the same build
+also gave SIGNOFF PASS (30 passed). Its one change from full-8 puts each port buffer beside its
+pin, so that the timing models no longer leave out a long wire.
+
+`make views` at `eb0456b` built every view, and its check failed on all 88
+outputs by 0.033 to 0.047 ns: the models counted the SDC's 10 fF output
+load on top of their own load index. Commit `0196460` writes the models
+without it; `make views` of `0794349` (that fix and a view check tightened
+from 0.60 to 0.05 ns) on full-9's database passed, with clock-to-output
+within 0.019 ns of the database (runs/views-check.rst, views-2).
+`0794349` changes only the views rule of the Makefile and the view scripts,
+not the flow, the constraints or the RTL.
+
+Release 1.0 is to be commit `0794349`, once its own clean-checkout `make
+signoff` (run full-10, started for it) gives SIGNOFF PASS; until then the
+tag `v1.0` still marks `3fe6cf3` (run full-8), whose views fail their check
+on `scan_out[2]` by 0.13 ns over the then 0.60 ns bound. The figures below
+are from full-9 unless a row says otherwise; later commits change records,
+documents and two log message numbers only.
 
 Closed:
 
 - setup, hold, recovery and removal in both modes at every corner (worst
-  setup +0.109 ns, worst hold +0.091 ns)
+  setup +0.150 ns, worst hold +0.068 ns)
 - skew and insertion per clock with shift and the RAM clock pins included
-  (slow: 0.477 / 2.497 ns clk_core, 0.477 / 2.525 ns scan_clk)
-- clock-pin slew, fanout, capacitance, port buffers, IR drop (0.059% VSS,
-  0.048% VDD)
-- hold-fixing cells 2.03% of standard-cell area, typical-corner hold
-  0.170 / 0.163 ns
+  (slow: 0.469 / 2.534 ns clk_core, 0.492 / 2.511 ns scan_clk)
+- clock-pin slew, fanout, capacitance, port buffers, IR drop (0.052% VDD,
+  0.045% VSS)
+- hold-fixing cells 2.13% of standard-cell area, typical-corner hold
+  0.123 / 0.145 ns
 - DRC (the kit's main rules) and LVS clean, routing and antennas clean
 - throughput at the rated PRT: `bench_pulse_cycles` 58,389 against 60,000
-- die area 3,293,776 um² against 3,300,000, starting utilization 51.77%
+- die area 3,293,775 um² against 3,300,000, starting utilization 51.77%
 - scan shift and four-state simulations, floorplan rules
 - every own check fails on a planted fault (runs/own-faults.rst)
-- hand-off views built by `make views` (doc/integration.rst)
+- hand-off views built by `make views` and checked (views of `0794349` on
+  full-9's database; doc/integration.rst)
 
 Open:
 
-- the view check fails on one port: the timing models' clock-to-output of
-  `scan_out[2]` is 0.727 ns faster than the database at the slow corner,
-  against the check's stated 0.60 ns, because `write_timing_model` leaves
-  out the wire from a port's buffer to its pin. The integration notes give
-  the database's clock-to-output for budgeting. The fix, an output buffer
-  beside each port pin, needs a new layout and has not been run.
+- release 1.0: `0794349` has no clean-checkout `make signoff` of its own
+  yet (full-10 was running when this was written); `v1.0` moves to it once
+  that run passes. Full-10's databases equal full-9's through the clock
+  tree (same SHA-1); its global-route database does not, though its repair
+  reported the same figures (+0.211 ns), so its result must be read on its
+  own
 - the kit's extra DRC rule groups: sign-off leaves them out (`[decks]
   extra_rules = false`), as a release of over 10,000 cells does. In full-3
   they ran for over 2.5 hours without finishing; the groups that finished
@@ -70,6 +85,10 @@ Open:
   plan's verification notes; no test claims them
 - the fast timing models rest on the kit's -55 C RAM views and are
   estimates
+- hold margins are thinner than in full-8 (fast 0.068 ns, typical
+  0.123 ns), and slow `clk_core` insertion is 2.534 ns against 2.7 ns
+- flow/port_place.tcl reused the message numbers 970 and 971 of
+  flow/layer_rc.tcl; they were renumbered after full-9 (log text only)
 
 RTL freeze
 ----------
@@ -112,7 +131,7 @@ kept as an overload run, in which one pulse in eight is dropped and flagged.
 Targets and results
 -------------------
 
-Figures are from run full-8 (one `make signoff` at commit `3fe6cf3`).
+Figures are from run full-9 (one `make signoff` at commit `eb0456b`).
 Sign-off figures come from the `signoff` command, own figures from the
 scripts named, which read the ECO database with SPEF at 1.11 (slow), 1.0
 (typical) and 0.89 (fast) times nominal RC.
@@ -120,25 +139,25 @@ scripts named, which read the ECO database with SPEF at 1.11 (slow), 1.0
 | target | limit | measured | source |
 |---|---|---|---|
 | clk_core period | 8.333 ns | 8.333 ns | constraints |
-| setup, slow corner, func | >= 0 | +0.109 ns | sign-off slack |
-| recovery, removal | >= 0 | 2.787 ns, 0.238 ns | sign-off slack |
-| hold, slow, typical, fast, both modes | >= 0 | met, worst 0.091 ns (fast, func) | sign-off slack |
-| typical-corner hold | >= 0 | 0.170 ns func, 0.163 ns shift | scripts/typical_hold.tcl |
+| setup, slow corner, func | >= 0 | +0.150 ns | sign-off slack |
+| recovery, removal | >= 0 | 2.686 ns, 0.237 ns | sign-off slack |
+| hold, slow, typical, fast, both modes | >= 0 | met, worst 0.068 ns (fast, func and shift) | sign-off slack |
+| typical-corner hold | >= 0 | 0.123 ns func, 0.145 ns shift | scripts/typical_hold.tcl |
 | setup uncertainty, hold uncertainty | 3% of period, 50 ps | as constrained | sign-off sdc (pass) |
-| skew per clock, shift and RAM pins included | < 0.6 ns | 0.477 ns clk_core and scan_clk (slow), 0.298 (typical), 0.216 (fast) | scripts/clock_report.tcl |
-| insertion per clock | < 2.7 ns | 2.497 ns clk_core, 2.525 ns scan_clk (slow) | scripts/clock_report.tcl |
-| clock-pin slew | <= 150 ps | 64.3 ps (typical) | sign-off clocks |
-| hold-fixing cells, all corners and modes | < 10% of cell area | 2.03% (1,033 cells, 16,869 um²) | scripts/hold_area.tcl |
+| skew per clock, shift and RAM pins included | < 0.6 ns | 0.469 ns clk_core, 0.492 ns scan_clk (slow); 0.305 / 0.316 (typical); 0.219 / 0.219 (fast) | scripts/clock_report.tcl |
+| insertion per clock | < 2.7 ns | 2.534 ns clk_core, 2.511 ns scan_clk (slow) | scripts/clock_report.tcl |
+| clock-pin slew | <= 150 ps | 58.0 ps | sign-off clocks |
+| hold-fixing cells, all corners and modes | < 10% of cell area | 2.13% (1,088 cells, 17,767 um²) | scripts/hold_area.tcl |
 | starting utilization | 52% | 51.77% of the L core | scripts/utilization.tcl, scripts/check_floorplan.tcl |
-| die area | <= 3,300,000 um² | 3,293,776 um² | sign-off goals |
-| static IR drop per rail | < 3% | 0.059% VSS, 0.048% VDD | sign-off ir |
+| die area | <= 3,300,000 um² | 3,293,775 um² | sign-off goals |
+| static IR drop per rail | < 3% | 0.052% VDD, 0.045% VSS | sign-off ir |
 | cells after synthesis | about 31,000 (ceiling 62,000) | 46,406 at LANES = 1 | sign-off size |
 | bench_pulse_cycles | <= 60,000 | 58,389 (one lane, 500 us PRT) | sign-off bench, goals |
 | coverage, lines and branches | >= 90% | 100%, 99.66% | sign-off coverage |
 | mutants | 85%, 70% | 28 of 30, 19 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (DRC: the kit's main rules) | sign-off drc, lvs |
 | routing and antennas | clean | clean | sign-off routing, antenna |
-| power | | 53.0 mW | sign-off power |
+| power | | 53.7 mW | sign-off power |
 | scan chains | 8, domain-pure | 342, 66, 1,006 x 2, 1,005 x 4, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
 
 Building and testing
@@ -157,9 +176,10 @@ From a clean clone it took 8 to 12 minutes on 4 cores.
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
 the full sign-off and the project's own checks (floorplan rules,
 utilization, hold-fixing area, typical hold, skew and insertion, scan shift
-and four-state simulations). In run full-8 at 8 threads the whole command
-took 170 minutes: the flow 68, the ECO stage 49, the sign-off
-command 29 and the own checks 24 (from the log times).
+and four-state simulations). In run full-9 at 8 threads the whole command
+took 210 minutes: the flow 102 (detailed routing 69, where full-8 needed
+33), the ECO stage 53, the sign-off command 28 and the own checks 27 (from
+file times).
 
 `make views` builds the hand-off views from the ECO database into
 `build/views/` (GDS, LEF with the L footprint, timing models per mode and
