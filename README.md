@@ -171,7 +171,9 @@ It runs the model's self-test and the check of the generated bench cases,
 then `signoff run signoff/palermo_peq.toml --only lock,design,bench,coverage,mutants`,
 then the flow through detailed placement with `signoff run --early` on the
 placed database and the floorplan rule script (`scripts/check_floorplan.tcl`).
-From a clean clone it took 8 to 12 minutes on 4 cores.
+From a clean clone it took 25 minutes in CI (1,486 s, the landing of
+`3fe6cf3`'s records) and 27 minutes at commit `55cf789` on 4 cores beside a
+running flow.
 
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
 the full sign-off and the project's own checks (floorplan rules,
