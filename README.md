@@ -32,8 +32,9 @@ at 8 threads with an empty build folder, gave
 
 in both modes (`func`, `shift`) at every corner, and every own check
 passed (runs/full-9.rst). `signoff run --release` on the same build
-also gave SIGNOFF PASS (30 passed). Its one change from full-8 puts each port buffer beside its
-pin, so that the timing models no longer leave out a long wire.
+also gave SIGNOFF PASS (30 passed). The one change from full-8 to full-9
+puts each port buffer beside its pin, so that the timing models no longer
+leave out a long wire.
 
 `make views` at `eb0456b` built every view, and its check failed on all 88
 outputs by 0.033 to 0.047 ns: the models counted the SDC's 10 fF output
@@ -48,8 +49,9 @@ Release 1.0 is to be commit `0794349`, once its own clean-checkout `make
 signoff` (run full-10, started for it) gives SIGNOFF PASS; until then the
 tag `v1.0` still marks `3fe6cf3` (run full-8), whose views fail their check
 on `scan_out[2]` by 0.13 ns over the then 0.60 ns bound. The figures below
-are from full-9 unless a row says otherwise; later commits change records,
-documents and two log message numbers only.
+are from full-9 unless a row says otherwise. Later commits change records,
+documents and, in `68c7d0e`, the two message numbers of
+flow/port_place.tcl, which clashed with flow/layer_rc.tcl (log text only).
 
 Closed:
 
@@ -87,8 +89,6 @@ Open:
   estimates
 - hold margins are thinner than in full-8 (fast 0.068 ns, typical
   0.123 ns), and slow `clk_core` insertion is 2.534 ns against 2.7 ns
-- flow/port_place.tcl reused the message numbers 970 and 971 of
-  flow/layer_rc.tcl; they were renumbered after full-9 (log text only)
 
 RTL freeze
 ----------
