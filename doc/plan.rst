@@ -857,5 +857,3 @@ Open items
 - Hold margins in full-9 are 0.068 ns at the fast corner and 0.123 ns at
   the typical one, and slow ``clk_core`` insertion is 2.534 ns against
   2.7 ns: all met, thinner than in full-8.
-- The port buffers' message numbers in flow/port_place.tcl (970, 971) are
-  those of flow/layer_rc.tcl too.
