@@ -850,10 +850,7 @@ Open items
 ----------
 
 - The array overhead of about 250 cycles a pulse is an estimate.
-- Release: run full-9 signed off commit eb0456b, and the views of
-  0794349 (same flow, models without the SDC's output load) pass their
-  check on its database. 0794349 itself has not yet had a clean-checkout
-  ``make signoff`` of its own (run full-10 was started for it).
-- Hold margins in full-9 are 0.068 ns at the fast corner and 0.123 ns at
-  the typical one, and slow ``clk_core`` insertion is 2.534 ns against
-  2.7 ns: all met, thinner than in full-8.
+- Hold margins in full-9 and full-11 (release 1.0, the same database)
+  are 0.068 ns at the fast corner and 0.123 ns at the typical one, and
+  slow ``clk_core`` insertion is 2.534 ns against 2.7 ns: all met,
+  thinner than in full-8.

@@ -16,3 +16,5 @@ clock-2,3cc0454 and the tree changes after it,clock tree (place-5 placement),,,,
 full-6,a349cfd (ECO of 3fe6cf3),GDS ECO and sign-off (stopped in the ECO round; ECO and sign-off by hand),+0.109 (sign-off slow),0,0.091 (fast),0,0,831190,runs/full-6.rst
 full-8,3fe6cf3,GDS ECO and sign-off (make signoff end to end; SIGNOFF PASS),+0.109 (sign-off slow),0,0.091 (fast),0,0,831189,runs/full-8.rst
 full-9,eb0456b,GDS ECO and sign-off (make signoff end to end; SIGNOFF PASS),+0.150 (sign-off slow),0,0.068 (fast),0,0,833719,runs/full-9.rst
+full-10,0794349,detailed routing (stopped by the end of a session; no result),,,,,,,runs/full-11.rst
+full-11,e54edbb,GDS ECO and sign-off (make signoff end to end; SIGNOFF PASS; release 1.0),+0.150 (sign-off slow),0,0.068 (fast),0,0,833719,runs/full-11.rst

@@ -118,6 +118,20 @@ run on the views of full-8 (views built at ``3fe6cf3``, port buffers up to
 
     FAIL func slow output gate_data[34] on clk_mom: Liberty 1.247 ns, database 1.493 ns
 
+View check on the full-11 database (views-3)
+--------------------------------------------
+
+Run views-3 is ``make views`` in the clean checkout of ``e54edbb`` of run
+full-11, on that run's ECO database, which has the same SHA-1 as full-9's.
+It passed::
+
+    PASS views: LEF, GDS labels and netlists agree, notch free, slow Liberty setup within 0.02 ns and clock-to-output from -0.05 to +0.02 ns of the database
+
+Its six timing models, the LEF, both exported SDC files and both netlists
+are byte for byte those of views-2 (compared with ``cmp``), and the port
+tables that ``scripts/views/port_tables.py`` writes from it differ from
+views-2's only in the generated header.
+
 Port-timing tables
 ------------------
 

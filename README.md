@@ -17,7 +17,8 @@ shift. The outline is an L around the DDC's notch.
 
 ![Routed layout](runs/routed_layout.png)
 
-The routed block of run full-9: the four line RAMs in two facing rows along
+The routed block of release 1.0 (run full-11, the same database as run
+full-9, whose picture this is): the four line RAMs in two facing rows along
 the bottom with their channel between them, the burst and tap RAMs on the top
 edge, the logic in the upper arm and the column under the notch, and the
 notch at the upper right kept free for the DDC.
@@ -25,33 +26,29 @@ notch at the upper right kept free for the DDC.
 Status
 ------
 
-Run full-9, one `make signoff` from a clean checkout of commit `eb0456b`
-at 8 threads with an empty build folder, gave
+Release 1.0 is commit `e54edbb`, tagged `v1.0`. Run full-11, one `make
+signoff` from a clean checkout of that commit at 8 threads with an empty
+build folder, gave
 
     SIGNOFF PASS palermo_peq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 in both modes (`func`, `shift`) at every corner, and every own check
-passed (runs/full-9.rst). `signoff run --release` on the same build
-also gave SIGNOFF PASS (30 passed). The one change from full-8 to full-9
-puts each port buffer beside its pin, so that the timing models no longer
-leave out a long wire.
+passed (runs/full-11.rst). On the same build, `make views` built the
+hand-off views and its check passed (run views-3), and `signoff run
+signoff/palermo_peq.toml --release` gave SIGNOFF PASS (30 passed). The
+block is signed off at that commit.
 
-`make views` at `eb0456b` built every view, and its check failed on all 88
-outputs by 0.033 to 0.047 ns: the models counted the SDC's 10 fF output
-load on top of their own load index. Commit `0196460` writes the models
-without it; `make views` of `0794349` (that fix and a view check tightened
-from 0.60 to 0.05 ns) on full-9's database passed, with clock-to-output
-within 0.019 ns of the database (runs/views-check.rst, views-2).
-`0794349` changes only the views rule of the Makefile and the view scripts,
-not the flow, the constraints or the RTL.
-
-Release 1.0 is to be commit `0794349`, once its own clean-checkout `make
-signoff` (run full-10, started for it) gives SIGNOFF PASS; until then the
-tag `v1.0` still marks `3fe6cf3` (run full-8), whose views fail their check
-on `scan_out[2]` by 0.13 ns over the then 0.60 ns bound. The figures below
-are from full-9 unless a row says otherwise. Later commits change records,
-documents and, in `68c7d0e`, the two message numbers of
-flow/port_place.tcl, which clashed with flow/layer_rc.tcl (log text only).
+Full-11's databases have the same SHA-1 as those of run full-9 (`make
+signoff` of `eb0456b`) from the floorplan to the ECO stage's final
+database, and its figures equal full-9's. Between the two commits only the
+views rule and the view scripts (the models now leave out the SDC's output
+load, which they counted twice), two log message numbers of
+flow/port_place.tcl, and records and documents changed. The tag `v1.0`
+first marked `3fe6cf3` (run full-8), whose views fail their check; it was
+moved to `e54edbb` once full-11 passed. Run full-10 (`0794349`) was stopped
+by the end of a session during detailed routing and gave no result. The
+figures below are from full-11 unless a row says otherwise; later commits
+change only records and documents.
 
 Closed:
 
@@ -68,17 +65,12 @@ Closed:
 - die area 3,293,775 um² against 3,300,000, starting utilization 51.77%
 - scan shift and four-state simulations, floorplan rules
 - every own check fails on a planted fault (runs/own-faults.rst)
-- hand-off views built by `make views` and checked (views of `0794349` on
-  full-9's database; doc/integration.rst)
+- hand-off views built by `make views` and checked (run views-3 on
+  full-11's database; doc/integration.rst)
+- release 1.0: `e54edbb`, tag `v1.0`; `signoff run --release` passes
 
 Open:
 
-- release 1.0: `0794349` has no clean-checkout `make signoff` of its own
-  yet (full-10 was running when this was written); `v1.0` moves to it once
-  that run passes. Full-10's databases equal full-9's through the clock
-  tree (same SHA-1); its global-route database does not, though its repair
-  reported the same figures (+0.211 ns), so its result must be read on its
-  own
 - the kit's extra DRC rule groups: sign-off leaves them out (`[decks]
   extra_rules = false`), as a release of over 10,000 cells does. In full-3
   they ran for over 2.5 hours without finishing; the groups that finished
@@ -131,7 +123,8 @@ kept as an overload run, in which one pulse in eight is dropped and flagged.
 Targets and results
 -------------------
 
-Figures are from run full-9 (one `make signoff` at commit `eb0456b`).
+Figures are from run full-11 (one `make signoff` at commit `e54edbb`,
+release 1.0), which equal those of run full-9 on the same database.
 Sign-off figures come from the `signoff` command, own figures from the
 scripts named, which read the ECO database with SPEF at 1.11 (slow), 1.0
 (typical) and 0.89 (fast) times nominal RC.
@@ -178,10 +171,10 @@ running flow.
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
 the full sign-off and the project's own checks (floorplan rules,
 utilization, hold-fixing area, typical hold, skew and insertion, scan shift
-and four-state simulations). In run full-9 at 8 threads the whole command
-took 210 minutes: the flow 102 (detailed routing 69, where full-8 needed
-33), the ECO stage 53, the sign-off command 28 and the own checks 27 (from
-file times).
+and four-state simulations). In run full-11 at 8 threads the whole command
+took 200 minutes: the flow 101 (detailed routing 64), the ECO stage 45, the
+sign-off command 26 and the own checks 28 (from file times); full-9 took
+210 on the same database.
 
 `make views` builds the hand-off views from the ECO database into
 `build/views/` (GDS, LEF with the L footprint, timing models per mode and
