@@ -266,3 +266,41 @@ signoff:
 	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(ECO_RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# RELEASE 1.1: THE SATURATED REGISTER
+# The ECO works on release 1.0's database as make builds it above. The RTL,
+# bench, model, cases and interface changes are patches in eco/, applied to
+# a copy of the tree in the build folder, which is synthesized with 1.0's
+# settings and simulated; rtl/, tb/, model/, tests/ and flow/ stay at 1.0.
+SAT_VARIANT  = eco_saturated
+SAT_DIR      = $(BUILD)/$(SAT_VARIANT)
+SAT_TREE     = $(SAT_DIR)/tree
+SAT_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/palermo_peq/$(SAT_VARIANT)
+SAT_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/palermo_peq/$(SAT_VARIANT)
+SAT_PATCHES  = $(sort $(wildcard eco/*.patch))
+SAT_CONFIG   = signoff/palermo_peq_eco.toml
+
+.PHONY: eco-tree eco-synth eco-bench
+
+eco-tree:
+	rm -rf $(SAT_TREE)
+	mkdir -p $(SAT_TREE)
+	cp -r design.json rtl tb model tests doc $(SAT_TREE)/
+	@[ -n "$(SAT_PATCHES)" ] || { echo "eco-tree: no patch in eco/"; exit 1; }
+	for patch in $(SAT_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(SAT_TREE) -p1 --forward --batch --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	python3 eco/relocate_design.py $(SAT_TREE) $(BUILD)/$(SAT_VARIANT)/tree
+
+eco-synth: eco-tree
+	$(ORFS) FLOW_VARIANT=$(SAT_VARIANT) \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SAT_TREE)/design.json"))["files"]))')" \
+	  $(SAT_RESULTS)/1_2_yosys.v
+
+# The model's tests and cases, then the function checks of the ECO
+# configuration on the patched copy.
+eco-bench: eco-tree
+	cd $(SAT_TREE) && python3 -m unittest discover -s model -p 'test_*.py'
+	cd $(SAT_TREE) && python3 model/make_cases.py --check
+	signoff run $(SAT_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench
