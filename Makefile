@@ -20,9 +20,11 @@ include flow/config.mk
         layout-image signoff eco
 
 # CI
-# The README's test command. Model, cases and bench first, then the flow
-# through placement with its constraint and floorplan checks.
-ci: model-test bench ci-flow
+# The README's test command. Model and cases first, then the function checks
+# of release 1.0 and of the ECO's patched copy beside the flow through
+# placement with its constraint and floorplan checks.
+ci: model-test
+	$(MAKE) --no-print-directory -j 3 bench eco-bench ci-flow
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -304,3 +306,77 @@ eco-bench: eco-tree
 	cd $(SAT_TREE) && python3 -m unittest discover -s model -p 'test_*.py'
 	cd $(SAT_TREE) && python3 model/make_cases.py --check
 	signoff run $(SAT_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench
+
+# The patch: the cones of the new and changed registers from the new
+# netlist, put into 1.0's ECO database with the flops on the clock tree and
+# in the scan chains, then routed where it changed.
+SAT_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+SAT_START    = $(ECO_RESULTS)/6_final.odb
+SAT_CHANGED  = u_config_regs.reply_data*
+SAT_ENV      = $(ECO_ENV) ECO_DRC_REPORT=$(SAT_REPORTS)/patch_drc.rpt
+
+.PHONY: eco-patch
+eco-patch:
+	@[ -f $(SAT_START) ] || { echo "eco-patch: $(SAT_START) is missing; build release 1.0's database first (make final eco)"; exit 1; }
+	@[ -f $(SAT_RESULTS)/1_2_yosys.v ] || { echo "eco-patch: the patched netlist is missing; run make eco-synth"; exit 1; }
+	mkdir -p $(SAT_REPORTS)
+	python3 eco/cone_patch.py --new $(SAT_RESULTS)/1_2_yosys.v --old $(RESULTS)/1_2_yosys.v \
+	  $(foreach pattern,$(SAT_CHANGED),--changed '$(pattern)') $(foreach lib,$(SLOW_LIB_FILES),--liberty $(lib)) \
+	  --output $(SAT_RESULTS)/patch.tcl
+	$(SAT_ENV) ECO_START=$(SAT_START) ECO_PATCH=$(SAT_RESULTS)/patch.tcl ECO_REPORT=$(SAT_REPORTS)/patch.txt \
+	  ECO_OUTPUT=$(SAT_RESULTS)/7_1_patch.odb $(SAT_OPENROAD) eco/insert.tcl > $(SAT_REPORTS)/patch.log 2>&1 || \
+	  { tail -n 20 $(SAT_REPORTS)/patch.log; exit 1; }
+	grep -h "^ECO patch" $(SAT_REPORTS)/patch.txt
+
+# Repair rounds on the patched database, then the flow's final report and
+# GDS again in the ECO's variant, and parasitics at each sign-off corner for
+# the own timing checks.
+SAT_HOLD_TARGET = 0.05
+
+.PHONY: eco-repair eco-finish eco-signoff
+eco-repair:
+	$(SAT_ENV) ECO_HOLD_TARGET=$(SAT_HOLD_TARGET) NUM_CORES=$(NUM_CORES) \
+	  eco/repair_rounds.sh $(SAT_RESULTS)/7_1_patch.odb $(SAT_RESULTS) $(SAT_REPORTS)
+
+eco-finish:
+	cp $(SAT_RESULTS)/7_repaired.odb $(SAT_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.sdc $(SAT_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(SAT_VARIANT) do-6_report do-gds
+	for corner in slow fast; do \
+	  $(ECO_ENV) ECO_INPUT=$(SAT_RESULTS)/6_final.odb ECO_RC_SCALE=$$(if [ $$corner = slow ]; then echo $(RC_slow); else echo $(RC_fast); fi) \
+	    ECO_SPEF_OUTPUT=$(SAT_RESULTS)/6_final_$$corner.spef $(OPENROAD) flow/eco_extract.tcl > $(SAT_REPORTS)/extract_final_$$corner.log 2>&1 || exit 1; \
+	done
+
+# The whole ECO from a clean checkout: release 1.0's database, then the
+# patch and its sign-off with the project's own checks on the ECO database.
+# Release 1.0's own sign-off runs only where its rebuilt ECO database
+# differs from the one that run full-11 signed off.
+RELEASE_10_ODB_SHA1 = 58f413773deb41110670546f385f6476510ffaa0
+SAT_ODB = $(SAT_RESULTS)/6_final.odb
+
+eco-signoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	if [ "$$(sha1sum < $(ECO_RESULTS)/6_final.odb | cut -d' ' -f1)" = "$(RELEASE_10_ODB_SHA1)" ]; then \
+	  echo "release 1.0: the rebuilt ECO database equals run full-11's ($(RELEASE_10_ODB_SHA1)), so its sign-off is not run again"; \
+	else \
+	  echo "release 1.0: the rebuilt ECO database differs from run full-11's, so it is signed off again"; \
+	  signoff run signoff/palermo_peq.toml -j $(NUM_CORES) || status=1; \
+	fi; \
+	$(MAKE) --no-print-directory eco-synth eco-patch eco-repair eco-finish || exit 1; \
+	signoff run $(SAT_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(SAT_ODB) TIMING_ODB=$(SAT_ODB) SIM_ODB=$(SAT_ODB) \
+	    $$(if [ $$check = four-state ]; then echo RESULTS=$(SAT_RESULTS); fi) || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hand-off views of the ECO database in a folder of their own, checked as
+# release 1.0's are, and its LEF pins held to those of release 1.0's views.
+SAT_VIEWS = $(CURDIR)/$(BUILD)/eco_saturated/views
+.PHONY: eco-views
+eco-views:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views VIEWS_ODB=$(SAT_ODB) VIEWS=$(SAT_VIEWS)
+	python3 eco/compare_lef_pins.py $(VIEWS)/$(DESIGN_NAME).lef $(SAT_VIEWS)/$(DESIGN_NAME).lef

@@ -7,6 +7,21 @@ synth = "build/flow/results/ihp-sg13g2/palermo_peq/eco_saturated/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/palermo_peq/eco_saturated/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/palermo_peq/eco_saturated/6_final.gds"
 
+# RELEASE 1.0 KEPT
+# The ECO may only add the patch, its hold and drive cells and its wires.
+# The names under except are the patch's new flops, which join the clock
+# tree, the new leaf buffers and the released sinks that they take over, and
+# the released cells that the patch left without a reader.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/palermo_peq/eco/6_final.odb"
+keep = ["pins", "outline", "placement", "clock_tree"]
+except = ["u_config_regs.saturated*"]
+reason = "SATURATED adds 16 flops on existing or split clock leaves and replaces the read path of reply_data"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
