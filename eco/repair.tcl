@@ -50,7 +50,7 @@ foreach list $::env(ECO_LISTS) {
       electrical {
         dict set electrical [lindex $line 1] 1
       }
-      held - diodes {
+      held - diodes - port_hold {
       }
       summary {
         set summary $line
@@ -76,10 +76,6 @@ if { [dict size $hold_need] == 0 && [dict size $electrical] == 0 && [dict size $
 set released [dict create]
 foreach inst [$block getInsts] {
   dict set released [$inst getName] [[$inst getMaster] getName]
-}
-set start_ids [dict create]
-foreach inst [$block getInsts] {
-  dict set start_ids [$inst getId] 1
 }
 remove_fillers
 global_route -start_incremental
@@ -118,6 +114,9 @@ dict for { pin need } $hold_need {
     utl::error FLW 942 "ECO: the hold list names $pin, which is no pin"
   }
   set iterm [sta::sta_to_db_pin $sta_pin]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 948 "ECO: hold endpoint $pin is no cell pin"
+  }
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell $cell -load_pins [list $pin] \
@@ -212,6 +211,108 @@ if { [dict size $setup_misses] > 0 } {
   }
 }
 
+# FANOUT OF PATCH LOADS
+# A released net over the fanout limit because of patch loads gives them to
+# the nearest net of the same buffer tree that has room, as the reset and
+# scan enable of the new flops, which took their nearest neighbour's net.
+source $::env(ECO_PATCH)
+set patch_flops [dict create]
+foreach entry $patch_registers {
+  if { [lindex $entry 1] eq "new" } {
+    dict set patch_flops [lindex $entry 0] 1
+  }
+}
+proc is_patch_cell { inst } {
+  set name [$inst getName]
+  return [expr { [string match eco_* $name] || [string match clkbuf_eco_* $name] || [dict exists $::patch_flops $name] }]
+}
+proc readers { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc is_plain_buffer { inst } {
+  return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+set fanout_limit 8
+set electrical_left [dict create]
+dict for { name value } $electrical {
+  set db_pin [sta::sta_to_db_pin [sta::find_pin $name]]
+  set net [$db_pin getNet]
+  set patch_loads {}
+  foreach iterm [readers $net] {
+    if { [is_patch_cell [$iterm getInst]] } {
+      lappend patch_loads $iterm
+    }
+  }
+  if { [llength [readers $net]] <= $fanout_limit || [llength $patch_loads] == 0 } {
+    dict set electrical_left $name 1
+    continue
+  }
+  # The root of the tree: back through released plain buffers.
+  set root $net
+  while { 1 } {
+    set driver [net_driver $root]
+    if { $driver eq "" || ![is_plain_buffer [$driver getInst]] || [is_patch_cell [$driver getInst]] } {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set tree [list $root]
+  for { set index 0 } { $index < [llength $tree] } { incr index } {
+    foreach iterm [readers [lindex $tree $index]] {
+      set inst [$iterm getInst]
+      if { [is_plain_buffer $inst] && ![is_patch_cell $inst] } {
+        set output [[$inst findITerm X] getNet]
+        if { $output ne "NULL" && [lsearch -exact $tree $output] < 0 } {
+          lappend tree $output
+        }
+      }
+    }
+  }
+  set excess [expr { [llength [readers $net]] - $fanout_limit }]
+  foreach iterm [lrange $patch_loads 0 [expr { $excess - 1 }]] {
+    set here [center_of [$iterm getInst]]
+    set best ""
+    foreach candidate $tree {
+      if { $candidate eq $net || [llength [readers $candidate]] >= $fanout_limit || [llength [$candidate getBTerms]] > 0 } {
+        continue
+      }
+      set driver [net_driver $candidate]
+      if { $driver eq "" } {
+        continue
+      }
+      lassign [center_of [$driver getInst]] x y
+      set gap [expr { abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]) }]
+      if { $best eq "" || $gap < [lindex $best 0] } {
+        set best [list $gap $candidate]
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 949 "ECO: no net of the tree of [$net getName] has room for [[$iterm getInst] getName]"
+    }
+    set target_net [lindex $best 1]
+    $iterm disconnect
+    $iterm connect $target_net
+    dict set touched [$target_net getName] $target_net
+    note "ECO fanout: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$net getName] to [$target_net getName], [format %.1f [expr { [lindex $best 0] / double($dbu) }]] um from its driver"
+  }
+  dict set touched [$net getName] $net
+}
+set electrical $electrical_left
+
 # SLEW, CAPACITANCE AND FANOUT
 set buffered 0
 dict for { name value } $electrical {
@@ -250,15 +351,21 @@ dict for { name value } $electrical {
 }
 
 # LEGALIZATION
+# New cells are told by name: instance ids of the removed fill are reused.
 set new_cells {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $start_ids [$inst getId]] } {
+  if { ![dict exists $released [$inst getName]] } {
     lappend new_cells $inst
   }
 }
+# insert_buffer leaves its cells FIRM at their given places, off the site
+# grid, so they are handed to the legalizer as placed.
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $start_ids [$inst getId]] && [$inst getPlacementStatus] eq "PLACED" } {
+  if { [dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

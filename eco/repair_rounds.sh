@@ -53,7 +53,7 @@ for round in 1 2 3 4; do
   fi
 
   # REPAIR
-  ECO_INPUT=$database ECO_LISTS="${lists[*]}" ECO_ROUND=$round ECO_SPEF_SLOW=$results/7_r${round}_slow.spef ECO_OUTPUT=$results/7_r${round}_repaired.odb \
+  ECO_INPUT=$database ECO_LISTS="${lists[*]}" ECO_ROUND=$round ECO_SPEF_SLOW=$results/7_r${round}_slow.spef ECO_PATCH=$results/patch.tcl ECO_OUTPUT=$results/7_r${round}_repaired.odb \
     ECO_REPORT=$reports/repair_r$round.txt ECO_DRC_REPORT=$reports/repair_r${round}_drc.rpt \
     $openroad_all eco/repair.tcl > "$reports/repair_r$round.log" 2>&1 || \
     { tail -n 20 "$reports/repair_r$round.log"; exit 1; }
