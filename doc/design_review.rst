@@ -169,3 +169,82 @@ cases are the files of ``tests/cases`` and the runs of
        first word to the end of its solve. The in-use bits are readable in
        STATUS.
      - case ``solver``
+
+Release 1.1 ECO
+---------------
+
+The work order for release 1.1 (the ``SATURATED`` register as a functional
+ECO on release 1.0's routed database) was read against the requirements,
+the released repository and the sign-off command's rules for frozen
+layouts, equivalence and ECOs before any of it was built. Its five findings
+and their cover are below. Runs eco-1 to eco-3 worked on full-11's ECO
+database (SHA-1 ``58f41377``) in a development build; the clean-checkout
+``make eco-signoff`` that rebuilds release 1.0 first has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With the RTL edited in ``rtl/``, ``make signoff`` lays out the new
+       RTL from scratch, a third layout that matches neither release, and
+       the start database can only be rebuilt from history. The clip signal
+       also needs the top module's wiring.
+     - serious
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``flow/`` and
+       ``signoff/palermo_peq.toml`` stay at release 1.0. The RTL change,
+       top module included, and the bench, model, case and interface
+       changes are patches in ``eco/`` that ``make eco-tree`` applies to a
+       copy in the build folder. signoff/palermo_peq_eco.toml points
+       ``design`` at that copy.
+     - ``make eco-bench`` (lock, design, bench, coverage and mutants of the
+       ECO configuration on the copy), which ``make ci`` runs. The
+       clean-checkout ``make eco-signoff`` is still to run.
+   * - E2
+     - Sixteen flops in one chain break the chain balance: the floorplan
+       rules fail at 1,021 or 1,022 flops in one ``clk_core`` chain.
+     - serious
+     - eco/insert.tcl puts two new flops on chains 2 and 3 and three on
+       chains 4 to 7, each at the link of its chain where it adds the least
+       wire, and never beside a synchronizer stage. Every ``clk_core`` chain
+       then holds 1,008 flops.
+     - floorplan rules and scan shift simulation on the ECO database
+   * - E3
+     - With ``ECO_REPAIR=0`` release 1.0's ECO round repairs no hold, and
+       its legalization leaves resized cells unlocked, so frozen placement
+       fails.
+     - serious
+     - eco/check.tcl reads every corner and mode of the patched, routed
+       database in a session of its own. eco/repair.tcl inserts delay cells
+       on hold-missing load pins, resizes a released cell only where the
+       larger cell fits in place, buffers otherwise, and locks every
+       released cell, resized ones included, while new cells are
+       legalized.
+     - sign-off slack, frozen placement and the goal ``cells_moved`` = 0
+   * - E4
+     - Clock leaves hold up to eight loads, so a ninth sink fails
+       electrical, and a new buffer or moved sinks fail frozen
+       ``clock_tree``.
+     - serious
+     - eco/insert.tcl lists the leaves within 100 um of each new flop with
+       their loads, fills the leaves with room, and splits the nearest leaf
+       with room on its parent where none is left: one new buffer of the
+       same cell, with the sinks of both split by place. New flops, new
+       buffers and moved sinks are listed under ``except``.
+     - sign-off electrical and frozen, and scripts/clock_report.tcl on the
+       ECO database
+   * - E5
+     - The extra DRC groups cannot run early on release 1.1's GDS, which
+       appears only at the end of the ECO, and in full-3 one group ran past
+       2.5 hours. A marker in a release 1.0 cell cannot be fixed without
+       moving it.
+     - moderate
+     - signoff/palermo_peq_drc_extra.toml runs the groups alone, first on
+       release 1.0's GDS, then on release 1.1's signed-off GDS with the
+       patience that the first run showed.
+     - runs/drc-extra.rst

@@ -846,6 +846,20 @@ them as equivalent, and no test claims them:
   macro makes the next access, so an extra read after it changes only data
   that nothing selects. The mutant changes the RAM's power, not its output.
 
+The release 1.1 ECO (``SATURATED``) adds its tests as bench patches in
+``eco/``, run on the patched copy by ``make eco-bench``. There the default
+draw catches 28 of 30 and 19 of 20 with the same three survivors, and it
+places no mutant in the new register's logic. Seven faults of that logic
+written by hand in scratch copies (no saturation, I only, counting valid
+instead of taken gates, both halves counted twice, no reset, writes taken,
+0x7FFF only) each failed the bench, and none of them is kept in the
+repository. A review draw of the patched copy with ``--seed 7`` caught 24 of
+30 (80%) and 14 of 20 (70%), below the 85% bar for all modules. All 12
+survivors of that draw are in release 1.0 logic, among them ``refused[1]``
+stuck at 0 and the formatter's ``line_start`` stuck, so release 1.0's bench
+has weaknesses that the default draw does not show. They are listed here
+and have no better test yet.
+
 Open items
 ----------
 

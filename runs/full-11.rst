@@ -102,4 +102,4 @@ passed its check; its views equal views-2's byte for byte
 
     PASS views: LEF, GDS labels and netlists agree, notch free, slow Liberty setup within 0.02 ns and clock-to-output from -0.05 to +0.02 ns of the database
 
-Release 1.0 is commit ``e54edbb``, tagged ``v1.0``.
+Release 1.0 is commit ``e54edbb``.

@@ -1,0 +1,49 @@
+Extra DRC rule groups
+=====================
+
+Sign-off runs the kit's main DRC rules. The kit's extra rule groups are left
+out of every release run of over 10,000 cells, and in run full-3 one of them
+was still running after 2.5 hours. They are run here on their own, from
+signoff/palermo_peq_drc_extra.toml (``extra_rules = true``, ``patience =
+8``), with the variant naming the database (``eco``, release 1.0's, by
+default)::
+
+    signoff run signoff/palermo_peq_drc_extra.toml --only drc -j 4
+
+Release 1.0
+-----------
+
+Run drc-extra-1 read release 1.0's ECO database and GDS as run full-11
+built them (``eco/6_final.odb``, SHA-1 ``58f41377``; GDS SHA-1
+``d4c73ec1``). It started at 08:04 and ended after 10,597 s (2 h 57 min)::
+
+    PASS  drc          3 of 3 items passed, 10597 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The groups ran four at a time. The latch-up group (``extra4``, rules LU.c
+and LU.c1) runs on one thread and took 2 h 48 min, so it sets the time of
+the whole run.
+
+====== ============ =======
+group  time (s)     markers
+====== ============ =======
+front  541          0
+back   493          0
+wells  608          0
+extra0 5,361        0
+extra1 810          0
+extra2 792          0
+extra3 950          0
+extra4 10,086       0
+extra5 633          0
+====== ============ =======
+
+No marker was found, so no release 1.0 cell needs a note.
+
+Release 1.1
+-----------
+
+Not run yet. Release 1.1's GDS comes from the end of the ECO stage, and a
+run with the groups needs about three hours at the patience above, so it
+is run once that GDS is signed off (``-D variant=eco_saturated``).

@@ -26,61 +26,89 @@ notch at the upper right kept free for the DDC.
 Status
 ------
 
-Release 1.0 is commit `e54edbb`, tagged `v1.0`. Run full-11, one `make
-signoff` from a clean checkout of that commit at 8 threads with an empty
-build folder, gave
+| release | commit | signed off by | what changed |
+|---|---|---|---|
+| 1.0 | `e54edbb` | run full-11: `make signoff` from a clean checkout, SIGNOFF PASS (29 passed), `--release` PASS, views-3 checked | first release |
+| 1.1 (candidate) | `c5c7662` (ECO scripts and patches) | run eco-3 on full-11's database: SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included); the clean-checkout `make eco-signoff` has not been run | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
+
+Release 1.0 is signed off at `e54edbb`. Release 1.1 is not signed off yet:
+its ECO passed sign-off in run eco-3, whose start database has the SHA-1
+of full-11's (`58f41377`) and which the committed ECO scripts made, but the
+one command that rebuilds release 1.0 and then the ECO from a clean
+checkout still has to give SIGNOFF PASS. The repository carries no tag.
+
+Release 1.0 is built by `make signoff` (and `make views`) at `e54edbb` or
+any later commit, because `rtl/`, `tb/`, `model/`, `tests/`, `flow/` and
+`signoff/palermo_peq.toml` stay as they were. Release 1.1 is built by `make
+eco-signoff`, which builds release 1.0's database, applies the ECO from
+`eco/` and signs it off with the ECO configuration and the own checks, and
+by `make eco-views`. Release 1.0's own sign-off is left out of that command
+when its rebuilt ECO database has full-11's SHA-1.
+
+Run full-11, one `make signoff` from a clean checkout of `e54edbb` at 8
+threads with an empty build folder, gave
 
     SIGNOFF PASS palermo_peq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 in both modes (`func`, `shift`) at every corner, and every own check
 passed (runs/full-11.rst). On the same build, `make views` built the
 hand-off views and its check passed (run views-3), and `signoff run
-signoff/palermo_peq.toml --release` gave SIGNOFF PASS (30 passed). The
-block is signed off at that commit.
+signoff/palermo_peq.toml --release` gave SIGNOFF PASS (30 passed).
+Full-11's databases have the same SHA-1 as those of run full-9 from the
+floorplan to the ECO stage's final database, and its figures equal full-9's.
 
-Full-11's databases have the same SHA-1 as those of run full-9 (`make
-signoff` of `eb0456b`) from the floorplan to the ECO stage's final
-database, and its figures equal full-9's. Between the two commits only the
-views rule and the view scripts (the models now leave out the SDC's output
-load, which they counted twice), two log message numbers of
-flow/port_place.tcl, and records and documents changed. The tag `v1.0`
-first marked `3fe6cf3` (run full-8), whose views fail their check; it was
-moved to `e54edbb` once full-11 passed. Run full-10 (`0794349`) was stopped
-by the end of a session during detailed routing and gave no result. The
-figures below are from full-11 unless a row says otherwise; later commits
-change only records and documents.
+Run eco-3 (runs/eco-saturated.rst) gave
+
+    SIGNOFF PASS palermo_peq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with `frozen` passing (pins, outline, placement and clock tree kept, the
+new flops, two new leaf buffers, six moved sinks and 162 removed cells
+listed), `cells_added` 476, `cells_removed` 162, `cells_resized` 0,
+`cells_moved` 0 and `nets_rerouted` 1,118. Every own check passed on its
+database. Its setup is +0.143 ns, fast hold +0.067 ns, slow `clk_core`
+skew and insertion 0.471 / 2.548 ns, and every `clk_core` chain holds 1,008
+flops.
 
 Closed:
 
-- setup, hold, recovery and removal in both modes at every corner (worst
-  setup +0.150 ns, worst hold +0.068 ns)
+- setup, hold, recovery and removal in both modes at every corner (1.0:
+  worst setup +0.150 ns, worst hold +0.068 ns; eco-3: +0.143, +0.067 ns)
 - skew and insertion per clock with shift and the RAM clock pins included
-  (slow: 0.469 / 2.534 ns clk_core, 0.492 / 2.511 ns scan_clk)
+  (1.0 slow: 0.469 / 2.534 ns clk_core, 0.492 / 2.511 ns scan_clk)
 - clock-pin slew, fanout, capacitance, port buffers, IR drop (0.052% VDD,
   0.045% VSS)
 - hold-fixing cells 2.13% of standard-cell area, typical-corner hold
   0.123 / 0.145 ns
 - DRC (the kit's main rules) and LVS clean, routing and antennas clean
+- the kit's extra DRC rule groups on release 1.0's GDS: no marker, 2 h 57
+  min, the latch-up group alone 2 h 48 min (run drc-extra-1,
+  runs/drc-extra.rst)
 - throughput at the rated PRT: `bench_pulse_cycles` 58,389 against 60,000
 - die area 3,293,775 um² against 3,300,000, starting utilization 51.77%
 - scan shift and four-state simulations, floorplan rules
 - every own check fails on a planted fault (runs/own-faults.rst)
 - hand-off views built by `make views` and checked (run views-3 on
   full-11's database; doc/integration.rst)
-- release 1.0: `e54edbb`, tag `v1.0`; `signoff run --release` passes
+- release 1.0: `e54edbb`; `signoff run --release` passes
+- the routed slew that full-9's global route missed is explained in
+  runs/routed-slew.rst (a fanout repair after the stage's last timing, and
+  Metal5 capacitance at half of extraction's)
 
 Open:
 
-- the kit's extra DRC rule groups: sign-off leaves them out (`[decks]
-  extra_rules = false`), as a release of over 10,000 cells does. In full-3
-  they ran for over 2.5 hours without finishing; the groups that finished
-  there had no marker, and the latch-up group (LU.c, LU.c1) did not finish.
+- release 1.1: the clean-checkout `make eco-signoff` has not been run, and
+  the kit's extra DRC groups on its GDS had not finished when this was
+  written (runs/drc-extra.rst)
 - three surviving mutants (15, 16 and 109) are argued equivalent in the
-  plan's verification notes; no test claims them
+  plan's verification notes; no test claims them. A review draw with
+  `--seed 7` caught 24 of 30 and 14 of 20, below the 85% bar, with all 12
+  survivors in release 1.0 logic (doc/plan.rst)
 - the fast timing models rest on the kit's -55 C RAM views and are
   estimates
-- hold margins are thinner than in full-8 (fast 0.068 ns, typical
-  0.123 ns), and slow `clk_core` insertion is 2.534 ns against 2.7 ns
+- hold margins are thin (fast 0.067 ns, typical 0.121 ns in eco-3), slow
+  `clk_core` insertion is 2.548 ns against 2.7 ns, and the `gate_data`
+  outputs hold by 0.009 ns in shift at the fast corner by the ECO's own
+  check (runs/eco-saturated.rst)
 
 RTL freeze
 ----------
@@ -161,12 +189,16 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test and the check of the generated bench cases,
-then `signoff run signoff/palermo_peq.toml --only lock,design,bench,coverage,mutants`,
-then the flow through detailed placement with `signoff run --early` on the
-placed database and the floorplan rule script (`scripts/check_floorplan.tcl`).
-From a clean clone it took 25 minutes in CI (1,486 s, the landing of
-`3fe6cf3`'s records) and 27 minutes at commit `55cf789` on 4 cores beside a
-running flow.
+then three jobs side by side: `signoff run signoff/palermo_peq.toml --only
+lock,design,bench,coverage,mutants` on release 1.0's sources, `make
+eco-bench` (the same checks of signoff/palermo_peq_eco.toml on the patched
+copy that `make eco-tree` builds from `eco/*.patch`, after its model tests
+and case check), and the flow through detailed placement with `signoff run
+--early` on the placed database and the floorplan rule script
+(`scripts/check_floorplan.tcl`). Before the ECO bench joined it, a clean
+clone took 25 minutes in CI (1,486 s, the landing of `3fe6cf3`'s records);
+with it, no CI time has been measured yet (the ECO bench alone took 10
+minutes at 4 threads beside a running flow).
 
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
 the full sign-off and the project's own checks (floorplan rules,
@@ -175,6 +207,18 @@ and four-state simulations). In run full-11 at 8 threads the whole command
 took 200 minutes: the flow 101 (detailed routing 64), the ECO stage 45, the
 sign-off command 26 and the own checks 28 (from file times); full-9 took
 210 on the same database.
+
+The ECO of release 1.1 has its own targets. `make eco-tree` copies the
+tree into `build/eco_saturated/tree` and applies `eco/*.patch`, `make
+eco-synth` synthesizes the copy with release 1.0's settings, and `make
+eco-patch`, `make eco-repair` and `make eco-finish` put the patch into
+release 1.0's ECO database, repair it and write its GDS and SPEF in the flow
+variant `eco_saturated`. `make eco-signoff` runs all of it from a clean
+checkout after `make final eco`, then the sign-off of
+signoff/palermo_peq_eco.toml and the own checks on the ECO database. In run
+eco-3 the ECO stage took 80 minutes and its sign-off 30, beside the own
+checks (25). `make eco-views` builds both releases' views and holds the ECO
+LEF's pins to release 1.0's.
 
 `make views` builds the hand-off views from the ECO database into
 `build/views/` (GDS, LEF with the L footprint, timing models per mode and
