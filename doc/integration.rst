@@ -17,6 +17,37 @@ views-3's models, LEF, SDC and netlists are byte for byte those that
 named full-9 or views-2 below therefore hold for the release as well. Every
 figure in this note names the run that made it.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register and changes nothing else that the
+chip sees. It is an ECO on release 1.0's routed database (run eco-3,
+runs/eco-saturated.rst), so the outline, the notch, every pin and every
+released cell stay where they were. ``make eco-views`` builds its views
+into ``build/eco_saturated/views/`` with the same rules and check as
+below, and holds the LEF's pins to release 1.0's (``LEF PINS PASS: 100 pins
+equal, shapes included`` in eco-3). Release 1.1 is not signed off yet, because
+the clean-checkout ``make eco-signoff`` has not been run.
+
+- Register ``SATURATED`` (0x0F, read-only, reset 0 by ``rst_core_n`` only)
+  counts the gates that the equalizer hands over with I or Q at full scale
+  (0x7FFF or 0x8000), saturating at 65,535. Its exact rules are in the
+  interface note of the patched tree (``eco/interface.patch``). Reads of
+  0x0F returned 0 in release 1.0.
+- The six ``clk_core`` chains hold 1,008 flops each (1,006 and 1,005 in
+  release 1.0), so a full load takes 1,008 ``scan_clk`` cycles (40.32 us at
+  25 MHz). Chains 0 and 1 keep 342 and 66 flops.
+- Clocks at the slow corner: ``clk_core`` skew 0.471 ns and insertion
+  2.548 ns (release 1.0: 0.469 and 2.534), ``scan_clk`` 0.493 and 2.528 ns
+  (0.492 and 2.511). Typical and fast change by at most 0.017 ns. The other
+  clocks change by at most 0.002 ns.
+- Port timing at the slow corner, from the port timing that ``make
+  eco-views`` reads on both releases' views: in ``func`` the functional
+  ports moved by at most 0.001 ns and the scan ports by -0.012 to +0.040 ns.
+  In ``shift`` every output moved by +0.017 to +0.025 ns and every input by
+  -0.022 to +0.031 ns, because the shift constraints refer to the mean
+  ``scan_clk`` arrival, which the new sinks moved.
+
 Views
 -----
 

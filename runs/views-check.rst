@@ -142,6 +142,26 @@ with the database's ``gate_ready`` line deleted from
 
     port_tables: func database: no arc for ``gate_ready`` setup
 
+Release 1.1 (views-4)
+---------------------
+
+``make eco-views`` in the development build of run eco-3 built release
+1.0's views from full-11's ECO database, then release 1.1's from eco-3's,
+and held the second LEF's pins to the first's. Both view checks passed::
+
+    PASS views: LEF, GDS labels and netlists agree, notch free, slow Liberty setup within 0.02 ns and clock-to-output from -0.05 to +0.02 ns of the database
+    LEF PINS PASS: 100 pins equal, shapes included
+
+Release 1.0's LEF, netlist, SDC and the models compared here (``func``
+slow and fast, ``shift`` typical) are byte for byte views-3's. In release
+1.1's integration tables only the six ``clk_core`` chain lengths differ
+(1,008 each). eco/compare_lef_pins.py compares every PIN block, shapes
+included. On a copy of release 1.0's LEF with one rectangle of
+``gate_valid`` moved by 4 um it exits 1::
+
+    pin gate_valid differs
+    LEF PINS FAIL: 1 of 100 pins differ
+
 Not checked
 -----------
 
