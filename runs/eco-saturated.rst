@@ -116,6 +116,13 @@ Sign-off of the ECO configuration on that database::
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS palermo_peq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The release bars on the same build (``signoff run
+signoff/palermo_peq_eco.toml --release -j 8``, 24 minutes) passed, the
+record check against runs/signoff.csv included::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS palermo_peq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 The goals read ``cells_moved`` 0 (at most 0), ``cells_added`` 476 (at most
 600) and ``nets_rerouted`` 1,118 (at most 1,500), with ``cells_removed``
 162 and ``cells_resized`` 0. Every own check passed on the ECO database:

@@ -29,7 +29,7 @@ Status
 | release | commit | signed off by | what changed |
 |---|---|---|---|
 | 1.0 | `e54edbb` | run full-11: `make signoff` from a clean checkout, SIGNOFF PASS (29 passed), `--release` PASS, views-3 checked | first release |
-| 1.1 (candidate) | `c5c7662` (ECO scripts and patches) | run eco-3 on full-11's database: SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included); the clean-checkout `make eco-signoff` has not been run | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
+| 1.1 (candidate) | `c5c7662` (ECO scripts and patches) | run eco-3 on full-11's database: SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-4 checked; the clean-checkout `make eco-signoff` has not been run | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
 
 Release 1.0 is signed off at `e54edbb`. Release 1.1 is not signed off yet:
 its ECO passed sign-off in run eco-3, whose start database has the SHA-1
