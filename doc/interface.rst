@@ -10,26 +10,26 @@ section Arithmetic), and it is bit exact.
 Ports
 -----
 
-============== ===== ========= ===========================================================
-port           dir   clock     function
-============== ===== ========= ===========================================================
-clk_core       in    -         120 MHz processing clock
-rst_core_n     in    async     ``clk_core`` domain reset, active low
-clk_smp        in    -         40 MHz DDC clock
-rst_smp_n      in    async     ``clk_smp`` domain reset, active low
-smp_valid      in    clk_smp   a word is on ``smp_data``
-smp_data[33:0] in    clk_smp   {kind[1:0], I[15:0], Q[15:0]}
-clk_mom        in    -         100 MHz moment processor clock
-rst_mom_n      in    async     ``clk_mom`` domain reset, active low
-gate_valid     out   clk_mom   a word is on ``gate_data``
-gate_ready     in    clk_mom   the moment processor takes the word
-gate_data[35:0] out  clk_mom   {tag[3:0], payload[31:0]}
-scan_clk       in    -         25 MHz shift clock
-scan_mode      in    static    1 in shift, 0 in functional mode
-scan_en        in    scan_clk  shift enable
-scan_in[7:0]   in    scan_clk  chain inputs
-scan_out[7:0]  out   scan_clk  chain outputs
-============== ===== ========= ===========================================================
+=============== ===== ========= ===========================================================
+port            dir   clock     function
+=============== ===== ========= ===========================================================
+clk_core        in    -         120 MHz processing clock
+rst_core_n      in    async     ``clk_core`` domain reset, active low
+clk_smp         in    -         40 MHz DDC clock
+rst_smp_n       in    async     ``clk_smp`` domain reset, active low
+smp_valid       in    clk_smp   a word is on ``smp_data``
+smp_data[33:0]  in    clk_smp   {kind[1:0], I[15:0], Q[15:0]}
+clk_mom         in    -         100 MHz moment processor clock
+rst_mom_n       in    async     ``clk_mom`` domain reset, active low
+gate_valid      out   clk_mom   a word is on ``gate_data``
+gate_ready      in    clk_mom   the moment processor takes the word
+gate_data[35:0] out   clk_mom   {tag[3:0], payload[31:0]}
+scan_clk        in    -         25 MHz shift clock
+scan_mode       in    static    1 in shift, 0 in functional mode
+scan_en         in    scan_clk  shift enable
+scan_in[7:0]    in    scan_clk  chain inputs
+scan_out[7:0]   out   scan_clk  chain outputs
+=============== ===== ========= ===========================================================
 
 A word on ``smp_data`` is taken on every rising ``clk_smp`` edge with
 ``smp_valid`` high. The DDC sends at most one word every fourth cycle. A word
@@ -159,17 +159,17 @@ LANES P     EPOCHS bound
 
 STATUS fields:
 
-====== ===================================
-bits   field
-====== ===================================
-[1:0]  burst window owned, per window
-[3:2]  line buffer owned, per line
-[5:4]  target bank in use, per bank
-[7:6]  target bank valid, per bank
-[11:8] seed set valid, per set
+======= ===================================
+bits    field
+======= ===================================
+[1:0]   burst window owned, per window
+[3:2]   line buffer owned, per line
+[5:4]   target bank in use, per bank
+[7:6]   target bank valid, per bank
+[11:8]  seed set valid, per set
 [13:12] last solved set
 [15:14] 0
-====== ===================================
+======= ===================================
 
 EPOCHS, MU_SHIFT, REF_INDEX, TARGET_BANK and GATES are recorded by each pulse
 at its first burst word. A later write changes only pulses that open after
