@@ -23,8 +23,16 @@ include flow/config.mk
 # The README's test command. Model and cases first, then the function checks
 # of release 1.0 and of the ECO's patched copy beside the flow through
 # placement with its constraint and floorplan checks.
+# The flow runs in a make of its own, because the flow's makefile does not
+# build in parallel.
 ci: model-test
-	$(MAKE) --no-print-directory -j 3 bench eco-bench ci-flow
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory ci-flow > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 bench eco-bench || status=1; \
+	wait $$flow || status=1; \
+	cat $(BUILD)/ci_flow.log; \
+	exit $$status
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
