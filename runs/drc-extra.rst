@@ -44,6 +44,31 @@ No marker was found, so no release 1.0 cell needs a note.
 Release 1.1
 -----------
 
-Not run yet. Release 1.1's GDS comes from the end of the ECO stage, and a
-run with the groups needs about three hours at the patience above, so it
-is run once that GDS is signed off (``-D variant=eco_saturated``).
+Run drc-extra-2 reads release 1.1's database and GDS from run eco-3
+(``eco_saturated/6_final.odb``, SHA-1 ``ef18b810``; GDS ``8fe958fe``), with
+the same patience::
+
+    signoff run signoff/palermo_peq_drc_extra.toml --only drc -j 4 -D variant=eco_saturated
+
+It was started at 11:45, while eco-3's sign-off ran on the same GDS, which
+then passed. When this record was written (13:27) eight of the nine groups
+had finished without a marker, and the latch-up group was still running:
+
+====== ============ =======
+group  time (s)     markers
+====== ============ =======
+front  429          0
+back   470          0
+wells  495          0
+extra0 5,367        0
+extra1 975          0
+extra2 1,064        0
+extra3 1,040        0
+extra4 running      (started 11:55)
+extra5 745          0
+====== ============ =======
+
+The latch-up group took 2 h 48 min on release 1.0's GDS, so it should end
+near 14:45, after this landing. The check has no verdict for release 1.1
+yet, and the item stays open. No marker so far lies in a patch cell or in a
+release 1.0 cell.

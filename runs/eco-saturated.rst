@@ -101,9 +101,9 @@ The first repair round found no hold miss under 0.05 ns at any corner and
 6 electrical misses: the 15 reset pins above and the enable pins of line
 RAMs 2 and 3 (``A_MEN``, 0.64 ns against 0.60 at 1.15 times nominal RC,
 the margin that 1.0's ECO round judged at), which got an ``sg13g2_buf_8``
-each beside their drivers. The second round found no miss, and the whole
-stage took 45 minutes for the patch, 25 for the repair round and 10 for the
-final report and GDS.
+each beside their drivers. The second round found no miss. From file
+times, the patch took 29 minutes, the two repair rounds 19 and the final
+report, GDS and extraction 14, about an hour at 8 threads.
 
 Sign-off of the ECO configuration on that database::
 
@@ -169,8 +169,9 @@ Not run or open
   database before the ECO (about five hours), has not been run. eco-3's
   database comes from the same scripts on a database with the SHA-1 of
   full-11's.
-- The kit's extra DRC groups on release 1.1's GDS were started on eco-3's
-  GDS and had not finished when this record was written (runs/drc-extra.rst).
+- The kit's extra DRC groups on eco-3's GDS (run drc-extra-2): eight of
+  nine finished without a marker, and the latch-up group was still running
+  when this record was written (runs/drc-extra.rst).
 - gatesim ran in the sign-off run above (24 of 24 items). The bench adds
   the tests of the register (doc/interface.rst); the seed-7 review draw of
   mutants is listed in the plan's verification notes.

@@ -97,8 +97,9 @@ Closed:
 Open:
 
 - release 1.1: the clean-checkout `make eco-signoff` has not been run, and
-  the kit's extra DRC groups on its GDS had not finished when this was
-  written (runs/drc-extra.rst)
+  of the kit's extra DRC groups on eco-3's GDS eight of nine had finished
+  without a marker when this was written, the latch-up group still running
+  (run drc-extra-2, runs/drc-extra.rst)
 - three surviving mutants (15, 16 and 109) are argued equivalent in the
   plan's verification notes; no test claims them. A review draw with
   `--seed 7` caught 24 of 30 and 14 of 20, below the 85% bar, with all 12
@@ -195,10 +196,11 @@ eco-bench` (the same checks of signoff/palermo_peq_eco.toml on the patched
 copy that `make eco-tree` builds from `eco/*.patch`, after its model tests
 and case check), and the flow through detailed placement with `signoff run
 --early` on the placed database and the floorplan rule script
-(`scripts/check_floorplan.tcl`). Before the ECO bench joined it, a clean
-clone took 25 minutes in CI (1,486 s, the landing of `3fe6cf3`'s records);
-with it, no CI time has been measured yet (the ECO bench alone took 10
-minutes at 4 threads beside a running flow).
+(`scripts/check_floorplan.tcl`). The flow runs in a make of its own
+beside the benches. `.ci/run` from a clean clone of `ff60110` with an empty
+`HOME` passed here in 18 minutes (1,080 s), beside the extra DRC run; before
+the ECO bench joined, CI took 25 minutes (1,486 s, the landing of
+`3fe6cf3`'s records).
 
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
 the full sign-off and the project's own checks (floorplan rules,
@@ -216,8 +218,9 @@ release 1.0's ECO database, repair it and write its GDS and SPEF in the flow
 variant `eco_saturated`. `make eco-signoff` runs all of it from a clean
 checkout after `make final eco`, then the sign-off of
 signoff/palermo_peq_eco.toml and the own checks on the ECO database. In run
-eco-3 the ECO stage took 80 minutes and its sign-off 30, beside the own
-checks (25). `make eco-views` builds both releases' views and holds the ECO
+eco-3 the ECO stage took about an hour (29 minutes of patch, 19 of repair
+rounds and 14 of final report, GDS and extraction) and its sign-off 29,
+beside the own checks (25), from file times. `make eco-views` builds both releases' views and holds the ECO
 LEF's pins to release 1.0's.
 
 `make views` builds the hand-off views from the ECO database into
