@@ -403,6 +403,13 @@ stopped once the clock runs again.
   the gate FIFO fills and then the line in flight waits. When ``clk_mom``
   runs again the words leave as usual and the line goes on whole.
 
+A clock must not stop while a reset exchange of its FIFO is still running,
+which ends at most ten ``clk_smp`` cycles (250 ns) after the later release.
+The exchange needs both clocks. When ``clk_mom`` stops earlier, the gate
+FIFO's exchange waits for it and the formatter goes on discarding until
+``clk_mom`` runs again, so lines and status replies that reach the formatter
+in that time are lost. This is how releases 1.0 and 1.1 behave.
+
 Scan shift
 ----------
 

@@ -853,12 +853,70 @@ places no mutant in the new register's logic. Seven faults of that logic
 written by hand in scratch copies (no saturation, I only, counting valid
 instead of taken gates, both halves counted twice, no reset, writes taken,
 0x7FFF only) each failed the bench, and none of them is kept in the
-repository. A review draw of the patched copy with ``--seed 7`` caught 24 of
-30 (80%) and 14 of 20 (70%), below the 85% bar for all modules. All 12
-survivors of that draw are in release 1.0 logic, among them ``refused[1]``
-stuck at 0 and the formatter's ``line_start`` stuck, so release 1.0's bench
-has weaknesses that the default draw does not show. They are listed here
-and have no better test yet.
+repository. A review draw of the patched copy with ``--seed 7`` (``signoff run
+signoff/palermo_peq_eco.toml --only design,bench,mutants --seed 7``) caught
+24 of 30 (80%) and 14 of 20 (70%), below the 85% bar for all modules, and all
+12 survivors were in release 1.0 logic. One was a gap in the bench. The
+solver case refused a single target commit, so ``REFUSED`` never passed 1
+and ``refused[1]`` stuck at 0 (survivor 10, ``rtl/peq_config_regs.sv:161``)
+went unseen. The 1.1 solver case now refuses two commits to bank 0 and reads
+2, and the mutant fails run ``test=solver``. The same draw then catches 25 of
+30 (83%) and 14 of 20, still below the bar, and the default draw is
+unchanged (28 of 30, 19 of 20). The release 1.0 bench keeps the single
+refusal, because ``tests/`` stays as released. The other 11 survivors
+change nothing that the interface specifies, by the arguments below, which
+were read from the RTL and not proved. No test claims them:
+
+- Survivor 17, ``rtl/peq_clock_mux.sv:9``, ``scan_clk`` inverted at pin A1 of
+  the ``clk_smp`` clock mux. A1 is selected only with ``scan_mode`` high. In
+  shift the interface specifies only the chains, which exist only in the
+  netlist (``scan_out`` is tied low in the RTL), and shift is entered and
+  left with all three resets asserted.
+- Survivor 20, ``rtl/peq_tap_store.sv:37``, ``ram_enable`` stuck at 1. The
+  tap RAM reads at the equalizer's address in every idle cycle. Writes,
+  grants and the read-return pipelines do not change, both clients take
+  ``tap_rdata`` only with their own valid, and the wrapper's output flop
+  takes a read's data on the edge of the next access, so an extra read
+  changes only data that nothing selects.
+- Survivor 22, ``rtl/peq_sram_64x64.sv:20``, is survivor 16 above.
+- Survivor 25, ``rtl/peq_lms_solver.sv:568``, ``result_valid`` not reset. It
+  loads ``pipe_valid[3]``, which the reset clears, so it is 0 after the first
+  ``clk_core`` edge of the reset. Until then ``result_mode`` is reset to
+  ``MODE_FILTER`` and the state is IDLE, so nothing reads it.
+- Survivor 29, ``rtl/peq_equalizer.sv:236``, ``gates_left`` not updated at a
+  gate start. A gate also needs a prefetched line word. A line of G gates
+  fetches (G + 1) / 2 words and pops each once, the last one at the last
+  gate, so no gate starts after it.
+- Survivor 91, ``rtl/peq_equalizer.sv:220``, ``gate_final`` not reset. It is
+  read only at a gate start, in RUN, and the accept that enters RUN loads it.
+- Survivors 92 and 109, ``rtl/peq_lms_solver.sv:149``, ``job_seed_valid``
+  and ``job_window`` loaded outside the accept. Their sources are the
+  scheduler's record of the running job, which changes only at a grant, so
+  they hold from the accept to FINISH. ``job_window`` is read only by the
+  solver's burst requests and ``job_seed_valid`` only in SEED.
+- Survivors 98 and 99, ``rtl/peq_output_formatter.sv:109``, ``burst_length``
+  and ``phase`` loaded outside ``line_start``. They are read when the info
+  word is taken, at least two cycles after ``line_start``, and their sources
+  hold until the equalizer ends, after the last gate of that line.
+- Survivor 108, ``rtl/peq_reset_exchange.sv:63``, the gate FIFO's core-side
+  ``acknowledge`` not reset. With ``rst_mom_n`` ending inside ``rst_core_n``
+  the ``clk_mom`` side finishes its exchange during the core reset, and the
+  formatter stops discarding a few cycles earlier. A scratch bench, not kept,
+  released ``rst_mom_n`` at 27 offsets from 200 ns before to 60 ns after
+  ``rst_core_n`` and read on each of the first six ``clk_smp`` edges (162
+  cases). The discarding always ended before the first word reached the
+  formatter, and the mutant gave the same replies.
+
+The same scratch bench showed a weakness of the design. When ``clk_mom``
+stops before the gate FIFO's reset exchange has finished, the exchange waits
+for it, and the formatter goes on discarding until ``clk_mom`` runs again. A
+status reply to a read decoded in that time is lost, also for a read on the
+fifth ``clk_smp`` edge after ``rst_core_n``, which the reset bounds accept.
+With ``rst_mom_n`` ending inside ``rst_core_n``, a stop 0 to 40 ns after
+``rst_core_n`` rises lost the reply, and after ``rst_mom_n`` alone a stop
+within about 10 ns of its release did. Survivor 108 keeps the reply in the
+first case. The RTL of both releases is frozen, so the interface now states
+the limit (section Stopped clocks), and no bench run tests it.
 
 Open items
 ----------
@@ -868,3 +926,8 @@ Open items
   are 0.068 ns at the fast corner and 0.123 ns at the typical one, and
   slow ``clk_core`` insertion is 2.534 ns against 2.7 ns: all met,
   thinner than in full-8.
+- A functional clock that stops during its FIFO's reset exchange keeps the
+  far side discarding until it runs again, so output decoded meanwhile is
+  lost. The interface states the limit, and no bench run tests it.
+- The seed-7 review draw of mutants catches 25 of 30, below the 85% bar,
+  with its survivors argued above and not proved.
