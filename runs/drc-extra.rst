@@ -51,8 +51,9 @@ the same patience::
     signoff run signoff/palermo_peq_drc_extra.toml --only drc -j 4 -D variant=eco_saturated
 
 It was started at 11:45, while eco-3's sign-off ran on the same GDS, which
-then passed. When this record was written (13:27) eight of the nine groups
-had finished without a marker, and the latch-up group was still running:
+then passed. Eight of the nine groups finished without a marker, and the
+latch-up group, started at 11:55, was still running when the session that
+ran it ended, which stopped it with an empty log:
 
 ====== ============ =======
 group  time (s)     markers
@@ -64,11 +65,38 @@ extra0 5,367        0
 extra1 975          0
 extra2 1,064        0
 extra3 1,040        0
-extra4 running      (started 11:55)
+extra4 stopped      none read
 extra5 745          0
 ====== ============ =======
 
-The latch-up group took 2 h 48 min on release 1.0's GDS, so it should end
-near 14:45, after this landing. The check has no verdict for release 1.1
-yet, and the item stays open. No marker so far lies in a patch cell or in a
-release 1.0 cell.
+Run drc-extra-3 repeated the whole command on the same GDS (SHA-1
+``8fe958fe``) with the same configuration and patience, from 13:47 to 16:46. It
+passed after 10,700 s (2 h 58 min)::
+
+    PASS  drc          3 of 3 items passed, 10700 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The times below run from each group's command file to its report. The
+latch-up group again set the time of the run.
+
+====== ============ =======
+group  time (s)     markers
+====== ============ =======
+front  509          0
+back   697          0
+wells  530          0
+extra0 5,166        0
+extra1 1,019        0
+extra2 1,041        0
+extra3 1,021        0
+extra4 10,112       0
+extra5 721          0
+====== ============ =======
+
+No marker was found, so no patch cell needs a fix and no release 1.0 cell a
+note. The clean-checkout run full-12 rebuilt the ECO database with the same
+SHA-1 as eco-3's (``ef18b810``). Its GDS has another SHA-1 (``23af0cf9``),
+but a record-by-record comparison of the two files found the same 7,650,315
+records, and only the 335 library and structure date records differ, so
+drc-extra-3 holds for full-12's GDS too.

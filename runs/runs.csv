@@ -22,4 +22,5 @@ drc-extra-1,a9c587d,the kit's extra DRC rule groups on release 1.0's GDS (no mar
 eco-1,db14008 with uncommitted ECO scripts,ECO patch and first check round on full-11's database (stopped: setup and fanout misses),-1.770 (slow; ECO check at 1.15 x RC),,,,,,runs/eco-saturated.rst
 eco-2,db14008 with uncommitted ECO scripts,ECO patch and first check round (stopped: released nets over fanout),,,,,,,runs/eco-saturated.rst
 eco-3,c5c7662,ECO patch repair GDS and sign-off of palermo_peq_eco (SIGNOFF PASS; --release PASS; development build from full-11's database),+0.143 (sign-off slow),0,0.067 (fast),,0,837502,runs/eco-saturated.rst
-drc-extra-2,a9c587d configuration on eco-3,the kit's extra DRC rule groups on eco-3's GDS (8 of 9 groups done without a marker; latch-up group still running at landing),,,,,,,runs/drc-extra.rst
+drc-extra-2,a9c587d configuration on eco-3,the kit's extra DRC rule groups on eco-3's GDS (8 of 9 groups done without a marker; latch-up group stopped by the end of a session),,,,,,,runs/drc-extra.rst
+drc-extra-3,a9c587d configuration on eco-3,the kit's extra DRC rule groups on eco-3's GDS (no marker; 10700 s),,,,,0,,runs/drc-extra.rst
