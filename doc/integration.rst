@@ -21,13 +21,12 @@ Release 1.1
 -----------
 
 Release 1.1 adds one read-only register and changes nothing else that the
-chip sees. It is an ECO on release 1.0's routed database (run eco-3,
-runs/eco-saturated.rst), so the outline, the notch, every pin and every
-released cell stay where they were. ``make eco-views`` builds its views
-into ``build/eco_saturated/views/`` with the same rules and check as
-below, and holds the LEF's pins to release 1.0's (``LEF PINS PASS: 100 pins
-equal, shapes included`` in eco-3). Release 1.1 is not signed off yet, because
-the clean-checkout ``make eco-signoff`` has not been run.
+chip sees. It is an ECO on release 1.0's routed database, signed off at
+commit ``cf62e27`` by run full-12 (runs/eco-saturated.rst), so the outline,
+the notch, every pin and every released cell stay where they were. ``make
+eco-views`` builds its views into ``build/eco_saturated/views/`` with the
+same rules and check as below, and holds the LEF's pins to release 1.0's
+(``LEF PINS PASS: 100 pins equal, shapes included`` in views-4 and views-5).
 
 - Register ``SATURATED`` (0x0F, read-only, reset 0 by ``rst_core_n`` only)
   counts the gates that the equalizer hands over with I or Q at full scale
@@ -304,6 +303,12 @@ side, which the minimum lengths cover.
 No port accepts a transfer while the logic behind it is in reset. The first
 word accepted after any reset carries the loss mark.
 
+A functional clock must keep running until its FIFO's reset exchange has
+finished, at most ten ``clk_smp`` cycles (250 ns) after the later release.
+If ``clk_mom`` stops earlier, the formatter goes on discarding until it runs
+again, and output in that time is lost (interface note, section Stopped
+clocks).
+
 In shift every flop runs on ``scan_clk`` and takes random state. The chip
 must therefore assert all three resets before it raises ``scan_mode``, lower
 ``scan_mode`` with all three still asserted, and hold them for their minimum
@@ -400,11 +405,10 @@ synchronizer stage, which the SDC bounds at 8.333 ns without hold.
 Not run
 -------
 
-- The kit's extra DRC rule groups. Sign-off runs the main rules only, as a
-  release of over 10,000 cells does. In run full-3 the extra groups had not
-  finished after 2.5 hours on this die (the group extra0 took 98 minutes,
-  and the latch-up group was still running), and the groups that finished
-  had no marker.
+- The kit's extra DRC rule groups are not part of sign-off, as in any
+  release of over 10,000 cells. They ran apart on both releases' GDS (runs
+  drc-extra-1 and drc-extra-3, about three hours each) and found no marker
+  (runs/drc-extra.rst).
 - No chip-level flow has read the views, and the LEF has not been checked
   against the DDC's abstract.
 - The view check compares the slow models with the database. The typical

@@ -28,8 +28,8 @@ routed. The RTL, bench, model, case and interface changes are patches in
 
 Runs eco-1 to eco-3 worked in a development build whose release 1.0
 database was full-11's (``eco/6_final.odb``, SHA-1 ``58f41377``), at 8
-threads. The clean-checkout ``make eco-signoff``, which rebuilds that
-database first, has not been run yet.
+threads. Run full-12 then ran the whole command from a clean checkout and
+signed release 1.1 off.
 
 eco-1: the patch as synthesized
 -------------------------------
@@ -149,6 +149,66 @@ Slow ``clk_core`` insertion grew by 14 ps to 2.548 ns against the limit of
 2.7 ns, and the fast hold margin stayed at 0.067 ns. The hold-fixing cells
 are 1.0's own: the ECO needed no delay cell.
 
+full-12: the clean-checkout command
+-----------------------------------
+
+Run full-12 cloned commit ``cf62e27`` into an empty folder, with the build
+folder empty and an empty HOME, and ran::
+
+    make eco-signoff NUM_CORES=8
+
+It started at 13:47 and ended at 17:38 (3 h 51 min) with exit status 0.
+From file times, the release 1.0 flow took 87 minutes, 1.0's ECO round 44,
+the patched synthesis 1, the patch 27, two repair rounds 15, the final
+report, GDS and extraction 9, sign-off 27 and the own checks 21.
+
+The rebuilt release 1.0 databases equal full-11's: ``base/6_final.odb``
+has SHA-1 ``68dd8c9a`` in both, and the command printed::
+
+    release 1.0: the rebuilt ECO database equals run full-11's (58f413773deb41110670546f385f6476510ffaa0), so its sign-off is not run again
+
+so release 1.0's own sign-off was left out, as the command allows. The ECO
+then made a database with the SHA-1 of eco-3's (``ef18b810``). Its patch,
+repair and sign-off lines are eco-3's line for line: 476 cells added, 162
+removed, the same two leaf splits and scan links, round 1 with six
+electrical misses and round 2 with none. The GDS differs from eco-3's only
+in its 335 date records (runs/drc-extra.rst). Sign-off::
+
+    PASS  frozen       5 of 5 items passed, 462 s
+            note: placement: frozen.except allows 162 changes
+            note: clock_tree: frozen.except allows 24 changes
+    PASS  equiv        6 of 6 items passed, 251 s
+    PASS  rtl          7 of 7 items passed, 1426 s
+            note: not a full proof: 1 of 21003 compare points rest on 20000 random cycles (u_scheduler.record_pulse[0][0])
+    PASS  drc          3 of 3 items passed, 1589 s
+    PASS  lvs          12 of 12 items passed, 1601 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS palermo_peq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+in ``func`` and ``shift`` at every corner. Its figures equal eco-3's:
+``cells_added`` 476, ``cells_removed`` 162, ``cells_resized`` 0,
+``cells_moved`` 0, ``nets_rerouted`` 1,118, setup +0.143 ns, hold +0.067
+ns (fast, shift), IR drop 0.052%, power 53.9 mW. Every own check passed:
+floorplan rules (chains 1,008 x 6), utilization 51.77%, hold-fixing cells
+2.12%, typical hold 0.121 / 0.143 ns, slow ``clk_core`` skew and insertion
+0.471 / 2.548 ns, ``scan_clk`` 0.493 / 2.528 ns, scan shift (4,097 cycles,
+every chain traced) and four-state on both netlists.
+
+On the same build, ``signoff run signoff/palermo_peq_eco.toml --release -j
+8`` (24 minutes) passed, the record check against runs/signoff.csv
+included::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS palermo_peq_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+and ``make eco-views`` built and checked both releases' views (run
+views-5, runs/views-check.rst)::
+
+    LEF PINS PASS: 100 pins equal, shapes included
+
+With the kit's extra DRC groups on the same layout (run drc-extra-3, no
+marker), release 1.1 is signed off at ``cf62e27``.
+
 Port hold in shift
 ------------------
 
@@ -162,16 +222,27 @@ flop (0.905 ns), so the reference moved by 0.072 ns. Sign-off's own worst
 hold is 0.067 ns. The check lists such ports apart, because a delay cell on
 an output would change the port timing that the views hand over.
 
+The 1.1 bench after the release
+-------------------------------
+
+Commit ``8a2a6e1`` changes only the patched solver case (``eco/model.patch``,
+through model/make_cases.py): it refuses two target commits to bank 0, so
+``REFUSED`` reads 2 and a stuck bit 1 fails the bench (doc/plan.rst). The
+ECO database does not depend on it, because eco-synth reads only the
+patched RTL. Run eco-function-1 checked that commit on eco-3's netlists::
+
+    signoff run signoff/palermo_peq_eco.toml -j 4 --only lock,design,bench,gatesim,coverage,mutants
+
+Every group passed: bench 18 of 18, gatesim 24 of 24, coverage 100% of
+lines and 99.66% of branches, mutants 28 of 30 and 19 of 20 with survivors
+15, 16 and 109, and 29.7 s of bench time. Release 1.1's full sign-off is
+full-12's on ``cf62e27``.
+
 Not run or open
 ---------------
 
-- The clean-checkout ``make eco-signoff``, which rebuilds release 1.0's
-  database before the ECO (about five hours), has not been run. eco-3's
-  database comes from the same scripts on a database with the SHA-1 of
-  full-11's.
-- The kit's extra DRC groups on eco-3's GDS (run drc-extra-2): eight of
-  nine finished without a marker, and the latch-up group was still running
-  when this record was written (runs/drc-extra.rst).
-- gatesim ran in the sign-off run above (24 of 24 items). The bench adds
-  the tests of the register (doc/interface.rst); the seed-7 review draw of
-  mutants is listed in the plan's verification notes.
+- The seed-7 review draw of mutants catches 25 of 30 with the new case,
+  below the 85% bar, and its other survivors are argued from the RTL in
+  the plan's verification notes, not proved.
+- The ``gate_data`` port hold in shift at the fast corner reads 0.009 ns in
+  the ECO's own check (above), while sign-off's worst hold is 0.067 ns.

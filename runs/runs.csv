@@ -24,3 +24,6 @@ eco-2,db14008 with uncommitted ECO scripts,ECO patch and first check round (stop
 eco-3,c5c7662,ECO patch repair GDS and sign-off of palermo_peq_eco (SIGNOFF PASS; --release PASS; development build from full-11's database),+0.143 (sign-off slow),0,0.067 (fast),,0,837502,runs/eco-saturated.rst
 drc-extra-2,a9c587d configuration on eco-3,the kit's extra DRC rule groups on eco-3's GDS (8 of 9 groups done without a marker; latch-up group stopped by the end of a session),,,,,,,runs/drc-extra.rst
 drc-extra-3,a9c587d configuration on eco-3,the kit's extra DRC rule groups on eco-3's GDS (no marker; 10700 s),,,,,0,,runs/drc-extra.rst
+full-12,cf62e27,make eco-signoff from a clean checkout (release 1.0 rebuilt with full-11's SHA-1; ECO database equal to eco-3's; SIGNOFF PASS of palermo_peq_eco; release 1.1),+0.143 (sign-off slow),0,0.067 (fast),0,0,837502,runs/eco-saturated.rst
+eco-function-1,8a2a6e1,function checks of palermo_peq_eco (lock design bench gatesim coverage mutants) on eco-3's netlists with the two-refusal solver case (all passed; mutants 28/30 and 19/20),,,,,,,runs/eco-saturated.rst
+views-5,cf62e27,make eco-views on full-12's build (both views checks PASS; LEF PINS PASS 100 pins),,,,,,,runs/views-check.rst

@@ -169,3 +169,19 @@ The typical and fast models and all hold arcs are not compared with the
 database. The exported SDC is read without STA warnings in the check's own
 sessions, but no other tool has read it. The fast models rest on the kit's
 -55 C RAM views and are estimates.
+
+Release 1.1 (views-5)
+---------------------
+
+Run full-12's build (a clean checkout of ``cf62e27``) ran ``make
+eco-views`` after ``make eco-signoff``. Both view checks passed, and the
+LEF pins were equal::
+
+    PASS views: LEF, GDS labels and netlists agree, notch free, slow Liberty setup within 0.02 ns and clock-to-output from -0.05 to +0.02 ns of the database
+    LEF PINS PASS: 100 pins equal, shapes included
+
+Every view of both releases equals views-4's byte for byte (LEF, both
+netlists, SDC, all twelve models and the integration tables), except the
+SPEF files, which differ only in their date line, and the GDS files, in
+which only the 335 library and structure date records differ (a
+record-by-record comparison of each pair).

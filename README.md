@@ -29,13 +29,13 @@ Status
 | release | commit | signed off by | what changed |
 |---|---|---|---|
 | 1.0 | `e54edbb` | run full-11: `make signoff` from a clean checkout, SIGNOFF PASS (29 passed), `--release` PASS, views-3 checked | first release |
-| 1.1 (candidate) | `c5c7662` (ECO scripts and patches) | run eco-3 on full-11's database: SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-4 checked; the clean-checkout `make eco-signoff` has not been run | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
+| 1.1 | `cf62e27` | run full-12: `make eco-signoff` from a clean checkout, SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-5 checked; extra DRC groups without a marker (drc-extra-3) | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
 
-Release 1.0 is signed off at `e54edbb`. Release 1.1 is not signed off yet:
-its ECO passed sign-off in run eco-3, whose start database has the SHA-1
-of full-11's (`58f41377`) and which the committed ECO scripts made, but the
-one command that rebuilds release 1.0 and then the ECO from a clean
-checkout still has to give SIGNOFF PASS. The repository carries no tag.
+Release 1.0 is signed off at `e54edbb` and release 1.1 at `cf62e27`. The
+repository carries no tag. Later commits change records, documents and the
+1.1 bench's solver case (`eco/model.patch`, which the ECO database does not
+read), and the function checks of that bench passed again on them (run
+eco-function-1, runs/eco-saturated.rst).
 
 Release 1.0 is built by `make signoff` (and `make views`) at `e54edbb` or
 any later commit, because `rtl/`, `tb/`, `model/`, `tests/`, `flow/` and
@@ -57,7 +57,15 @@ signoff/palermo_peq.toml --release` gave SIGNOFF PASS (30 passed).
 Full-11's databases have the same SHA-1 as those of run full-9 from the
 floorplan to the ECO stage's final database, and its figures equal full-9's.
 
-Run eco-3 (runs/eco-saturated.rst) gave
+Run full-12, one `make eco-signoff` from a clean checkout of `cf62e27` at
+8 threads with an empty build folder and an empty `HOME`, rebuilt release
+1.0's ECO database with full-11's SHA-1 (`58f41377`), so release 1.0's
+sign-off was left out, and made an ECO database with the SHA-1 of the
+development run eco-3's (`ef18b810`). It gave the same verdict and figures
+as eco-3 (runs/eco-saturated.rst), and every own check passed.
+`signoff run signoff/palermo_peq_eco.toml --release` on that build gave
+SIGNOFF PASS (31 passed), and `make eco-views` built and checked both
+releases' views and found the LEF pins equal (run views-5). Run eco-3 gave
 
     SIGNOFF PASS palermo_peq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
@@ -90,23 +98,30 @@ Closed:
 - hand-off views built by `make views` and checked (run views-3 on
   full-11's database; doc/integration.rst)
 - release 1.0: `e54edbb`; `signoff run --release` passes
+- release 1.1: `cf62e27`; `make eco-signoff` from a clean checkout (run
+  full-12) and `signoff run --release` pass, the views are checked and the
+  LEF's pins equal release 1.0's (views-5)
+- the kit's extra DRC rule groups on release 1.1's GDS: no marker, 2 h 58
+  min (run drc-extra-3)
 - the routed slew that full-9's global route missed is explained in
   runs/routed-slew.rst (a fanout repair after the stage's last timing, and
   Metal5 capacitance at half of extraction's)
 
 Open:
 
-- release 1.1: the clean-checkout `make eco-signoff` has not been run, and
-  of the kit's extra DRC groups on eco-3's GDS eight of nine had finished
-  without a marker when this was written, the latch-up group still running
-  (run drc-extra-2, runs/drc-extra.rst)
 - three surviving mutants (15, 16 and 109) are argued equivalent in the
   plan's verification notes; no test claims them. A review draw with
   `--seed 7` caught 24 of 30 and 14 of 20, below the 85% bar, with all 12
-  survivors in release 1.0 logic (doc/plan.rst)
+  survivors in release 1.0 logic. A second refused commit in the 1.1 solver
+  case now catches one of them (25 of 30, still below the bar), and the
+  other eleven are argued from the RTL, not proved (doc/plan.rst)
+- a functional clock that stops during its FIFO's reset exchange leaves the
+  far side discarding until it runs again, so output is lost. A scratch
+  bench showed it for `clk_mom` in both releases. The interface and the
+  integration notes now state the limit, and no bench run tests it
 - the fast timing models rest on the kit's -55 C RAM views and are
   estimates
-- hold margins are thin (fast 0.067 ns, typical 0.121 ns in eco-3), slow
+- hold margins are thin (fast 0.067 ns, typical 0.121 ns in eco-3 and full-12), slow
   `clk_core` insertion is 2.548 ns against 2.7 ns, and the `gate_data`
   outputs hold by 0.009 ns in shift at the fast corner by the ECO's own
   check (runs/eco-saturated.rst)
@@ -220,7 +235,9 @@ checkout after `make final eco`, then the sign-off of
 signoff/palermo_peq_eco.toml and the own checks on the ECO database. In run
 eco-3 the ECO stage took about an hour (29 minutes of patch, 19 of repair
 rounds and 14 of final report, GDS and extraction) and its sign-off 29,
-beside the own checks (25), from file times. `make eco-views` builds both releases' views and holds the ECO
+beside the own checks (25), from file times. In run full-12 the whole `make
+eco-signoff` took 3 h 51 min at 8 threads: the release 1.0 flow 87 minutes,
+its ECO round 44, the 1.1 ECO stage 52, sign-off 27 and the own checks 21. `make eco-views` builds both releases' views and holds the ECO
 LEF's pins to release 1.0's.
 
 `make views` builds the hand-off views from the ECO database into
