@@ -212,8 +212,9 @@ copy that `make eco-tree` builds from `eco/*.patch`, after its model tests
 and case check), and the flow through detailed placement with `signoff run
 --early` on the placed database and the floorplan rule script
 (`scripts/check_floorplan.tcl`). The flow runs in a make of its own
-beside the benches. `.ci/run` from a clean clone of `ff60110` with an empty
-`HOME` passed here in 18 minutes (1,080 s), beside the extra DRC run; before
+beside the benches. `.ci/run` from a clean clone of `196e7b4` with an empty
+`HOME` passed here in 12 minutes (698 s) on an otherwise idle machine, and
+from `ff60110` in 18 minutes (1,080 s) beside the extra DRC run; before
 the ECO bench joined, CI took 25 minutes (1,486 s, the landing of
 `3fe6cf3`'s records).
 
