@@ -21,15 +21,14 @@ include flow/config.mk
 
 # CI
 # The README's test command. Model and cases first, then the function checks
-# of release 1.0 and of the ECO's patched copy beside the flow through
-# placement with its constraint and floorplan checks.
+# beside the flow through placement with its constraint and floorplan checks.
 # The flow runs in a make of its own, because the flow's makefile does not
 # build in parallel.
 ci: model-test
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory ci-flow > $(BUILD)/ci_flow.log 2>&1 & flow=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 bench eco-bench || status=1; \
+	$(MAKE) --no-print-directory bench || status=1; \
 	wait $$flow || status=1; \
 	cat $(BUILD)/ci_flow.log; \
 	exit $$status
@@ -119,7 +118,8 @@ views:
 	$(MAKE) --no-print-directory views-check
 
 # The port figures of the database are timed on the exported SDC, so that
-# it is read once before hand-off.
+# it is read once before hand-off. The LEF's pins must equal release 1.1's,
+# whose list is committed, so that the block drops into 1.1's place.
 views-check:
 	for mode in func shift; do \
 	  grep -v '^set_driving_cell' $(VIEWS)/$(DESIGN_NAME)_$$mode.sdc > $(VIEWS)/work/$${mode}_check.sdc || exit 1; \
@@ -130,6 +130,7 @@ views-check:
 	    $(VIEWS_OPENROAD) scripts/views/port_timing.tcl > $(VIEWS)/work/port_timing_MODE.log 2>&1 || \
 	  { echo "views-check: port timing MODE failed, see $(VIEWS)/work/port_timing_MODE.log"; exit 255; }'
 	$(PYTHON_EXE) scripts/views/check_views.py $(VIEWS)
+	python3 scripts/views/lef_pins.py compare scripts/views/release_1.1_pins.txt $(VIEWS)/$(DESIGN_NAME).lef
 
 # CI
 # Through detailed placement, because the keep-out rules judge legal
@@ -263,8 +264,8 @@ eco: $(RESULTS)/6_final.odb
 	done
 
 # SIGN-OFF
-# The whole rebuild, the sign-off command in both modes at every corner, then
-# the project's own checks. A failing part does not stop the others.
+# The whole rebuild, the sign-off command in both modes at every corner, the
+# equivalence with release 1.1, then the project's own checks. A failing part does not stop the others.
 OWN_CHECKS = check-floorplan utilization hold-area typical-hold clock-report scan-shift four-state
 
 signoff:
@@ -272,119 +273,43 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	status=0; \
 	signoff run signoff/palermo_peq.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory equiv || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(ECO_RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-# RELEASE 1.1: THE SATURATED REGISTER
-# The ECO works on release 1.0's database as make builds it above. The RTL,
-# bench, model, cases and interface changes are patches in eco/, applied to
-# a copy of the tree in the build folder, which is synthesized with 1.0's
-# settings and simulated; rtl/, tb/, model/, tests/ and flow/ stay at 1.0.
-SAT_VARIANT  = eco_saturated
-SAT_DIR      = $(BUILD)/$(SAT_VARIANT)
-SAT_TREE     = $(SAT_DIR)/tree
-SAT_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/palermo_peq/$(SAT_VARIANT)
-SAT_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/palermo_peq/$(SAT_VARIANT)
-SAT_PATCHES  = $(sort $(wildcard eco/*.patch))
-SAT_CONFIG   = signoff/palermo_peq_eco.toml
 
-.PHONY: eco-tree eco-synth eco-bench
+# EQUIVALENCE WITH RELEASE 1.1
+# The new layout is proved against release 1.1's synthesized netlist, register
+# by register, with the clock gates proved as their enables. EQUIV_ODB picks
+# the netlist: the synthesized one (1_synth.odb) once the RTL changes, the
+# ECO database before a release.
+RELEASE_11_SYNTH = $(BUILD)/release_1.1/tree/build/flow/results/ihp-sg13g2/palermo_peq/eco_saturated/1_2_yosys.v
+EQUIV_ODB       ?= $(ECO_RESULTS)/6_final.odb
 
-eco-tree:
-	rm -rf $(SAT_TREE)
-	mkdir -p $(SAT_TREE)
-	cp -r design.json rtl tb model tests doc $(SAT_TREE)/
-	@[ -n "$(SAT_PATCHES)" ] || { echo "eco-tree: no patch in eco/"; exit 1; }
-	for patch in $(SAT_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(SAT_TREE) -p1 --forward --batch --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	python3 eco/relocate_design.py $(SAT_TREE) $(BUILD)/$(SAT_VARIANT)/tree
+.PHONY: equiv release
+equiv:
+	@[ -f $(RELEASE_11_SYNTH) ] || $(MAKE) --no-print-directory release RELEASE=1.1 RELEASE_TARGET=eco-synth
+	signoff run signoff/palermo_peq_equiv.toml -j $(NUM_CORES) --only equiv \
+	  -D synth=$(RELEASE_11_SYNTH) -D odb=$(EQUIV_ODB) --out $(BUILD)/signoff/equiv_$(notdir $(basename $(EQUIV_ODB)))
 
-eco-synth: eco-tree
-	$(ORFS) FLOW_VARIANT=$(SAT_VARIANT) \
-	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(SAT_TREE)/design.json"))["files"]))')" \
-	  $(SAT_RESULTS)/1_2_yosys.v
+# RELEASES
+# A released design is rebuilt from its commit in a folder of its own, by
+# that commit's own command: make signoff for 1.0, make eco-signoff for 1.1.
+# RELEASE_TARGET names another target of the commit (eco-synth gives 1.1's
+# synthesized netlist in a minute).
+RELEASE_COMMIT_1.0  = e54edbb2f6c24139402b42c36bdcf0353074505f
+RELEASE_COMMIT_1.1  = cf62e279e8395a37047a2ad9d7c58fd911ae7e07
+RELEASE_DEFAULT_1.0 = signoff
+RELEASE_DEFAULT_1.1 = eco-signoff
+RELEASE            ?= 1.1
+RELEASE_TARGET     ?= $(RELEASE_DEFAULT_$(RELEASE))
+RELEASE_TREE        = $(BUILD)/release_$(RELEASE)/tree
 
-# The model's tests and cases, then the function checks of the ECO
-# configuration on the patched copy.
-eco-bench: eco-tree
-	cd $(SAT_TREE) && python3 -m unittest discover -s model -p 'test_*.py'
-	cd $(SAT_TREE) && python3 model/make_cases.py --check
-	signoff run $(SAT_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_bench
-
-# The patch: the cones of the new and changed registers from the new
-# netlist, put into 1.0's ECO database with the flops on the clock tree and
-# in the scan chains, then routed where it changed.
-SAT_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-SAT_START    = $(ECO_RESULTS)/6_final.odb
-SAT_CHANGED  = u_config_regs.reply_data*
-SAT_ENV      = $(ECO_ENV) ECO_DRC_REPORT=$(SAT_REPORTS)/patch_drc.rpt
-
-.PHONY: eco-patch
-eco-patch:
-	@[ -f $(SAT_START) ] || { echo "eco-patch: $(SAT_START) is missing; build release 1.0's database first (make final eco)"; exit 1; }
-	@[ -f $(SAT_RESULTS)/1_2_yosys.v ] || { echo "eco-patch: the patched netlist is missing; run make eco-synth"; exit 1; }
-	mkdir -p $(SAT_REPORTS)
-	python3 eco/cone_patch.py --new $(SAT_RESULTS)/1_2_yosys.v --old $(RESULTS)/1_2_yosys.v \
-	  $(foreach pattern,$(SAT_CHANGED),--changed '$(pattern)') $(foreach lib,$(SLOW_LIB_FILES),--liberty $(lib)) \
-	  --output $(SAT_RESULTS)/patch.tcl
-	$(SAT_ENV) ECO_START=$(SAT_START) ECO_PATCH=$(SAT_RESULTS)/patch.tcl ECO_REPORT=$(SAT_REPORTS)/patch.txt \
-	  ECO_OUTPUT=$(SAT_RESULTS)/7_1_patch.odb $(SAT_OPENROAD) eco/insert.tcl > $(SAT_REPORTS)/patch.log 2>&1 || \
-	  { tail -n 20 $(SAT_REPORTS)/patch.log; exit 1; }
-	grep -h "^ECO patch" $(SAT_REPORTS)/patch.txt
-
-# Repair rounds on the patched database, then the flow's final report and
-# GDS again in the ECO's variant, and parasitics at each sign-off corner for
-# the own timing checks.
-SAT_HOLD_TARGET = 0.05
-
-.PHONY: eco-repair eco-finish eco-signoff
-eco-repair:
-	$(SAT_ENV) ECO_HOLD_TARGET=$(SAT_HOLD_TARGET) NUM_CORES=$(NUM_CORES) \
-	  eco/repair_rounds.sh $(SAT_RESULTS)/7_1_patch.odb $(SAT_RESULTS) $(SAT_REPORTS)
-
-eco-finish:
-	cp $(SAT_RESULTS)/7_repaired.odb $(SAT_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_1_fill.sdc $(SAT_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(SAT_VARIANT) do-6_report do-gds
-	for corner in slow fast; do \
-	  $(ECO_ENV) ECO_INPUT=$(SAT_RESULTS)/6_final.odb ECO_RC_SCALE=$$(if [ $$corner = slow ]; then echo $(RC_slow); else echo $(RC_fast); fi) \
-	    ECO_SPEF_OUTPUT=$(SAT_RESULTS)/6_final_$$corner.spef $(OPENROAD) flow/eco_extract.tcl > $(SAT_REPORTS)/extract_final_$$corner.log 2>&1 || exit 1; \
-	done
-
-# The whole ECO from a clean checkout: release 1.0's database, then the
-# patch and its sign-off with the project's own checks on the ECO database.
-# Release 1.0's own sign-off runs only where its rebuilt ECO database
-# differs from the one that run full-11 signed off.
-RELEASE_10_ODB_SHA1 = 58f413773deb41110670546f385f6476510ffaa0
-SAT_ODB = $(SAT_RESULTS)/6_final.odb
-
-eco-signoff:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco
-	status=0; \
-	if [ "$$(sha1sum < $(ECO_RESULTS)/6_final.odb | cut -d' ' -f1)" = "$(RELEASE_10_ODB_SHA1)" ]; then \
-	  echo "release 1.0: the rebuilt ECO database equals run full-11's ($(RELEASE_10_ODB_SHA1)), so its sign-off is not run again"; \
-	else \
-	  echo "release 1.0: the rebuilt ECO database differs from run full-11's, so it is signed off again"; \
-	  signoff run signoff/palermo_peq.toml -j $(NUM_CORES) || status=1; \
-	fi; \
-	$(MAKE) --no-print-directory eco-synth eco-patch eco-repair eco-finish || exit 1; \
-	signoff run $(SAT_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(SAT_ODB) TIMING_ODB=$(SAT_ODB) SIM_ODB=$(SAT_ODB) \
-	    $$(if [ $$check = four-state ]; then echo RESULTS=$(SAT_RESULTS); fi) || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
-	done; \
-	exit $$status
-
-# Hand-off views of the ECO database in a folder of their own, checked as
-# release 1.0's are, and its LEF pins held to those of release 1.0's views.
-SAT_VIEWS = $(CURDIR)/$(BUILD)/eco_saturated/views
-.PHONY: eco-views
-eco-views:
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory views VIEWS_ODB=$(SAT_ODB) VIEWS=$(SAT_VIEWS)
-	python3 eco/compare_lef_pins.py $(VIEWS)/$(DESIGN_NAME).lef $(SAT_VIEWS)/$(DESIGN_NAME).lef
+release:
+	@[ -n "$(RELEASE_COMMIT_$(RELEASE))" ] || { echo "release: no release $(RELEASE) (1.0 or 1.1)"; exit 1; }
+	rm -rf $(RELEASE_TREE)
+	mkdir -p $(RELEASE_TREE)
+	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_TREE)
+	$(MAKE) -C $(RELEASE_TREE) --no-print-directory $(RELEASE_TARGET) NUM_CORES=$(NUM_CORES)

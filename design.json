@@ -86,7 +86,7 @@
       "+test=malformed",
       "+test=overrun",
       "+test=solver",
-      "+test=registers",
+      "+test=registers,saturated,saturated_bound",
       "+test=backpressure",
       "+test=short",
       "+test=resets,backpressure +seed=2"

@@ -248,3 +248,79 @@ database (SHA-1 ``58f41377``) in a development build; the clean-checkout
        release 1.0's GDS, then on release 1.1's signed-off GDS with the
        patience that the first run showed.
      - runs/drc-extra.rst
+
+Release 1.2 power recovery
+--------------------------
+
+The work order for release 1.2 was read against the requirements, release
+1.1's repository, the clock scripts and the sign-off command's notes on
+equivalence, spare cells and clock gates. The files named ``eco/`` above
+belong to release 1.1's commit ``cf62e27``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The solver's and equalizer's bank gates already open on
+       ``busy | start``. A whole-unit gate above them adds 0.26 to 0.44 ns
+       of CLK to GCLK at the slow corner, where release 1.1 leaves 0.15 ns
+       of insertion under 2.7 ns and 0.13 ns of skew under 0.6 ns.
+     - serious
+     - One gate level per flop. A unit-idle condition is folded into the
+       enable of the gate that already covers a bank, each gate takes the
+       place of a tree level, the plan budgets its delay, and the tree
+       hooks tuned to release 1.0's four gates are tuned again.
+     - scripts/clock_report.tcl in both modes at the slow corner on each
+       trial's tree, and sign-off skew and insertion (not run yet)
+   * - P2
+     - The placed database drives every flop from one ideal clock net, so
+       the clock network (27.2 mW in release 1.0, the largest term) does
+       not show, and trials placed in order of placement power are ranked
+       on the wrong figure.
+     - serious
+     - Each trial is judged after the tree and its repair (``4_cts.odb``)
+       with the workload's activity, beside the clock report of the same
+       database.
+     - the trial records in runs/ and sign-off power on the chosen layout
+       (not run yet)
+   * - P3
+     - The bench and the gate-level runs see only the ports, and a review
+       draw of mutants already found control faults that they miss. A
+       missing term in a gate enable is such a fault. ``equiv`` and ``rtl``
+       compare release 1.2 with itself, and holding MAC operand registers
+       still would change their contents by design.
+     - serious
+     - Release 1.2 is proved against release 1.1 register by register
+       (``make equiv``, release 1.1's synthesized netlist as
+       ``files.synth``, clock gates proved as enables). Operand isolation
+       stays combinational.
+     - ``make equiv`` on release 1.2's synthesized and final netlists (the
+       configuration passed on release 1.1's own final netlist)
+   * - P4
+     - A flop with its clock tied is on no ``scan_clk`` chain, so the
+       floorplan rules fail on it, the clock report stops on a flop
+       without a clock, and a ``dont_touch`` flop stops the tree builder.
+     - serious
+     - Spare cells are combinational only, created after global placement
+       with ``dont_touch`` and one name prefix that the own scripts leave
+       out and count. A change that needs a flop comes as a functional ECO.
+     - the floorplan rules and clock report on the placed and final
+       databases, CI's flow run (not run yet)
+   * - P5
+     - A clean checkout has no release 1.1 database, so the analysis waits
+       three hours for a rebuild ahead of release 1.2's own run and the
+       extra DRC, and the LEF pin comparison needs 1.1's LEF, which only
+       that rebuild gives.
+     - moderate
+     - The 1.1 build of run full-12 is reused for the analysis, the
+       equivalence and the pins. Release 1.1's pin list is committed as
+       generated text, and the extra DRC runs after the release.
+     - ``make views`` holds the LEF to ``scripts/views/release_1.1_pins.txt``
+       from a clean checkout; the list was checked against views-5's LEF
+       and fails on a moved shape

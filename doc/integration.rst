@@ -24,15 +24,18 @@ Release 1.1 adds one read-only register and changes nothing else that the
 chip sees. It is an ECO on release 1.0's routed database, signed off at
 commit ``cf62e27`` by run full-12 (runs/eco-saturated.rst), so the outline,
 the notch, every pin and every released cell stay where they were. ``make
-eco-views`` builds its views into ``build/eco_saturated/views/`` with the
-same rules and check as below, and holds the LEF's pins to release 1.0's
-(``LEF PINS PASS: 100 pins equal, shapes included`` in views-4 and views-5).
+release RELEASE=1.1`` rebuilds it from that commit in
+``build/release_1.1/tree``, and ``make eco-views`` there builds its views
+with the same rules and check as below and holds the LEF's pins to release
+1.0's (``LEF PINS PASS: 100 pins equal, shapes included`` in views-4 and
+views-5). Release 1.1's pin list is committed as
+``scripts/views/release_1.1_pins.txt``, and ``make views`` holds every later
+LEF to it.
 
 - Register ``SATURATED`` (0x0F, read-only, reset 0 by ``rst_core_n`` only)
   counts the gates that the equalizer hands over with I or Q at full scale
   (0x7FFF or 0x8000), saturating at 65,535. Its exact rules are in the
-  interface note of the patched tree (``eco/interface.patch``). Reads of
-  0x0F returned 0 in release 1.0.
+  interface note. Reads of 0x0F returned 0 in release 1.0.
 - The six ``clk_core`` chains hold 1,008 flops each (1,006 and 1,005 in
   release 1.0), so a full load takes 1,008 ``scan_clk`` cycles (40.32 us at
   25 MHz). Chains 0 and 1 keep 342 and 66 flops.

@@ -268,6 +268,7 @@ class Case:
         self.rng = random.Random(zlib.crc32((seed_name or name).encode()))
         self.scene = None
         self.notes = []
+        self.checks = []
 
     # STREAM
 
@@ -323,6 +324,10 @@ class Case:
 
     def note(self, text):
         self.notes.append(text)
+
+    def check(self, test):
+        """test(model) raises CaseError when the case does not reach what it is written for."""
+        self.checks.append(test)
 
     # CONFIGURATION
 
@@ -596,6 +601,8 @@ class Playback:
             for estimate in self.estimates.values():
                 estimate.advance(math.inf)
         self._verify()
+        for test in self.case.checks:
+            test(self.model)
 
     def _count_opened(self):
         """The bench checks its own count of numbered pulses against the model's."""
@@ -670,7 +677,7 @@ class Playback:
             elif kind == "flag":
                 if job.kind == "line":
                     yield job, "start"
-            elif kind in ("read", "momcut"):
+            elif kind in ("read", "momcut", "saturated"):
                 if job.kind == "line":
                     yield job, "start"
                     yield job, "end"
@@ -739,6 +746,8 @@ class Playback:
             for index, packet in enumerate(self.model.packets):
                 if index == self.end_marker:
                     gate.write(f"{0xC << 32:09X}\n")
+                if packet.bounds is not None:
+                    gate.write(f"{(0xE << 32) | (packet.bounds[0] << 16) | packet.bounds[1]:09X}\n")
                 for word in packet.words:
                     gate.write(f"{word:09X}\n")
             if self.end_marker == len(self.model.packets):
@@ -780,6 +789,9 @@ class Playback:
                         f" phase {info['phase']} dropped {info['dropped']} flags {flags}")
                 if packet.cut_at is not None:
                     text += f" (clk_mom reset at gate {packet.cut_at})"
+            elif packet.bounds is not None:
+                text = (f"  reply address 0x{(first >> 24) & 0xFF:02X} data 0x{packet.bounds[0]:04X} to "
+                        f"0x{packet.bounds[1]:04X}")
             else:
                 text = f"  reply address 0x{(first >> 24) & 0xFF:02X} data 0x{first & 0xFFFF:04X}"
             lines.append(text)
@@ -1161,6 +1173,8 @@ def case_solver():
     case.pulse()
     case.idle(1500)
     case.load_target(0, words=[5])
+    case.write(peq.REG_TGT_I, 0x1111)
+    case.write(peq.REG_TGT_Q, 0x2222)
     case.read(peq.REG_TGT_POINTER)
     case.read(peq.REG_REFUSED)
     case.read(peq.REG_STATUS)
@@ -1170,9 +1184,9 @@ def case_solver():
     case.ready(0)
     case.drain()
     case.read(peq.REG_REFUSED)
-    case.note("Line 3 stalls on gate_ready low, so the solve of pulse 4 waits and holds bank 0. The commit "
-              "to bank 0 is refused (CONFIG_REFUSED on line 4, pointer stays at 5), the commit to bank 1 "
-              "is taken and clears its valid bit, and both lines use the old bank 0.")
+    case.note("Line 3 stalls on gate_ready low, so the solve of pulse 4 waits and holds bank 0. Two commits "
+              "to bank 0 are refused (CONFIG_REFUSED on line 4, REFUSED reads 2, pointer stays at 5), the "
+              "commit to bank 1 is taken and clears its valid bit, and both lines use the old bank 0.")
 
     case.write(peq.REG_REF_INDEX, 63)
     case.write(peq.REG_GATES, 1)
@@ -1382,16 +1396,218 @@ def case_clock_stop():
     return case
 
 
+# FULL-SCALE GATES
+
+FULL_I = (32767, 0)
+LOW_I = (-32768, 0)
+FULL_Q = (0, 32767)
+LOW_Q = (0, -32768)
+
+# The phase of this burst word rounds its rotated unit impulse to (16384, -1), so a gate whose I or Q
+# is at full scale leaves with that half still at full scale.
+UNIT_BURST = [(20000, 0)] * peq.WINDOW
+
+# A burst with one nonzero word, solved against a target of 1.8 times it, gives a tap 0 of about
+# 1.77 and no other tap. Both halves of a gate near 45 degrees then clip.
+GAIN_BURST = [(16384, 0)] + [(0, 0)] * (peq.WINDOW - 1)
+GAIN_TARGET = [(29491, 0)] + [(0, 0)] * (peq.WINDOW - 1)
+
+
+def clip_classes(packet):
+    """Gates of a line packet with only I, only Q, and both at full scale."""
+    counts = [0, 0, 0]
+    for word in packet.words[2:]:
+        gate = peq.to_complex(word)
+        i_full = gate[0] in peq.FULL_SCALE
+        q_full = gate[1] in peq.FULL_SCALE
+        if i_full and q_full:
+            counts[2] += 1
+        elif i_full:
+            counts[0] += 1
+        elif q_full:
+            counts[1] += 1
+    return counts
+
+
+def directed_line(case, count, clipped, words=None):
+    """Scene echoes with the gates in clipped replaced, {gate: (I, Q) or a half to force}."""
+    samples = case.scene.echo(case.transmit(), count)
+    for gate, value in clipped.items():
+        re, im = samples[gate]
+        if value in (FULL_I, LOW_I):
+            samples[gate] = (value[0], im)
+        elif value in (FULL_Q, LOW_Q):
+            samples[gate] = (re, value[1])
+        else:
+            samples[gate] = value
+    case.send(peq.KIND_BURST, case.directed_burst)
+    case.send(peq.KIND_ECHO, samples, words)
+    return samples
+
+
+def expect_line(number, only_i=None, only_q=None, both=None):
+    def test(model):
+        lines = model.lines()
+        if number >= len(lines):
+            raise CaseError(f"no line {number} to check")
+        counts = clip_classes(lines[number])
+        for wanted, got, label in zip((only_i, only_q, both), counts, ("I only", "Q only", "both")):
+            if wanted is not None and (got == 0 if wanted else got != 0):
+                raise CaseError(f"line {number} has {got} gates with {label} at full scale")
+    return test
+
+
+def expect_bounds(index):
+    def test(model):
+        reads = [packet for packet in model.replies_written()
+                 if (packet.words[0] >> 24) & 0xFF == peq.REG_SATURATED]
+        if index >= len(reads) or reads[index].bounds is None:
+            raise CaseError(f"SATURATED read {index} does not come while a line is handed over")
+    return test
+
+
+def case_saturated():
+    case = Case("saturated", "SATURATED: no clipping, I alone, Q alone, both halves in one gate, writes to "
+                "0x0F, a cut line, rst_smp_n inside a line and a clk_mom reset inside a line, ending in a "
+                "core reset.")
+    case.scene = Scene(case.rng, 256)
+    case.directed_burst = UNIT_BURST
+    case.nop()
+    case.write(peq.REG_EPOCHS, 12)
+    case.write(peq.REG_GATES, 256)
+    case.read(peq.REG_SATURATED)
+    case.pulse()
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(0, only_i=False, only_q=False, both=False))
+    case.note("Line 0 is a normal line with no valid target. No gate reaches full scale, so SATURATED "
+              "reads 0 before and after it.")
+
+    directed_line(case, 256, {3: FULL_I, 4: FULL_I, 90: LOW_I, 91: FULL_I, 200: LOW_I, 255: FULL_I})
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    directed_line(case, 256, {0: LOW_Q, 17: FULL_Q, 18: LOW_Q, 140: FULL_Q, 254: LOW_Q})
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(1, only_i=True, only_q=False, both=False))
+    case.check(expect_line(2, only_i=False, only_q=True, both=False))
+    case.note("Line 1 has six gates with I at 0x7FFF or 0x8000 and line 2 has five with Q at one of them. "
+              "Both use the unit impulse as taps.")
+
+    case.write(peq.REG_MU_SHIFT, 0)
+    case.load_target(0, samples=GAIN_TARGET)
+    case.directed_burst = GAIN_BURST
+    directed_line(case, 256, {10: (20000, -20000), 11: (-20000, 20000), 12: (24000, 23000),
+                              13: (-32768, -32768), 50: FULL_I, 51: (20000, 1000), 180: (-20000, -20000)})
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(3, both=True))
+    case.note("Pulse 3 solves against a target of 1.8 times its one-word burst, so its taps have a gain "
+              "of about 1.77 and several gates of line 3 clip in both I and Q. Each of them counts once.")
+
+    case.write(peq.REG_SATURATED, 0x0000)
+    case.write(peq.REG_SATURATED, 0xFFFF)
+    case.read(peq.REG_SATURATED)
+    case.note("Writes of 0x0000 and 0xFFFF to SATURATED are ignored.")
+
+    case.write(peq.REG_TARGET_BANK, 1)
+    directed_line(case, 256, {2: FULL_I, 40: (20000, -20000), 99: LOW_Q, 149: FULL_I, 150: FULL_I},
+                  words=range(150))
+    directed_line(case, 256, {7: LOW_I, 8: (-20000, 20000)})
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(4, only_i=True, only_q=True, both=True))
+    case.note("Pulses 4 to 7 use bank 1, which holds no target, so they keep the taps of pulse 3. Line 4 "
+              "is cut after 150 gates by the next burst (LINE_CUT). Its clipped gates up to gate 149 "
+              "count, and gate 150 is never sent.")
+
+    directed_line(case, 256, {1: FULL_I, 60: (20000, -20000), 119: FULL_Q, 120: FULL_Q, 121: LOW_I},
+                  words=range(121))
+    case.reset(RESET_SMP, held=True, delay=8)
+    case.nop()
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(6, only_i=True, only_q=True, both=True))
+    case.note("Line 6 is cut after gate 120 by rst_smp_n. The gates it has count, and rst_smp_n leaves "
+              "the count as it was.")
+
+    case.momcut(50)
+    directed_line(case, 256, {20: FULL_I, 100: FULL_I, 101: (20000, -20000), 150: LOW_Q, 200: LOW_I,
+                              201: FULL_Q, 255: (-20000, 20000)})
+    case.idle(4000)
+    case.read(peq.REG_ID)
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(7, only_i=True, only_q=True, both=True))
+    case.note("A clk_mom reset comes after gate 50 of line 7 at the port, so its later gates are discarded. "
+              "They are still handed over and counted, and rst_mom_n leaves the count as it was. The ID "
+              "read goes first, because the bench passes over replies after a clk_mom reset.")
+
+    case.idle(1000)
+    case.reset(RESET_CORE, held=True, delay=8)
+    return case
+
+
+def case_saturated_after():
+    case = Case("saturated_after", "SATURATED after a core reset alone, one short line, and a read while a "
+                "2,048-gate line leaves.")
+    case.scene = Scene(case.rng, 256)
+    case.directed_burst = UNIT_BURST
+    case.nop()
+    case.read(peq.REG_SATURATED)
+    case.write(peq.REG_GATES, 256)
+    directed_line(case, 256, {30: FULL_I, 31: LOW_I, 32: FULL_Q})
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.note("rst_core_n alone clears SATURATED, so it reads 0 first and then counts line 0 alone.")
+
+    case.write(peq.REG_GATES, 2048)
+    case.scene = Scene(case.rng, 2048)
+    clipped = {gate: (FULL_I, LOW_Q, LOW_I, FULL_Q)[(gate // 8) % 4] for gate in range(5, 2048, 8)}
+    directed_line(case, 2048, clipped)
+    case.idle(2000)
+    case.read(peq.REG_SATURATED)
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(1, only_i=True, only_q=True, both=False))
+    case.check(expect_bounds(2))
+    case.note("Line 1 has 2,048 gates with one in eight clipped. A read comes 50 us after its last echo "
+              "word, while the line leaves at every lane count. Its reply waits for the line's end and "
+              "may hold any count from the one before the line to the one after it.")
+
+    case.write(peq.REG_GATES, 256)
+    case.scene = Scene(case.rng, 256)
+    case.ready(2, 40)
+    directed_line(case, 256, {gate: (FULL_I, LOW_Q)[gate % 2] for gate in range(0, 256, 3)})
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    samples = directed_line(case, 256, {gate: (LOW_I, FULL_Q)[(gate // 2) % 2] for gate in range(1, 256, 2)},
+                            words=range(128))
+    case.ready(1)
+    case.send(peq.KIND_ECHO, samples, range(128, 256))
+    case.idle(1200)
+    case.ready(0)
+    case.drain()
+    case.read(peq.REG_SATURATED)
+    case.check(expect_line(2, only_i=True, only_q=True))
+    case.check(expect_line(3, only_i=True, only_q=True))
+    case.note("Line 2 leaves under random gate_ready (40% high). gate_ready is low for 30 us while line 3 "
+              "leaves, so once the gate FIFO is full its clipped gates wait at the equalizer's output. Each "
+              "counts once, when it is handed over.")
+    return case
+
+
 CASES = [case_workload_one_lane, case_overload_one_lane, case_workload_more_lanes, case_resets_a, case_resets_b, case_resets_c,
          case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
          lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short,
-         case_clock_stop]
+         case_clock_stop, case_saturated, case_saturated_after]
 
 
 def lane_neutral(packets):
     """Gate words with the LANES reply blanked, which the bench checks against its own lane count."""
     words = []
     for packet in packets:
+        if packet.bounds is not None:
+            words.append(packet.bounds)
         for word in packet.words:
             if word >> 32 == peq.TAG_REPLY and (word >> 24) & 0xFF == peq.REG_LANES:
                 word &= ~0xFFFF

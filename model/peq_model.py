@@ -239,10 +239,17 @@ REG_DROPPED = 0x0B
 REG_LOST = 0x0C
 REG_REFUSED = 0x0D
 REG_LANES = 0x0E
+REG_SATURATED = 0x0F
 
 BLOCK_ID = 0x5045
 EPOCH_BOUND = {1: 12, 2: 24, 3: 31}
 STATUS_QUEUE = 4
+COUNTER_MAX = 0xFFFF
+FULL_SCALE = (32767, -32768)
+
+
+def full_scale(gate):
+    return gate[0] in FULL_SCALE or gate[1] in FULL_SCALE
 
 
 def sample_word(kind, sample):
@@ -287,6 +294,7 @@ class Packet:
         self.words = words
         self.job = job
         self.item = None
+        self.bounds = None  # (low, high) of a SATURATED reply read while a line is handed over
         self.cut_at = None  # gate index at which a clk_mom reset cuts the line
 
 
@@ -320,6 +328,7 @@ class Job:
         self.ready = position
         self.start = None
         self.end = None
+        self.clipped = 0  # gates of a line with I or Q at full scale
 
 
 class PeqModel:
@@ -362,6 +371,7 @@ class PeqModel:
         self.dropped_count = 0
         self.lost_count = 0
         self.refused_count = 0
+        self.saturated_count = 0
         self.bank_valid = [False, False]
         self.window_owner = [None, None]
         self.line_owner = [None, None]
@@ -584,6 +594,7 @@ class PeqModel:
                 self._ready("line", pulse)
         else:
             self.line_owner[pulse.number % 2] = None
+            self.saturated_count = min(self.saturated_count + job.clipped, COUNTER_MAX)
             self._flush_replies()
 
     def _start_solve(self, pulse):
@@ -604,7 +615,9 @@ class PeqModel:
         flags = pulse.flags | self.events
         header = gate_word(TAG_HEADER, (pulse.number << 24) | (flags << 12) | (len(pulse.line) & 0xFFF))
         info = gate_word(TAG_INFO, (self.dropped_since << 24) | (pulse.phase << 8) | (len(pulse.burst) << 1))
-        gates = [gate_word(TAG_GATE, to_word(gate)) for gate in equalize(pulse.line, pulse.rotated_taps)]
+        equalized = equalize(pulse.line, pulse.rotated_taps)
+        gates = [gate_word(TAG_GATE, to_word(gate)) for gate in equalized]
+        job.clipped = sum(1 for gate in equalized if full_scale(gate))
         self.events = 0
         self.dropped_since = 0
         packet = Packet("line", [header, info] + gates, job)
@@ -632,6 +645,13 @@ class PeqModel:
         value |= self.last_solved_set << 12
         return value
 
+    def saturated_bounds(self):
+        """SATURATED as a read sees it: any value from low to high while a line is handed over."""
+        low = self.saturated_count
+        if self.running is not None and self.running.kind == "line":
+            return low, min(low + self.running.clipped, COUNTER_MAX)
+        return low, low
+
     def _bank_in_use(self, bank):
         return any(window is not None and window.bank == bank for window in self.window_owner)
 
@@ -652,6 +672,7 @@ class PeqModel:
             REG_LOST: self.lost_count,
             REG_REFUSED: self.refused_count,
             REG_LANES: (self.passes << 8) | self.lanes,
+            REG_SATURATED: self.saturated_count,
         }
         return values.get(address, 0)
 
@@ -702,6 +723,11 @@ class PeqModel:
                 self._mark("status")
             reply = Packet("reply", [gate_word(TAG_REPLY, (address << 24) | self.read_register(address))])
             reply.item = self.item
+            if address == REG_SATURATED:
+                self._mark("saturated")
+                low, high = self.saturated_bounds()
+                if high != low:
+                    reply.bounds = (low, high)
             if len(self.replies) >= STATUS_QUEUE:
                 self.events |= STATUS_LOST
                 return

@@ -298,5 +298,105 @@ class Packets(unittest.TestCase):
         self.assertEqual(replies(model), [(1, 24), (5, 2048), (2, 15), (0x40, 0)])
 
 
+
+class Saturated(unittest.TestCase):
+    # The phase of (20000, 0) rounds the rotated unit impulse to (16384, -1), so a half at full scale
+    # leaves at full scale.
+    FLAT = [(20000, 0)] * 64
+    GAIN = [(16384, 0)] + [(0, 0)] * 63
+
+    def setup_words(self, gates=16):
+        return [NOP, write(peq.REG_GATES, gates)]
+
+    def line(self, clipped, gates=16):
+        echo = list(ECHO[:gates])
+        for gate, value in clipped.items():
+            echo[gate] = value
+        return pulse_words(self.FLAT, echo)
+
+    def saturated(self, model):
+        return [data for address, data in replies(model) if address == peq.REG_SATURATED]
+
+    def test_full_scale(self):
+        self.assertTrue(peq.full_scale((32767, 5)))
+        self.assertTrue(peq.full_scale((-32768, 5)))
+        self.assertTrue(peq.full_scale((5, 32767)))
+        self.assertTrue(peq.full_scale((5, -32768)))
+        self.assertTrue(peq.full_scale((-32768, 32767)))
+        self.assertFalse(peq.full_scale((32766, -32767)))
+
+    def test_reset_value_and_no_clipping(self):
+        words = self.setup_words() + [read(peq.REG_SATURATED)] + pulse_words(BURST, ECHO[:16])
+        model = peq.PeqModel()
+        model.run(words + [read(peq.REG_SATURATED)])
+        self.assertEqual(self.saturated(model), [0, 0])
+
+    def test_i_alone_and_q_alone(self):
+        words = self.setup_words() + self.line({1: (32767, 10), 5: (-32768, 40)}) + [read(peq.REG_SATURATED)]
+        words += self.line({2: (10, 32767), 3: (20, -32768), 9: (30, 32767)}) + [read(peq.REG_SATURATED)]
+        model = peq.PeqModel()
+        model.run(words)
+        self.assertEqual(self.saturated(model), [2, 5])
+
+    def test_both_halves_count_once(self):
+        model = peq.PeqModel()
+        words = self.setup_words() + [write(peq.REG_MU_SHIFT, 0), write(peq.REG_EPOCHS, 12)]
+        words += target_words(0, [(29491, 0)] + [(0, 0)] * 63)
+        words += pulse_words(self.GAIN, [(20000, -20000), (-20000, 20000), (100, 100), (20000, 100)] + ECHO[4:16])
+        model.run(words + [read(peq.REG_SATURATED)])
+        gates = [peq.to_complex(word) for word in model.lines()[0].words[2:]]
+        both = [gate for gate in gates if gate[0] in peq.FULL_SCALE and gate[1] in peq.FULL_SCALE]
+        self.assertEqual(len(both), 2)
+        self.assertEqual(self.saturated(model), [3])
+
+    def test_cut_line_counts_its_gates(self):
+        words = self.setup_words() + self.line({1: (32767, 0), 6: (32767, 0)})[:64 + 5]
+        words += self.line({}) + [read(peq.REG_SATURATED)]
+        model = peq.PeqModel()
+        model.run(words)
+        self.assertEqual(headers(model)[0]["gate_count"], 5)
+        self.assertEqual(self.saturated(model), [1])
+
+    def test_other_resets_keep_the_count(self):
+        model = peq.PeqModel()
+        model.run(self.setup_words() + self.line({0: (32767, 0), 1: (32767, 0)}))
+        model.run([("reset_smp",), NOP, ("momcut", 3)] + self.line({4: (0, -32768)}) + [read(peq.REG_SATURATED)])
+        model.run([("reset_core",), NOP, read(peq.REG_SATURATED)])
+        self.assertEqual(self.saturated(model), [3, 0])
+
+    def test_writes_are_ignored(self):
+        words = self.setup_words() + self.line({0: (32767, 0)})
+        words += [write(peq.REG_SATURATED, 0), write(peq.REG_SATURATED, 0xFFFF), read(peq.REG_SATURATED)]
+        model = peq.PeqModel()
+        model.run(words)
+        self.assertEqual(self.saturated(model), [1])
+
+    def test_read_while_a_line_is_handed_over(self):
+        model = peq.PeqModel(explicit_jobs=True)
+        model.run(self.setup_words() + self.line({0: (32767, 0)}))
+        model.finish_all()
+        model.run(self.line({gate: (32767, 0) for gate in range(4)}))
+        model.finish()
+        model.run([read(peq.REG_SATURATED)])
+        self.assertEqual(model.saturated_bounds(), (1, 5))
+        model.finish_all()
+        model.run([read(peq.REG_SATURATED)])
+        held, after = model.replies_written()
+        self.assertEqual(held.bounds, (1, 5))
+        self.assertIsNone(after.bounds)
+        self.assertEqual(self.saturated(model), [1, 5])
+
+    def test_bound(self):
+        model = peq.PeqModel()
+        model.run(self.setup_words(gates=2048))
+        every = {gate: (32767, 0) for gate in range(2048)}
+        line = pulse_words(self.FLAT, [every[gate] for gate in range(2048)])
+        for _ in range(31):
+            model.run(line)
+        model.run([write(peq.REG_GATES, 2046)] + line[:64 + 2046] + [read(peq.REG_SATURATED)])
+        model.run([write(peq.REG_GATES, 1)] + line[:64 + 1] + [read(peq.REG_SATURATED)])
+        model.run([write(peq.REG_GATES, 2)] + line[:64 + 2] + [read(peq.REG_SATURATED)])
+        self.assertEqual(self.saturated(model), [65534, 65535, 65535])
+
 if __name__ == "__main__":
     unittest.main()

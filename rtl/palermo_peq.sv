@@ -180,6 +180,7 @@ module palermo_peq #(
 
   // CONFIGURATION REGISTERS
   logic        pulse_lost;
+  logic        gate_clipped;
   logic [1:0]  bank_in_use;
   logic [3:0]  seed_valid;
   logic [1:0]  last_solved;
@@ -208,6 +209,7 @@ module palermo_peq #(
     .open_valid     (open_valid),
     .pulse_dropped  (pulse_dropped),
     .pulse_lost     (pulse_lost),
+    .gate_clipped   (gate_clipped),
     .window_owned   (window_owned),
     .line_owned     (line_owned),
     .bank_in_use    (bank_in_use),
@@ -479,6 +481,7 @@ module palermo_peq #(
     .gate_valid    (equalized_valid),
     .gate_data     (equalized_data),
     .gate_ready    (equalized_ready),
+    .gate_clipped  (gate_clipped),
     .mac_issue     (equalizer_mac_issue),
     .mac_first     (equalizer_mac_first),
     .mac_last      (equalizer_mac_last),

@@ -15,6 +15,7 @@ module peq_config_regs #(
   input  logic        open_valid,
   input  logic        pulse_dropped,
   input  logic        pulse_lost,
+  input  logic        gate_clipped,
 
   // STATUS SOURCES
   input  logic [1:0]  window_owned,
@@ -63,6 +64,7 @@ module peq_config_regs #(
   localparam logic [7:0] ADDR_LOST = 8'h0c;
   localparam logic [7:0] ADDR_REFUSED = 8'h0d;
   localparam logic [7:0] ADDR_LANES = 8'h0e;
+  localparam logic [7:0] ADDR_SATURATED = 8'h0f;
 
   logic [1:0]  op;
   logic [7:0]  address;
@@ -79,6 +81,7 @@ module peq_config_regs #(
   logic [15:0] dropped;
   logic [15:0] lost;
   logic [15:0] refused;
+  logic [15:0] saturated;
   logic [15:0] status;
   logic [15:0] read_value;
 
@@ -161,6 +164,7 @@ module peq_config_regs #(
       dropped <= 16'd0;
       lost <= 16'd0;
       refused <= 16'd0;
+      saturated <= 16'd0;
       config_refused <= 1'b0;
     end else begin
       config_refused <= refuse;
@@ -175,6 +179,9 @@ module peq_config_regs #(
       end
       if (refuse && refused != 16'hffff) begin
         refused <= refused + 16'd1;
+      end
+      if (gate_clipped && saturated != 16'hffff) begin
+        saturated <= saturated + 16'd1;
       end
     end
   end
@@ -198,6 +205,7 @@ module peq_config_regs #(
       ADDR_LOST: read_value = lost;
       ADDR_REFUSED: read_value = refused;
       ADDR_LANES: read_value = {PASS_CYCLES, 6'd0, 2'(LANES)};
+      ADDR_SATURATED: read_value = saturated;
       default: read_value = 16'd0;
     endcase
   end

@@ -27,6 +27,7 @@ module peq_equalizer #(
   output logic                gate_valid,
   output logic [31:0]         gate_data,
   input  logic                gate_ready,
+  output logic                gate_clipped,
 
   output logic                mac_issue,
   output logic                mac_first,
@@ -45,6 +46,10 @@ module peq_equalizer #(
     RUN,
     FINISH
   } state_t;
+
+  function automatic logic full_scale(input logic [15:0] value);
+    return value == 16'h7fff || value == 16'h8000;
+  endfunction
 
   // rnd(value, 14) then sat16
   function automatic logic [15:0] round_sum(input logic signed [37:0] value);
@@ -335,6 +340,10 @@ module peq_equalizer #(
 
   assign gate_valid = result_count != 2'd0;
   assign gate_data = result_fifo[result_head];
+
+  // Full scale is read from the queued result, not from the MAC sum, to keep
+  // the rounding path free of extra load.
+  assign gate_clipped = gate_taken && (full_scale(gate_data[31:16]) || full_scale(gate_data[15:0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -89,3 +89,11 @@ reason = "raw domain resets, asserted asynchronously and released through peq_re
 what = "constant_output"
 names = ["gate_data[35]"]
 reason = "the top bit of the 4-bit tag, which is 0 for every defined tag (1 to 4)"
+
+# POWER
+# A quarter below release 1.1's 53.9 mW at the sign-off workload (the
+# default workload run, the whole run, the typical corner), so that 1.2
+# drops into 1.1's place with the power the chip's budget now gives it.
+[[goal]]
+figure = "power_mw"
+max = 40.0

@@ -4,8 +4,8 @@ design = "design.json"
 
 # The kit's extra DRC rule groups, run on their own with --only drc, because
 # a release of over 10,000 cells leaves them out and one group ran past 2.5
-# hours in run full-3. The variant names the database: eco for release 1.0,
-# eco_saturated for release 1.1.
+# hours in run full-3. The variant names the flow variant that holds the
+# database.
 patience = 8
 
 [vars]

@@ -32,18 +32,26 @@ Status
 | 1.1 | `cf62e27` | run full-12: `make eco-signoff` from a clean checkout, SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-5 checked; extra DRC groups without a marker (drc-extra-3) | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
 
 Release 1.0 is signed off at `e54edbb` and release 1.1 at `cf62e27`. The
-repository carries no tag. Later commits change records, documents and the
-1.1 bench's solver case (`eco/model.patch`, which the ECO database does not
-read), and the function checks of that bench passed again on them (run
-eco-function-1, runs/eco-saturated.rst).
+repository carries no tag. Release 1.2, the power recovery, is in work and
+not signed off: the tree now holds release 1.1's function (RTL, bench,
+model, cases and interface note with the ECO's patches applied), and
+`signoff/palermo_peq.toml` configures the new layout, with the power goal of
+at most 40.0 mW at the sign-off workload (release 1.1: 53.9 mW, run full-12).
+No 1.2 layout has been built yet, so the figures below are those of the
+released layouts.
 
-Release 1.0 is built by `make signoff` (and `make views`) at `e54edbb` or
-any later commit, because `rtl/`, `tb/`, `model/`, `tests/`, `flow/` and
-`signoff/palermo_peq.toml` stay as they were. Release 1.1 is built by `make
-eco-signoff`, which builds release 1.0's database, applies the ECO from
-`eco/` and signs it off with the ECO configuration and the own checks, and
-by `make eco-views`. Release 1.0's own sign-off is left out of that command
-when its rebuilt ECO database has full-11's SHA-1.
+Each release is rebuilt from its own commit by
+
+    make release RELEASE=1.0     # make signoff of e54edbb
+    make release RELEASE=1.1     # make eco-signoff of cf62e27
+
+which unpacks the commit with `git archive` into `build/release_N/tree` and
+runs that commit's command there (`RELEASE_TARGET` names another of its
+targets, such as `eco-synth` or `eco-views`). CI does not run it. The
+ECO's files (`eco/`, `signoff/palermo_peq_eco.toml`) and release 1.0's
+unpatched sources belong to those commits and have left the tree. Release
+1.0's flow takes about 3.5 hours and release 1.1's about 4 (run full-12: 3 h
+51 min at 8 threads).
 
 Run full-11, one `make signoff` from a clean checkout of `e54edbb` at 8
 threads with an empty build folder, gave
@@ -109,6 +117,12 @@ Closed:
 
 Open:
 
+- release 1.2: power at most 40.0 mW at the sign-off workload, a new layout
+  with release 1.1's function, pins and outline; not built yet
+  (signoff/pending)
+- the `rtl` check proves all but one of 21,003 compare points of each
+  release's netlist; `u_scheduler.record_pulse[0][0]` rests on 20,000
+  random cycles
 - three surviving mutants (15, 16 and 109) are argued equivalent in the
   plan's verification notes; no test claims them. A review draw with
   `--seed 7` caught 24 of 30 and 14 of 20, below the 85% bar, with all 12
@@ -194,7 +208,7 @@ scripts named, which read the ECO database with SPEF at 1.11 (slow), 1.0
 | mutants | 85%, 70% | 28 of 30, 19 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (DRC: the kit's main rules) | sign-off drc, lvs |
 | routing and antennas | clean | clean | sign-off routing, antenna |
-| power | | 53.7 mW | sign-off power |
+| power at the sign-off workload | <= 40.0 mW (release 1.2 goal) | 53.7 mW (1.0, full-11), 53.9 mW (1.1, full-12); 1.2 not built | sign-off power, goals |
 | scan chains | 8, domain-pure | 342, 66, 1,006 x 2, 1,005 x 4, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
 
 Building and testing
@@ -205,46 +219,38 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test and the check of the generated bench cases,
-then three jobs side by side: `signoff run signoff/palermo_peq.toml --only
-lock,design,bench,coverage,mutants` on release 1.0's sources, `make
-eco-bench` (the same checks of signoff/palermo_peq_eco.toml on the patched
-copy that `make eco-tree` builds from `eco/*.patch`, after its model tests
-and case check), and the flow through detailed placement with `signoff run
---early` on the placed database and the floorplan rule script
-(`scripts/check_floorplan.tcl`). The flow runs in a make of its own
-beside the benches. `.ci/run` from a clean clone of `196e7b4` with an empty
-`HOME` passed here in 12 minutes (698 s) on an otherwise idle machine, and
-from `ff60110` in 18 minutes (1,080 s) beside the extra DRC run; before
-the ECO bench joined, CI took 25 minutes (1,486 s, the landing of
-`3fe6cf3`'s records).
+then two jobs side by side: `signoff run signoff/palermo_peq.toml --only
+lock,design,bench,coverage,mutants`, and the flow through detailed
+placement with `signoff run --early` on the placed database and the
+floorplan rule script (`scripts/check_floorplan.tcl`). The flow runs in a
+make of its own beside the bench. `.ci/run` from a clean clone of `196e7b4`
+with an empty `HOME`, which also ran release 1.1's bench on the patched
+copy, passed here in 12 minutes (698 s) on an otherwise idle machine.
 
-`make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage,
-the full sign-off and the project's own checks (floorplan rules,
-utilization, hold-fixing area, typical hold, skew and insertion, scan shift
-and four-state simulations). In run full-11 at 8 threads the whole command
-took 200 minutes: the flow 101 (detailed routing 64), the ECO stage 45, the
-sign-off command 26 and the own checks 28 (from file times); full-9 took
-210 on the same database.
+`make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage
+(repair rounds on the routed database), the full sign-off, the equivalence
+with release 1.1 (`make equiv`, below) and the project's own checks
+(floorplan rules, utilization, hold-fixing area, typical hold, skew and
+insertion, scan shift and four-state simulations). In run full-11 (release
+1.0) at 8 threads the command took 200 minutes: the flow 101 (detailed
+routing 64), the ECO stage 45, the sign-off command 26 and the own checks 28
+(from file times).
 
-The ECO of release 1.1 has its own targets. `make eco-tree` copies the
-tree into `build/eco_saturated/tree` and applies `eco/*.patch`, `make
-eco-synth` synthesizes the copy with release 1.0's settings, and `make
-eco-patch`, `make eco-repair` and `make eco-finish` put the patch into
-release 1.0's ECO database, repair it and write its GDS and SPEF in the flow
-variant `eco_saturated`. `make eco-signoff` runs all of it from a clean
-checkout after `make final eco`, then the sign-off of
-signoff/palermo_peq_eco.toml and the own checks on the ECO database. In run
-eco-3 the ECO stage took about an hour (29 minutes of patch, 19 of repair
-rounds and 14 of final report, GDS and extraction) and its sign-off 29,
-beside the own checks (25), from file times. In run full-12 the whole `make
-eco-signoff` took 3 h 51 min at 8 threads: the release 1.0 flow 87 minutes,
-its ECO round 44, the 1.1 ECO stage 52, sign-off 27 and the own checks 21. `make eco-views` builds both releases' views and holds the ECO
-LEF's pins to release 1.0's.
+`make equiv` proves a netlist of the new layout against release 1.1's
+synthesized netlist register by register, with the sign-off command's
+`equiv` and signoff/palermo_peq_equiv.toml. It builds that netlist first
+with `make release RELEASE=1.1 RELEASE_TARGET=eco-synth` (about a minute),
+and `EQUIV_ODB` names the database under test (by default the ECO stage's
+final database). On release 1.1's own final database it passed in 28 s
+(6 of 6 items).
 
 `make views` builds the hand-off views from the ECO database into
 `build/views/` (GDS, LEF with the L footprint, timing models per mode and
 corner, netlists, SPEF, stand-alone SDC) and checks them against each other
-and the database, in about 5 minutes. doc/integration.rst describes them.
+and the database, in about 5 minutes, and holds the LEF's pins to release
+1.1's committed list (`scripts/views/release_1.1_pins.txt`, generated by
+`scripts/views/lef_pins.py` from run views-5). doc/integration.rst describes
+them.
 `tests/faults/run.sh` plants a fault for each own check and fails unless
 each check catches its fault (runs/own-faults.rst).
 
