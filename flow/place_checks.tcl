@@ -14,6 +14,8 @@ if { $loose ne {} } {
   utl::error FLW 930 "[llength $loose] unconstrained endpoints, for example [lrange $loose 0 4]"
 }
 
+source $::env(FLOW_DIR)/spare_cells.tcl
+
 # SUPPLY CONNECTIONS
 # Port buffers are added after the grid is built, so they join the supply
 # nets here before the check.

@@ -101,6 +101,7 @@ module palermo_peq #(
   ) u_sample_fifo (
     .write_clock      (smp_clock),
     .write_reset_n    (smp_reset_n),
+    .scan_en          (scan_en),
     .write            (sample_write),
     .write_data       (sample_write_data),
     .full             (sample_full),
@@ -145,6 +146,7 @@ module palermo_peq #(
   peq_stream_decoder u_stream_decoder (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .fifo_empty         (sample_empty),
     .fifo_data          (sample_read_data),
     .fifo_read          (sample_read),
@@ -202,6 +204,7 @@ module palermo_peq #(
   ) u_config_regs (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .config_valid   (config_valid),
     .config_op      (word_data[31:30]),
     .config_address (word_data[23:16]),
@@ -245,6 +248,7 @@ module palermo_peq #(
   peq_capture u_capture (
     .clk            (core_clock),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .open_valid     (open_valid),
     .open_window    (open_window),
     .open_ref_index (open_ref_index),
@@ -294,6 +298,7 @@ module palermo_peq #(
   peq_scheduler u_scheduler (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .scan_en            (scan_en),
     .open_valid         (open_valid),
     .open_window        (open_window),
     .open_pulse         (open_pulse),
@@ -584,6 +589,7 @@ module palermo_peq #(
   peq_line_buffer u_line_buffer (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .echo_valid      (echo_valid),
     .echo_line       (echo_line),
     .echo_gate       (echo_gate),
@@ -677,6 +683,7 @@ module palermo_peq #(
   peq_output_formatter u_output_formatter (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .line_start        (line_start),
     .line_pulse        (line_pulse),
     .line_flags        (line_flags),
@@ -706,6 +713,7 @@ module palermo_peq #(
   ) u_gate_fifo (
     .write_clock      (core_clock),
     .write_reset_n    (core_reset_n),
+    .scan_en          (scan_en),
     .write            (output_write),
     .write_data       (output_write_data),
     .full             (output_full),

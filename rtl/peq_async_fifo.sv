@@ -5,6 +5,7 @@ module peq_async_fifo #(
 ) (
   input  logic             write_clock,
   input  logic             write_reset_n,
+  input  logic             scan_en,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
@@ -86,10 +87,20 @@ module peq_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clock) begin
-    if (write_enable) begin
-      memory[write_binary[ADDRESS_BITS-1:0]] <= write_data;
-    end
+  // The words sit behind one clock gate that opens on a write, so that the
+  // FIFO's flops are clocked only in the cycles in which a word is written.
+  logic memory_clock;
+
+  peq_clock_gate u_memory_gate (
+    .clock       (write_clock),
+    .reset_n     (1'b1),
+    .enable      (write_enable),
+    .scan_en     (scan_en),
+    .gated_clock (memory_clock)
+  );
+
+  always_ff @(posedge memory_clock) begin
+    memory[write_binary[ADDRESS_BITS-1:0]] <= write_data;
   end
 
   peq_sync #(.WIDTH(ADDRESS_BITS + 1)) u_read_pointer_sync (

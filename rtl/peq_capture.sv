@@ -2,6 +2,7 @@
 module peq_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        open_valid,
   input  logic        open_window,
@@ -56,14 +57,16 @@ module peq_capture (
   logic [31:0] cordic_phasor;
   logic        running_window;
   logic        running_valid;
+  logic        result_write;
 
   assign cordic_start = !cordic_busy && pending != 2'b00;
   assign cordic_window = !pending[0];
   assign cordic_sample = pending_sample[cordic_window];
 
   peq_cordic u_cordic (
-    .clk    (clk),
-    .rst_n  (rst_n),
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start  (cordic_start),
     .sample (cordic_sample),
     .busy   (cordic_busy),
@@ -74,6 +77,8 @@ module peq_capture (
 
   // WINDOW STATE
 
+  assign result_write = cordic_done && running_valid && !(open_valid && open_window == running_window);
+
   // A pulse that opens on a window drops that window's queued or running
   // reference, so a late result never marks the new pulse's phasor valid.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -81,15 +86,9 @@ module peq_capture (
       ref_index[0] <= '0;
       ref_index[1] <= '0;
       pending <= '0;
-      pending_sample[0] <= '0;
-      pending_sample[1] <= '0;
       running_window <= 1'b0;
       running_valid <= 1'b0;
       phasor_valid <= '0;
-      phasor0 <= '0;
-      phasor1 <= '0;
-      phase0 <= '0;
-      phase1 <= '0;
     end else begin
       for (int window = 0; window < 2; window++) begin
         if (cordic_start && cordic_window == 1'(window)) begin
@@ -102,7 +101,6 @@ module peq_capture (
         end
         if (reference_word && word_window == 1'(window)) begin
           pending[window] <= 1'b1;
-          pending_sample[window] <= word_data;
         end
       end
 
@@ -113,16 +111,61 @@ module peq_capture (
         running_valid <= 1'b0;
       end
 
-      if (cordic_done && running_valid && !(open_valid && open_window == running_window)) begin
+      if (result_write) begin
         phasor_valid[running_window] <= 1'b1;
-        if (running_window) begin
-          phasor1 <= cordic_phasor;
-          phase1 <= cordic_phase;
-        end else begin
-          phasor0 <= cordic_phasor;
-          phase0 <= cordic_phase;
-        end
       end
+    end
+  end
+
+  // WINDOW REGISTERS
+  // The reference sample and the result of each window have clock gates of
+  // their own, which open on their loads.
+  logic [1:0] sample_clock;
+  logic [1:0] result_clock;
+
+  for (genvar window = 0; window < 2; window++) begin : g_window
+    peq_clock_gate u_sample_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (reference_word && word_window == 1'(window)),
+      .scan_en     (scan_en),
+      .gated_clock (sample_clock[window])
+    );
+
+    peq_clock_gate u_result_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (result_write && running_window == 1'(window)),
+      .scan_en     (scan_en),
+      .gated_clock (result_clock[window])
+    );
+
+    always_ff @(posedge sample_clock[window] or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_sample[window] <= '0;
+      end else begin
+        pending_sample[window] <= word_data;
+      end
+    end
+  end
+
+  always_ff @(posedge result_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      phasor0 <= '0;
+      phase0 <= '0;
+    end else begin
+      phasor0 <= cordic_phasor;
+      phase0 <= cordic_phase;
+    end
+  end
+
+  always_ff @(posedge result_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      phasor1 <= '0;
+      phase1 <= '0;
+    end else begin
+      phasor1 <= cordic_phasor;
+      phase1 <= cordic_phase;
     end
   end
 

@@ -2,6 +2,7 @@
 module peq_cordic (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] sample,         // {I, Q}, Q1.15
   output logic        busy,
@@ -87,32 +88,16 @@ module peq_cordic (
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
-      x <= '0;
-      y <= '0;
-      z <= '0;
-      phase <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             state <= VECTOR;
             step <= '0;
-            if (sample[31]) begin
-              x <= -18'(signed'(sample[31:16]));
-              y <= -18'(signed'(sample[15:0]));
-              z <= 16'sh8000;
-            end else begin
-              x <= 18'(signed'(sample[31:16]));
-              y <= 18'(signed'(sample[15:0]));
-              z <= '0;
-            end
           end
         end
 
         VECTOR: begin
-          x <= x_next;
-          y <= y_next;
-          z <= z_next;
           step <= step + 4'd1;
           if (step == 4'd13) begin
             state <= TURN;
@@ -122,16 +107,9 @@ module peq_cordic (
         TURN: begin
           state <= ROTATE;
           step <= '0;
-          phase <= z;
-          x <= fold ? -PHASOR_START : PHASOR_START;
-          y <= '0;
-          z <= fold ? theta - 16'sh8000 : theta;
         end
 
         ROTATE: begin
-          x <= x_next;
-          y <= y_next;
-          z <= z_next;
           step <= step + 4'd1;
           if (step == 4'd13) begin
             state <= FINISH;
@@ -142,6 +120,70 @@ module peq_cordic (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // DATAPATH CLOCK GATES
+  // x, y and z are clocked from the start through the rotation, and the
+  // phase only in the turn.
+  logic vector_clock;
+  logic phase_clock;
+
+  peq_clock_gate u_vector_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      ((state == IDLE && start) || state == VECTOR || state == TURN || state == ROTATE),
+    .scan_en     (scan_en),
+    .gated_clock (vector_clock)
+  );
+
+  peq_clock_gate u_phase_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (state == TURN),
+    .scan_en     (scan_en),
+    .gated_clock (phase_clock)
+  );
+
+  always_ff @(posedge vector_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= '0;
+      y <= '0;
+      z <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (sample[31]) begin
+            x <= -18'(signed'(sample[31:16]));
+            y <= -18'(signed'(sample[15:0]));
+            z <= 16'sh8000;
+          end else begin
+            x <= 18'(signed'(sample[31:16]));
+            y <= 18'(signed'(sample[15:0]));
+            z <= '0;
+          end
+        end
+
+        TURN: begin
+          x <= fold ? -PHASOR_START : PHASOR_START;
+          y <= '0;
+          z <= fold ? theta - 16'sh8000 : theta;
+        end
+
+        default: begin
+          x <= x_next;
+          y <= y_next;
+          z <= z_next;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge phase_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= z;
     end
   end
 

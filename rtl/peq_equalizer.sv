@@ -81,30 +81,29 @@ module peq_equalizer #(
   assign busy = state != IDLE;
   assign done = state == FINISH;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic job_clock;
+
+  peq_clock_gate u_job_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (accept),
+    .scan_en     (scan_en),
+    .gated_clock (job_clock)
+  );
+
+  always_ff @(posedge job_clock or negedge rst_n) begin
     if (!rst_n) begin
       job_line <= 1'b0;
       job_gates <= '0;
       job_tap_set <= '0;
       job_words <= '0;
-    end else if (accept) begin
+    end else begin
       job_line <= line;
       job_gates <= gates;
       job_tap_set <= tap_set;
       job_words <= 11'((13'(gates) + 13'd1) >> 1);
     end
   end
-
-  // BANK CLOCK
-
-  logic bank_clock;
-
-  peq_clock_gate u_bank_gate (
-    .clock       (clk),
-    .enable      (busy | start),
-    .scan_en     (scan_en),
-    .gated_clock (bank_clock)
-  );
 
   logic [31:0] tap [16];        // rotated taps r_k, {I, Q}
   logic [31:0] sample [16];     // sample[k] holds x(g-k) of the current gate
@@ -136,17 +135,26 @@ module peq_equalizer #(
     end
   end
 
-  always_ff @(posedge bank_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 16; k++) begin
-        tap[k] <= '0;
-      end
-    end else if (tap_rvalid && !taps_loaded) begin
-      for (int word = 0; word < 8; word++) begin
-        if (tap_count[2:0] == 3'(word)) begin
-          tap[2*word] <= tap_rdata[31:0];
-          tap[2*word+1] <= tap_rdata[63:32];
-        end
+  // Each tap word (two taps) has a clock gate of its own, whose enable is
+  // the word's load folded with the equalizer's busy condition.
+  for (genvar word = 0; word < 8; word++) begin : g_tap
+    logic tap_clock;
+
+    peq_clock_gate u_tap_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      ((busy | start) & tap_rvalid & !taps_loaded & tap_count[2:0] == 3'(word)),
+      .scan_en     (scan_en),
+      .gated_clock (tap_clock)
+    );
+
+    always_ff @(posedge tap_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        tap[2*word] <= '0;
+        tap[2*word+1] <= '0;
+      end else begin
+        tap[2*word] <= tap_rdata[31:0];
+        tap[2*word+1] <= tap_rdata[63:32];
       end
     end
   end
@@ -172,8 +180,6 @@ module peq_equalizer #(
       word_count <= '0;
       word_pending <= '0;
       word_head <= 1'b0;
-      word_fifo[0] <= '0;
-      word_fifo[1] <= '0;
     end else if (accept) begin
       word_request <= '0;
       word_count <= '0;
@@ -185,11 +191,28 @@ module peq_equalizer #(
       end
       word_pending <= word_pending + {1'b0, line_req && line_gnt} - {1'b0, word_push};
       word_count <= word_count + {1'b0, word_push} - {1'b0, word_pop};
-      if (word_push) begin
-        word_fifo[word_head ^ word_count[0]] <= line_rdata;
-      end
       if (word_pop) begin
         word_head <= !word_head;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_word
+    logic word_clock;
+
+    peq_clock_gate u_word_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (!accept & word_push & (word_head ^ word_count[0]) == 1'(entry)),
+      .scan_en     (scan_en),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        word_fifo[entry] <= '0;
+      end else begin
+        word_fifo[entry] <= line_rdata;
       end
     end
   end
@@ -268,6 +291,7 @@ module peq_equalizer #(
 
   peq_clock_gate u_sample_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (gate_start),
     .scan_en     (scan_en),
     .gated_clock (sample_clock)
@@ -347,8 +371,6 @@ module peq_equalizer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_fifo[0] <= '0;
-      result_fifo[1] <= '0;
       result_count <= '0;
       result_head <= 1'b0;
       gates_taken <= '0;
@@ -357,13 +379,30 @@ module peq_equalizer #(
       result_head <= 1'b0;
       gates_taken <= '0;
     end else begin
-      if (mac_sum_valid) begin
-        result_fifo[result_head ^ result_count[0]] <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
-      end
       result_count <= result_count + {1'b0, mac_sum_valid} - {1'b0, gate_taken};
       if (gate_taken) begin
         result_head <= !result_head;
         gates_taken <= gates_taken + 12'd1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_result
+    logic result_clock;
+
+    peq_clock_gate u_result_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (!accept & mac_sum_valid & (result_head ^ result_count[0]) == 1'(entry)),
+      .scan_en     (scan_en),
+      .gated_clock (result_clock)
+    );
+
+    always_ff @(posedge result_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        result_fifo[entry] <= '0;
+      end else begin
+        result_fifo[entry] <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
       end
     end
   end

@@ -2,6 +2,7 @@
 module peq_line_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ECHO WORDS
   input  logic        echo_valid,
@@ -68,10 +69,18 @@ module peq_line_buffer (
   assign ram_write_data[63:32] = (echo_valid & echo_gate[0]) ? echo_data : 32'd0;
   assign ram_write_data[31:0] = (echo_valid & ~echo_gate[0]) ? echo_data : held;
 
-  always_ff @(posedge clk) begin
-    if (echo_valid && !echo_gate[0]) begin
-      held <= echo_data;
-    end
+  logic held_clock;
+
+  peq_clock_gate u_held_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (echo_valid && !echo_gate[0]),
+    .scan_en     (scan_en),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held <= echo_data;
   end
 
   // The line is reported one cycle after its last write, so its reads follow that write.
@@ -83,12 +92,20 @@ module peq_line_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_valid) begin
-      line_done_line <= close_line;
-      line_done_count <= close_count;
-      line_done_cut <= close_cut;
-    end
+  logic done_clock;
+
+  peq_clock_gate u_done_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (close_valid),
+    .scan_en     (scan_en),
+    .gated_clock (done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
+    line_done_line <= close_line;
+    line_done_count <= close_count;
+    line_done_cut <= close_cut;
   end
 
   // RAM SELECT

@@ -136,7 +136,17 @@ module peq_lms_solver #(
 
   assign accept = start && state == IDLE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic job_clock;
+
+  peq_clock_gate u_job_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (accept),
+    .scan_en     (scan_en),
+    .gated_clock (job_clock)
+  );
+
+  always_ff @(posedge job_clock or negedge rst_n) begin
     if (!rst_n) begin
       job_window <= 1'b0;
       job_length <= '0;
@@ -146,7 +156,7 @@ module peq_lms_solver #(
       job_seed_valid <= 1'b0;
       job_seed_set <= '0;
       job_out_set <= '0;
-    end else if (accept) begin
+    end else begin
       job_window <= window;
       job_length <= length;
       job_bank <= bank;
@@ -162,17 +172,6 @@ module peq_lms_solver #(
 
   assign busy = state != IDLE;
   assign done = state == FINISH;
-
-  // BANK CLOCK
-
-  logic bank_clock;
-
-  peq_clock_gate u_bank_gate (
-    .clock       (clk),
-    .enable      (busy | start),
-    .scan_en     (scan_en),
-    .gated_clock (bank_clock)
-  );
 
   // BANK STATE
 
@@ -238,7 +237,6 @@ module peq_lms_solver #(
       sequence_epochs <= '0;
       sequence_pending <= 1'b0;
       sequence_update_sample <= '0;
-      target_current <= '0;
     end else if (accept) begin
       sequence_sample <= '0;
       sequence_epochs <= epochs;
@@ -250,7 +248,6 @@ module peq_lms_solver #(
       period_filter_sample <= sequence_sample;
       period_update_sample <= sequence_update_sample;
       if (next_filter) begin
-        target_current <= staged_target;
         sequence_pending <= 1'b1;
         sequence_update_sample <= sequence_sample;
         if (sample_wrap) begin
@@ -264,6 +261,24 @@ module peq_lms_solver #(
       end
     end else if (period_last_cycle) begin
       period_active <= 1'b0;
+    end
+  end
+
+  logic target_clock;
+
+  peq_clock_gate u_target_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (!accept & period_start & next_filter),
+    .scan_en     (scan_en),
+    .gated_clock (target_clock)
+  );
+
+  always_ff @(posedge target_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      target_current <= '0;
+    end else begin
+      target_current <= staged_target;
     end
   end
 
@@ -541,19 +556,38 @@ module peq_lms_solver #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic current_clock;
+    logic result_clock;
+
+    peq_clock_gate u_current_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (pipe_valid[2]),
+      .scan_en     (scan_en),
+      .gated_clock (current_clock)
+    );
+
+    peq_clock_gate u_result_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (pipe_valid[3]),
+      .scan_en     (scan_en),
+      .gated_clock (result_clock)
+    );
+
+    always_ff @(posedge current_clock or negedge rst_n) begin
       if (!rst_n) begin
         weight_current <= '0;
-      end else if (pipe_valid[2]) begin
+      end else begin
         weight_current <= weight_fetched;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge result_clock or negedge rst_n) begin
       if (!rst_n) begin
         result_real[lane] <= '0;
         result_imag[lane] <= '0;
-      end else if (pipe_valid[3]) begin
+      end else begin
         if (pipe_mode[3] == MODE_UPDATE) begin
           result_real[lane] <= 26'(signed'(weight_current[47:24])) + 26'(shifted_real);
           result_imag[lane] <= 26'(signed'(weight_current[23:0])) + 26'(shifted_imag);
@@ -617,6 +651,7 @@ module peq_lms_solver #(
 
   peq_clock_gate u_line_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (line_shift),
     .scan_en     (scan_en),
     .gated_clock (line_clock)
@@ -657,25 +692,42 @@ module peq_lms_solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seed_write) begin
-      seed_held <= seed_word;
-    end
+  logic seed_clock;
+
+  peq_clock_gate u_seed_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (seed_write),
+    .scan_en     (scan_en),
+    .gated_clock (seed_clock)
+  );
+
+  always_ff @(posedge seed_clock) begin
+    seed_held <= seed_word;
   end
 
-  always_ff @(posedge bank_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int tap = 0; tap < 16; tap++) begin
+  // Each weight has a clock gate of its own, whose enable is the weight's
+  // load folded with the solver's busy condition, so that a weight is
+  // clocked only in the cycles in which it loads.
+  for (genvar tap = 0; tap < 16; tap++) begin : g_weight
+    logic weight_clock;
+
+    peq_clock_gate u_weight_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      ((busy | start) & (seed_load[tap] | update_load[tap])),
+      .scan_en     (scan_en),
+      .gated_clock (weight_clock)
+    );
+
+    always_ff @(posedge weight_clock or negedge rst_n) begin
+      if (!rst_n) begin
         weight[tap] <= '0;
-      end
-    end else begin
-      for (int tap = 0; tap < 16; tap++) begin
-        if (seed_load[tap]) begin
-          weight[tap] <= tap % 2 == 1 ? {seed_held[63:48], 8'd0, seed_held[47:32], 8'd0}
-                                      : {seed_held[31:16], 8'd0, seed_held[15:0], 8'd0};
-        end else if (update_load[tap]) begin
-          weight[tap] <= weight_next[tap % LANES];
-        end
+      end else if (seed_load[tap]) begin
+        weight[tap] <= tap % 2 == 1 ? {seed_held[63:48], 8'd0, seed_held[47:32], 8'd0}
+                                    : {seed_held[31:16], 8'd0, seed_held[15:0], 8'd0};
+      end else begin
+        weight[tap] <= weight_next[tap % LANES];
       end
     end
   end
@@ -688,25 +740,61 @@ module peq_lms_solver #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
-      output_sample <= '0;
-      error_current <= '0;
     end else begin
       output_valid <= mac_sum_valid;
-      if (mac_sum_valid) begin
-        output_sample <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
-      end
-      if (period_active && !slot_update && group_last) begin
-        error_current <= error_next;
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clock;
+  logic error_next_clock;
+  logic error_current_clock;
+
+  peq_clock_gate u_output_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (mac_sum_valid),
+    .scan_en     (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  peq_clock_gate u_error_next_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (output_valid),
+    .scan_en     (scan_en),
+    .gated_clock (error_next_clock)
+  );
+
+  peq_clock_gate u_error_current_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (period_active & !slot_update & group_last),
+    .scan_en     (scan_en),
+    .gated_clock (error_current_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      output_sample <= '0;
+    end else begin
+      output_sample <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
+    end
+  end
+
+  always_ff @(posedge error_next_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_next <= '0;
-    end else if (output_valid) begin
+    end else begin
       error_next <= {saturate16(25'(signed'(target_current[31:16])) - 25'(signed'(output_sample[31:16]))),
                      saturate16(25'(signed'(target_current[15:0])) - 25'(signed'(output_sample[15:0])))};
+    end
+  end
+
+  always_ff @(posedge error_current_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      error_current <= '0;
+    end else begin
+      error_current <= error_next;
     end
   end
 
@@ -872,8 +960,6 @@ module peq_lms_solver #(
       fetch_epochs <= '0;
       fetch_second <= 1'b0;
       staged <= 1'b0;
-      staged_sample <= '0;
-      staged_target <= '0;
     end else if (accept) begin
       fetch_state <= FETCH_IDLE;
       fetch_sample <= '0;
@@ -917,13 +1003,46 @@ module peq_lms_solver #(
       if (fetch_enable && burst_rvalid) begin
         fetch_second <= !fetch_second;
         if (fetch_second) begin
-          staged_target <= burst_rdata;
           staged <= 1'b1;
           fetch_state <= FETCH_IDLE;
-        end else begin
-          staged_sample <= burst_rdata;
         end
       end
+    end
+  end
+
+  // The staged pair has two clock gates, one for each word of the fetch.
+  logic staged_sample_clock;
+  logic staged_target_clock;
+
+  peq_clock_gate u_staged_sample_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (!accept & fetch_enable & burst_rvalid & !fetch_second),
+    .scan_en     (scan_en),
+    .gated_clock (staged_sample_clock)
+  );
+
+  peq_clock_gate u_staged_target_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (!accept & fetch_enable & burst_rvalid & fetch_second),
+    .scan_en     (scan_en),
+    .gated_clock (staged_target_clock)
+  );
+
+  always_ff @(posedge staged_sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_sample <= '0;
+    end else begin
+      staged_sample <= burst_rdata;
+    end
+  end
+
+  always_ff @(posedge staged_target_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_target <= '0;
+    end else begin
+      staged_target <= burst_rdata;
     end
   end
 

@@ -2,6 +2,7 @@
 module peq_output_formatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // LINE DESCRIPTOR
   input  logic        line_start,
@@ -105,14 +106,22 @@ module peq_output_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_start) begin
-      pulse <= line_pulse;
-      pulse_flags <= line_flags;
-      gate_count <= line_gate_count;
-      phase <= line_phase;
-      burst_length <= line_burst_length;
-    end
+  logic descriptor_clock;
+
+  peq_clock_gate u_descriptor_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (line_start),
+    .scan_en     (scan_en),
+    .gated_clock (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    pulse <= line_pulse;
+    pulse_flags <= line_flags;
+    gate_count <= line_gate_count;
+    phase <= line_phase;
+    burst_length <= line_burst_length;
   end
 
   // STATUS QUEUE
@@ -138,10 +147,18 @@ module peq_output_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reply_valid && !reply_full) begin
-      replies[reply_tail] <= {reply_address, reply_data};
-    end
+  logic reply_clock;
+
+  peq_clock_gate u_reply_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (reply_valid && !reply_full),
+    .scan_en     (scan_en),
+    .gated_clock (reply_clock)
+  );
+
+  always_ff @(posedge reply_clock) begin
+    replies[reply_tail] <= {reply_address, reply_data};
   end
 
   // PACKET SEQUENCE
@@ -230,9 +247,20 @@ module peq_output_formatter (
     if (fifo_write || out_count == 2'd0) begin
       slot0 <= space ? produced : slot1;
     end
-    if (push) begin
-      slot1 <= produced;
-    end
+  end
+
+  logic slot1_clock;
+
+  peq_clock_gate u_slot1_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (push),
+    .scan_en     (scan_en),
+    .gated_clock (slot1_clock)
+  );
+
+  always_ff @(posedge slot1_clock) begin
+    slot1 <= produced;
   end
 
   // HEADER FLAGS

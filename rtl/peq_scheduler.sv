@@ -1,6 +1,7 @@
 // Pulse records, buffer owners, seed choice and the job order on the MAC array.
 module peq_scheduler (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // DECODER
@@ -202,7 +203,19 @@ module peq_scheduler (
   end
 
   // RECORDED VALUES
-  always_ff @(posedge clk) begin
+  // The records sit behind one clock gate that opens on any of the four
+  // events that load a part of them.
+  logic record_clock;
+
+  peq_clock_gate u_record_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (open_valid | burst_close_valid | line_taken | grant[SOLVE0] | grant[SOLVE1]),
+    .scan_en     (scan_en),
+    .gated_clock (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     if (open_valid) begin
       record_pulse[open_window] <= open_pulse;
       record_epochs[open_window] <= epochs;

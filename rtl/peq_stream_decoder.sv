@@ -1,6 +1,7 @@
 // Splits the sample stream into pulses, line gates and configuration words.
 module peq_stream_decoder (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   // SAMPLE FIFO
@@ -108,10 +109,18 @@ module peq_stream_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      sample <= fifo_data;
-    end
+  logic sample_clock;
+
+  peq_clock_gate u_sample_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (fifo_read),
+    .scan_en     (scan_en),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    sample <= fifo_data;
   end
 
   assign kind = sample[33:32];
@@ -260,10 +269,18 @@ module peq_stream_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (open_valid) begin
-      line_gates <= gates;
-    end
+  logic open_clock;
+
+  peq_clock_gate u_open_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (open_valid),
+    .scan_en     (scan_en),
+    .gated_clock (open_clock)
+  );
+
+  always_ff @(posedge open_clock) begin
+    line_gates <= gates;
   end
 
   // OUTPUT STAGE
@@ -299,12 +316,20 @@ module peq_stream_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (taken) begin
-      word_data <= sample[31:0];
-      word_index <= open_d ? 6'd0 : burst_count[5:0];
-      echo_gate <= echo_index[10:0];
-    end
+  logic word_clock;
+
+  peq_clock_gate u_word_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (taken),
+    .scan_en     (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    word_data <= sample[31:0];
+    word_index <= open_d ? 6'd0 : burst_count[5:0];
+    echo_gate <= echo_index[10:0];
   end
 
   // Length and flag hold until the next pulse opens, at least one word after the close.

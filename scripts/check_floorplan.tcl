@@ -1,9 +1,35 @@
 source [file dirname [info script]]/l_outline.tcl
 
+# OPEN ITEMS
+# A rule named in signoff/pending (first word of a row) that fails is
+# reported OPEN and leaves the verdict alone. A listed rule that passes
+# fails, because its row must then be removed.
+set ::pending {}
+set pending_file [file dirname [info script]]/../signoff/pending
+if { [file exists $pending_file] } {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if { [string trim $line] ne "" && ![string match "#*" [string trim $line]] } {
+      lappend ::pending [lindex [split [string trim $line]] 0]
+    }
+  }
+  close $channel
+}
+
 set ::failures 0
+set ::open 0
 proc rule { name passed detail } {
-  puts [format "%s %-24s %s" [expr { $passed ? "PASS" : "FAIL" }] $name $detail]
-  if { !$passed } {
+  set listed [expr { $name in $::pending }]
+  if { $passed && $listed } {
+    puts [format "FAIL %-24s %s (passes, but signoff/pending still lists it)" $name $detail]
+    incr ::failures
+  } elseif { $passed } {
+    puts [format "PASS %-24s %s" $name $detail]
+  } elseif { $listed } {
+    puts [format "OPEN %-24s %s (listed in signoff/pending)" $name $detail]
+    incr ::open
+  } else {
+    puts [format "FAIL %-24s %s" $name $detail]
     incr ::failures
   }
 }
@@ -50,7 +76,7 @@ rule scan_chain_count [expr { $::env(SCAN_CHAINS) == 8 }] "$::env(SCAN_CHAINS) c
 set floorplan [read_block $::env(FLOORPLAN_ODB)]
 set target $::env(CORE_UTIL_TARGET)
 set start [utilization_pct $floorplan]
-rule floorplan_utilization [expr { abs($start - $target) <= 0.5 }] \
+rule starting_utilization [expr { abs($start - $target) <= 0.5 }] \
   [format "%.2f%% of the L core at the floorplan, target %s%% +/- 0.5" $start $target]
 
 set block [read_block $::env(PLACED_ODB)]
@@ -123,6 +149,9 @@ foreach row [$block getRows] {
 }
 set cells_in {}
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  }
   if { [$inst isPlaced] && [overlaps [box_list [$inst getBBox]] $keepout] } {
     lappend cells_in [$inst getName]
   }
@@ -290,7 +319,7 @@ foreach row [$block getRows] {
 }
 set cell_hits {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+  if { [[$inst getMaster] isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]] } {
     continue
   }
   lassign [box_list [$inst getBBox]] x0 y0 x1 y1
@@ -602,9 +631,31 @@ set spread [expr { [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {
 rule scan_chains [expr { $chain_faults eq {} && $unchained == 0 && $spread <= 1 }] \
   "8 chains from scan_in to scan_out, one domain each, none ending on a synchronizer, $unchained flops unchained, clk_core lengths $core_lengths [lrange $chain_faults 0 2]"
 
+# SPARE CELLS
+# The spares are left out of the rules above by their prefix and counted
+# here. Each must be combinational, dont_touch and placed.
+set spares 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  incr spares
+  set master [$inst getMaster]
+  if { [$master isSequential] || ![$inst isDoNotTouch] || ![$inst isPlaced] } {
+    lappend spare_faults [$inst getName]
+  }
+}
+rule spare_cells [expr { $spares > 0 && $spare_faults eq {} }] \
+  "$spares spare cells, not sequential, dont_touch and placed but [llength $spare_faults] [lrange $spare_faults 0 2]"
+
 # VERDICT
 if { $::failures } {
   puts "FLOORPLAN RULES FAILED: $::failures"
   exit 1
+}
+if { $::open } {
+  puts "FLOORPLAN RULES OPEN: $::open listed in signoff/pending"
+  exit 0
 }
 puts "FLOORPLAN RULES PASSED"

@@ -123,6 +123,8 @@ set cell_area 0.0
 set cell_count 0
 set hold_cells {}
 set repair_count 0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -130,6 +132,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  if { [string match spare_* [$inst getName]] } {
+    incr spare_count
+    set spare_area [expr { $spare_area + $area }]
+    continue
+  }
   set cell_area [expr { $cell_area + $area }]
   incr cell_count
   set repaired [regexp {(^|/)hold[0-9]+$} [$inst getName]]
@@ -246,6 +253,7 @@ if { $corner eq "fast" } {
 puts ""
 puts [format "%-40s %8s %12s %10s" "" cells "area um2" "% of std"]
 puts [format "%-40s %8d %12.1f %10.2f" "standard cells" $cell_count $cell_area 100.0]
+puts [format "%-40s %8d %12.1f" "spare cells (spare_*, left out)" $spare_count $spare_area]
 puts [format "%-40s %8d %12.1f %10.2f" "hold cells, all" [dict size $hold_cells] $hold_area $hold_pct]
 puts [format "%-40s %8d" "  named hold<N> by repair_timing" $repair_count]
 puts [format "%-40s %8d" "  other delay cells" [expr { [dict size $hold_cells] - $repair_count }]]

@@ -27,6 +27,7 @@ proc pin_net { pins pin } {
 # Driver of every net that a scan flop, buffer or inverter drives, and the
 # aliases made by assign statements.
 set scan_flops 0
+set spare_cells 0
 set plain_flops {}
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
@@ -43,6 +44,11 @@ foreach statement [split $text ";"] {
   }
   set instance [net_name $instance]
 
+  # Spare cells are counted and left out
+  if { [string match spare_* $instance] } {
+    incr spare_cells
+    continue
+  }
   if { [regexp {^sg13g2_sdf} $cell] } {
     incr scan_flops
     foreach { pin polarity } { Q 0 Q_N 1 } {
@@ -59,6 +65,7 @@ foreach statement [split $text ";"] {
   }
 }
 
+puts "spare cells $spare_cells (spare_*, left out of the chains)"
 set failed 0
 if { [llength $plain_flops] > 0 } {
   puts "chains: [llength $plain_flops] flops without scan, for example [lindex $plain_flops 0]"
