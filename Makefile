@@ -313,3 +313,20 @@ release:
 	mkdir -p $(RELEASE_TREE)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_TREE)
 	$(MAKE) -C $(RELEASE_TREE) --no-print-directory $(RELEASE_TARGET) NUM_CORES=$(NUM_CORES)
+
+# POWER ESTIMATE
+# The workload's activity on a database's netlist, then power by kind, unit
+# and tree level at the typical corner (scripts/power). A database after the
+# tree is read with placement parasitics, which read release 1.0's tree
+# within 0.5% of its routed sign-off figure (run power-probe-1).
+POWER_ODB  ?= $(RESULTS)/4_cts.odb
+POWER_SPEF ?=
+POWER_DIR   = $(CURDIR)/$(BUILD)/power/$(FLOW_VARIANT)_$(notdir $(basename $(POWER_ODB)))
+
+.PHONY: power-estimate
+power-estimate:
+	scripts/power/workload_activity.sh $(POWER_ODB) $(POWER_DIR)
+	ODB=$(POWER_ODB) SAIF=$(POWER_DIR)/workload.saif SPEF=$(POWER_SPEF) OUTPUT=$(POWER_DIR)/power.txt \
+	  INSTANCES=$(POWER_DIR)/instances.tsv $(OPENROAD) scripts/power/power_report.tcl > $(POWER_DIR)/power.log 2>&1 || \
+	  { tail -n 5 $(POWER_DIR)/power.log; exit 1; }
+	head -n 30 $(POWER_DIR)/power.txt

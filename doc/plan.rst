@@ -687,6 +687,115 @@ insertion stays under 2.7 ns. The clock scripts do not add this delay yet,
 and the project's clock report, which is to check skew and insertion per
 clock and mode, is not written. Both are open.
 
+Power
+-----
+
+Release 1.1 draws 53.9 mW on the sign-off workload (typical corner, run
+full-12), and release 1.2 must draw at most 40.0 mW with the same
+function, pins, outline and port timing. Runs power-1.1 and duty-1.1
+(runs/power-1.1.rst) show where it goes:
+
+================ ======= ===== ===============================================
+kind             1.1     share lever
+================ ======= ===== ===============================================
+clock tree       27.3 mW 51%   smaller tree cells, fewer edges below gates
+flops            21.4 mW 40%   clock gates, since the clock pin takes nearly
+                               all of a flop's power
+combinational    4.5 mW  8%    MAC operand isolation (2.9 mW in u_mac_array)
+RAMs             0.7 mW  1%    none
+================ ======= ===== ===============================================
+
+Every one of the 1,314 clock buffers is a sg13g2_buf_16, and the 1,013
+leaves drive 41 fF on average. Three quarters of the flop-cycles are idle,
+and only four gates exist, two of which are open whenever their unit is
+busy.
+
+We take the levers in this order:
+
+- Tree cells. sg13g2_buf_4 leaves, sg13g2_buf_8 above them, no dummy loads
+  and a buffered trunk from the ``clk_core`` pin (runs/clock-3.rst). On
+  release 1.0's placement this drew 58% less in the ranking estimate, with
+  skew and insertion inside release 1.1's. If that share holds on the
+  routed tree, the clock tree falls from 27.3 to about 11.5 mW.
+- Clock gates. 16 gates cover 4,658 of the 6,456 flops (below). A gated
+  flop's clock pin sees the gate's duty of the edges, and the leaves below
+  it switch as rarely. The 1,798 ungated flops (MAC lanes, RAM wrappers,
+  synchronizers, control) keep about 8 mW of flop power, and the gated ones
+  should fall from about 13 to under 3 mW.
+- Operand isolation and sizing. Only where the power of the chosen tree
+  shows their worth.
+
+That budget is about 11.5 + 11 + 4.5 + 0.7, or 28 mW, so 40.0 mW leaves
+room for the estimates to be off by 40%. Each trial is judged after the tree and
+its repair (``4_cts.odb``) with the workload's activity (``make
+power-estimate``), because the placed database clocks every flop from one
+ideal net and shows no clock tree at all.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate opens on the OR of the loads of the banks behind it, and each bank
+keeps its own enable inside its ``always_ff`` block, so a gate changes no
+register's next state. A gate of flops with an asynchronous reset also
+opens while that reset is asserted. No flop sits behind two gates: the
+solver's and equalizer's busy condition is folded into the weight and tap
+gates, which take the place of release 1.1's two bank gates.
+
+==================== ===== ==================================================
+gate                 flops opens on
+==================== ===== ==================================================
+solver weights       768   busy and a tap's seed or update load
+gate FIFO words      560   a write
+solver delay line    544   a line shift (release 1.1's gate)
+equalizer samples    512   a gate start (release 1.1's gate)
+equalizer taps       512   busy and a tap word read
+solver staging       306   job, staged sample or target, seed word, error
+sample FIFO words    280   a write (``clk_smp``)
+equalizer queues     218   job, line word or result
+configuration        186   a register write or read, a commit, a counted event
+output formatter     178   a descriptor, the second slot or a reply
+capture windows      160   a reference word or a phasor result
+scheduler records    124   a pulse open or close, a line done, a solve grant
+solver pipeline      100   the tap fetch or the result stage
+stream decoder       96    a FIFO word, a taken word or a pulse open
+CORDIC               68    start through rotation
+line buffer          46    a held gate or a line report
+==================== ===== ==================================================
+
+A gate of its own for each bank (66 gates, run gating-1) left trees that
+the tree builder could not balance (runs/gating.rst), because the trees
+below the gates ran from 0.45 to 0.95 ns. With the banks of a unit sharing a
+gate, the weights are clocked in about a fifth of the cycles rather than
+1.3%, but the trees below the gates are larger and more alike.
+
+A gate takes the place of a tree level, not a level of its own. By the
+kit's Liberty a sg13g2_slgcp_1 takes 0.26 to 0.44 ns from CLK to GCLK at
+the slow corner, and in clock-3 it took 0.18 to 0.28 ns into a sg13g2_buf_8
+root, against 0.14 to 0.21 ns for a sg13g2_buf_8 level. Release 1.1 leaves
+0.15 ns of insertion under 2.7 ns and 0.13 ns of skew under 0.6 ns, so a
+gated branch may cost at most about one level more than the branch it
+replaces. The buffered trunk gains 0.24 ns at the tree roots, which pays
+for that. Each gate's enable must arrive before the gate's clock, which
+comes earlier than the flops' clock by the tree below the gate. The enables
+come from flops and a few gates of decode, and they are timed as gating
+checks at sign-off. Before the tree, ``flow/cts_pre.tcl`` moves each gate to
+the centroid of the clock pins that it drives, and the tree below it is
+built from there.
+
+Spare cells
+~~~~~~~~~~~
+
+After global placement, ``flow/spare_cells.tcl`` places one spare cell for
+every hundred cells of the placed netlist, in clusters of a sg13g2_nand2_2,
+nor2_2, inv_4, buf_4, mux2_2 and a21oi_2, whose inputs are tied to a
+sg13g2_tielo of the cluster. The clusters sit on a square grid over the
+rows, all named ``spare_``, and are ``dont_touch``. There is no spare flop,
+because a flop with its clock tied would be on no ``scan_clk`` chain and a
+``dont_touch`` flop stops the tree builder, so a later change that needs a
+flop comes as a functional ECO, as release 1.1 did. The floorplan rules,
+the clock report, the hold-fixing area and the scan shift simulation leave
+the prefix out and count it.
+
 Timing budgets
 --------------
 

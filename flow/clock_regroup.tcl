@@ -300,175 +300,255 @@ proc regroup_clock_trees { levels rounds max_loads } {
   }
 }
 
-# REGISTER BRANCH DELAY
-# The tree builder balanced the register tree of clk_core against the gated
-# trees by a chain of delay buffers between the clock mux and the register
-# tree's root. Once the register tree is regrouped it is faster, so the chain
-# is shortened by as many buffers as lower the latest clk_core sink by more
-# than 20 ps without widening the spread of all of them, judged from the
-# arrivals at the slow corner with placement parasitics.
-proc regroup_tree_root_of { net memo_name } {
-  upvar 1 $memo_name memo
-  set seen {}
-  set root ""
-  for { set hop 0 } { $hop < 64 } { incr hop } {
-    if { [info exists memo([$net getName])] } {
-      set root $memo([$net getName])
-      break
-    }
-    lappend seen [$net getName]
-    set driver [regroup_driver_of $net]
-    if { $driver eq "" } {
-      break
-    }
-    if { [string match clkbuf_regs_0_* [$driver getName]] } {
-      set root regs
-      break
-    }
-    if { ![regroup_is_buffer $driver] && ![string match *lgcp* [[$driver getMaster] getName]] } {
-      break
-    }
-    set net [regroup_input_net $driver]
-    if { $net eq "NULL" } {
-      break
-    }
+# DELAY CHAINS
+# The tree builder balances the register tree of clk_core against the gated
+# trees by chains of delay buffers, on the register branch and in front of
+# the gates. The post steps change each tree by a different amount, so in run
+# full-12 the latest sinks were behind the six delay buffers of the sample
+# gate, and the equalizer's bank gate, which has no chain, later came
+# 0.2 ns before the other branches. The branches are balanced again from the
+# arrivals at the slow corner with placement parasitics, one buffer at a
+# time. A buffer comes out of the chain above the latest sinks while that
+# lowers the latest sink by more than 20 ps and does not widen the spread,
+# and a delay buffer goes in front of the gate or root above the earliest
+# sinks while that narrows the spread by more than 20 ps and does not raise
+# the latest sink.
+
+proc regroup_is_sink { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] } {
+    return 1
   }
-  if { $root eq "" } {
-    set root other
-  }
-  foreach name $seen {
-    set memo($name) $root
-  }
-  return $root
+  return [expr { [$master isSequential] && ![string match *lgcp* [$master getName]] }]
 }
 
-proc trim_register_delay { mux_name } {
+proc regroup_is_branch_root { inst } {
+  return [expr { [string match *lgcp* [[$inst getMaster] getName]] || [string match clkbuf_regs_0_* [$inst getName]] }]
+}
+
+# Sink clock pins below a net, each with the chain heads and branch roots above it
+proc regroup_collect_sinks { net above sinks_name } {
+  upvar 1 $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regroup_is_sink $iterm] } {
+      lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $above]
+      continue
+    }
+    set out [regroup_output_net $inst]
+    if { $out eq "NULL" } {
+      continue
+    }
+    set below $above
+    set driver [regroup_driver_of $net]
+    if { [string match delaybuf_* [$inst getName]] && ($driver eq "" || ![string match delaybuf_* [$driver getName]]) } {
+      lappend below [$inst getName]
+    }
+    if { [regroup_is_branch_root $inst] } {
+      lappend below [$inst getName]
+    }
+    regroup_collect_sinks $out $below sinks
+  }
+}
+
+# Earliest and latest arrival with each key's sinks moved earlier by its shift
+proc balance_span { groups shift } {
+  set low 1e9
+  set high -1e9
+  dict for { above range } $groups {
+    set offset 0.0
+    foreach key $above {
+      set offset [expr { $offset + [dict get $shift $key] }]
+    }
+    lassign $range group_low group_high
+    set low [expr { min($low, $group_low - $offset) }]
+    set high [expr { max($high, $group_high - $offset) }]
+  }
+  return [list $low $high]
+}
+
+proc balance_delay_chains { mux_name } {
   set block [ord::get_db_block]
   set mux [$block findInst $mux_name]
-  set regs_root ""
-  foreach inst [$block getInsts] {
-    if { [string match clkbuf_regs_0_* [$inst getName]] } {
-      set regs_root $inst
-    }
-  }
-  if { $mux eq "NULL" || $regs_root eq "" } {
-    utl::warn FLW 993 "No register branch below $mux_name, delay chain left as built"
-    return
-  }
-  set mux_net [regroup_output_net $mux]
-  set chain {}
-  set net [regroup_input_net $regs_root]
-  while { $net ne $mux_net } {
-    set driver [regroup_driver_of $net]
-    if { $driver eq "" || ![string match delaybuf_* [$driver getName]] } {
-      utl::warn FLW 994 "Register branch of $mux_name is not a plain delay chain, left as built"
-      return
-    }
-    lappend chain $driver
-    set net [regroup_input_net $driver]
-  }
-  if { [llength $chain] == 0 } {
-    utl::info FLW 995 "$mux_name: no delay buffers on the register branch"
+  if { $mux eq "NULL" } {
+    utl::warn FLW 993 "Clock mux $mux_name not found, delay chains left as built"
     return
   }
 
-  # Sink arrivals of the clock behind the mux
+  # Chains by their first buffer, and the branch roots
+  set chains [dict create]
+  set roots {}
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_16]
+  foreach inst [$block getInsts] {
+    if { [regroup_is_branch_root $inst] } {
+      lappend roots $inst
+    }
+    if { ![string match delaybuf_* [$inst getName]] } {
+      continue
+    }
+    set delay_master [$inst getMaster]
+    set driver [regroup_driver_of [regroup_input_net $inst]]
+    if { $driver ne "" && [string match delaybuf_* [$driver getName]] } {
+      continue
+    }
+    set chain [list $inst]
+    set net [regroup_output_net $inst]
+    while { 1 } {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if { [llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]] } {
+        break
+      }
+      lappend chain [lindex $loads 0]
+      set net [regroup_output_net [lindex $loads 0]]
+    }
+    dict set chains [$inst getName] $chain
+  }
+
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  array set memo {}
-  set regs {}
-  set others {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] } {
-      set pin [$inst findITerm A_CLK]
-    } elseif { [$master isSequential] && ![string match *lgcp* [$master getName]] } {
-      set pin [$inst findITerm CLK]
-    } else {
-      continue
-    }
-    if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
-      continue
-    }
-    # Only sinks behind this mux
-    set root [regroup_tree_root_of [$pin getNet] memo]
-    set net [$pin getNet]
-    set behind 0
-    for { set hop 0 } { $hop < 64 } { incr hop } {
-      if { $net eq $mux_net } {
-        set behind 1
-        break
-      }
-      set driver [regroup_driver_of $net]
-      if { $driver eq "" } {
-        break
-      }
-      set net [regroup_input_net $driver]
-      if { $net eq "NULL" } {
-        break
-      }
-      if { [string match sg13g2_mux2* [[$driver getMaster] getName]] } {
-        break
-      }
-    }
-    if { !$behind } {
-      continue
-    }
-    set arrival [sta::get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+  set sinks {}
+  regroup_collect_sinks [regroup_output_net $mux] {} sinks
+
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink pin above
+    set arrival [sta::get_property [sta::find_pin $pin] arrival_max_rise]
     if { $arrival eq "" } {
       continue
     }
-    if { $root eq "regs" } {
-      lappend regs $arrival
+    if { [dict exists $groups $above] } {
+      lassign [dict get $groups $above] low high
+      dict set groups $above [list [expr { min($low, $arrival) }] [expr { max($high, $arrival) }]]
     } else {
-      lappend others $arrival
+      dict set groups $above [list $arrival $arrival]
     }
   }
-  if { [llength $regs] == 0 || [llength $others] == 0 } {
-    utl::warn FLW 996 "$mux_name: [llength $regs] register and [llength $others] other sinks timed, delay chain left as built"
-    return
-  }
-  set regs_max [tcl::mathfunc::max {*}$regs]
-  set regs_min [tcl::mathfunc::min {*}$regs]
-  set others_max [tcl::mathfunc::max {*}$others]
-  set others_min [tcl::mathfunc::min {*}$others]
 
-  # Delay of each chain buffer, from its input to its output
-  set delays {}
-  foreach buffer $chain {
-    set in [sta::get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]
-    set out [sta::get_property [sta::find_pin "[$buffer getName]/X"] arrival_max_rise]
-    lappend delays [expr { $out - $in }]
-  }
-  set best 0
-  set best_insertion [expr { max($regs_max, $others_max) }]
-  set best_spread [expr { $best_insertion - min($regs_min, $others_min) }]
-  set start_insertion $best_insertion
-  set start_spread $best_spread
-  set removed_delay 0.0
-  for { set k 1 } { $k <= [llength $chain] } { incr k } {
-    set removed_delay [expr { $removed_delay + [lindex $delays [expr { $k - 1 }]] }]
-    set insertion [expr { max($regs_max - $removed_delay, $others_max) }]
-    set spread [expr { $insertion - min($regs_min - $removed_delay, $others_min) }]
-    if { $insertion < $best_insertion - 0.02 && $spread <= max($start_spread, $best_spread) } {
-      set best $k
-      set best_insertion $insertion
-      set best_spread $spread
-    }
-  }
-  utl::info FLW 997 [format "%s: register sinks %.3f to %.3f ns, other sinks %.3f to %.3f ns, %d of %d delay buffers removed (latest sink %.3f to %.3f ns predicted)" \
-    $mux_name $regs_min $regs_max $others_min $others_max $best [llength $chain] $start_insertion $best_insertion]
-  for { set k 0 } { $k < $best } { incr k } {
-    set buffer [lindex $chain $k]
-    set in [regroup_input_net $buffer]
-    set out [regroup_output_net $buffer]
-    foreach iterm [$out getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm disconnect
-        $iterm connect $in
+  # Buffer delays, and the delay that an added buffer is taken to give
+  set delays [dict create]
+  set inner {}
+  dict for { head chain } $chains {
+    set list {}
+    foreach buffer $chain {
+      set in [sta::get_property [sta::find_pin "[$buffer getName]/A"] arrival_max_rise]
+      set out [sta::get_property [sta::find_pin "[$buffer getName]/X"] arrival_max_rise]
+      lappend list [expr { $out - $in }]
+      if { $buffer ne [lindex $chain 0] } {
+        lappend inner [expr { $out - $in }]
       }
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out
+    dict set delays $head $list
   }
+  set added_delay 0.1
+  if { [llength $inner] > 0 } {
+    set added_delay [lindex [lsort -real $inner] [expr { [llength $inner] / 2 }]]
+  }
+
+  set shift [dict create]
+  set removed [dict create]
+  set added [dict create]
+  dict for { head chain } $chains {
+    dict set shift $head 0.0
+    dict set removed $head 0
+  }
+  foreach root $roots {
+    dict set shift [$root getName] 0.0
+    dict set added [$root getName] 0
+  }
+  lassign [balance_span $groups $shift] low high
+  set start_low $low
+  set start_high $high
+  set start_spread [expr { $high - $low }]
+  for { set step 0 } { $step < 64 } { incr step } {
+    set best ""
+    set best_span [list $low $high]
+    dict for { head chain } $chains {
+      set k [dict get $removed $head]
+      if { $k >= [llength $chain] } {
+        continue
+      }
+      set trial $shift
+      dict set trial $head [expr { [dict get $shift $head] + [lindex [dict get $delays $head] $k] }]
+      lassign [balance_span $groups $trial] trial_low trial_high
+      if { $trial_high < [lindex $best_span 1] - 0.02 && $trial_high - $trial_low <= max($start_spread, $high - $low) } {
+        set best [list remove $head]
+        set best_span [list $trial_low $trial_high]
+      }
+    }
+    if { $best eq "" } {
+      foreach root $roots {
+        set name [$root getName]
+        set trial $shift
+        dict set trial $name [expr { [dict get $shift $name] - $added_delay }]
+        lassign [balance_span $groups $trial] trial_low trial_high
+        set best_spread [expr { [lindex $best_span 1] - [lindex $best_span 0] }]
+        if { $trial_high <= $high + 0.005 && $trial_high - $trial_low < $best_spread - 0.02 } {
+          set best [list add $name]
+          set best_span [list $trial_low $trial_high]
+        }
+      }
+    }
+    if { $best eq "" } {
+      break
+    }
+    lassign $best move key
+    if { $move eq "remove" } {
+      set k [dict get $removed $key]
+      dict set shift $key [expr { [dict get $shift $key] + [lindex [dict get $delays $key] $k] }]
+      dict incr removed $key
+    } else {
+      dict set shift $key [expr { [dict get $shift $key] - $added_delay }]
+      dict incr added $key
+    }
+    lassign $best_span low high
+  }
+
+  set total_removed 0
+  set count 0
+  dict for { head chain } $chains {
+    set k [dict get $removed $head]
+    incr count [llength $chain]
+    incr total_removed $k
+    foreach buffer [lrange $chain 0 [expr { $k - 1 }]] {
+      set in [regroup_input_net $buffer]
+      set out [regroup_output_net $buffer]
+      foreach iterm [$out getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $in
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+    }
+  }
+  set total_added 0
+  foreach root $roots {
+    set name [$root getName]
+    lassign [$root getLocation] x y
+    set root_pin [$root findITerm [expr { [string match *lgcp* [[$root getMaster] getName]] ? "CLK" : "A" }]]
+    for { set k 0 } { $k < [dict get $added $name] } { incr k } {
+      set feed [$root_pin getNet]
+      set buffer [odb::dbInst_create $block $delay_master "${name}_balance_$k"]
+      set net [odb::dbNet_create $block "${name}_balance_$k"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      $root_pin disconnect
+      $root_pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr total_added
+    }
+  }
+  utl::info FLW 997 [format "%s: %d of %d delay buffers in %d chains removed, %d added in front of gates, sinks %.3f to %.3f ns before, %.3f to %.3f ns predicted" \
+    $mux_name $total_removed $count [dict size $chains] $total_added $start_low $start_high $low $high]
 }

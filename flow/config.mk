@@ -65,6 +65,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # (clk_core insertion 3.03 ns at the slow corner), so they go every 200 um.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
+
+# CTS_ARGS takes the place of the two settings above, so it repeats them.
+# Leaves are sg13g2_buf_4, which clocks eight flops in 0.18 ns with a slew
+# under 0.1 ns, where sg13g2_buf_2 took 0.35 ns and 0.33 ns. The builder's
+# dummy loads (433 cells, 0.8 mW) are left out. Repeaters every 300 or 400 um
+# left branch points unbuffered and spread the register tree of clk_core by
+# 0.75 and 0.41 ns, against 0.31 ns at 200 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

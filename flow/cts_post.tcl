@@ -4,10 +4,109 @@
 source $::env(FLOW_DIR)/clock_regroup.tcl
 regroup_clock_trees 2 6 8
 
+# FLOPS ON BRANCH NETS
+# The tree builder hangs a few flops straight on a level buffer (33 on the
+# register tree of clk_core), and they were its earliest sinks, one leaf
+# delay (0.17 ns) before the rest. They get leaf buffers of their own, at
+# most eight flops to each.
+set block [ord::get_db_block]
+set leaf_masters [dict create sg13g2_buf_4 0]
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] } {
+    dict incr leaf_masters [[$inst getMaster] getName]
+  }
+}
+set leaf_master [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_masters] 0]]
+set hung 0
+set leaf_count 0
+foreach net [$block getNets] {
+  set driver [regroup_driver_of $net]
+  if { $driver eq "" || ![string match clkbuf_* [$driver getName]] || [string match clkbuf_leaf_* [$driver getName]] } {
+    continue
+  }
+  set flops {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [regroup_is_sink $iterm] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend flops [list $x $y $iterm]
+    } elseif { [regroup_output_net [$iterm getInst]] ne "NULL" } {
+      incr others
+    }
+  }
+  if { [llength $flops] == 0 || $others == 0 } {
+    continue
+  }
+  set flops [lsort -integer -index 0 $flops]
+  for { set first 0 } { $first < [llength $flops] } { incr first 8 } {
+    set members [lrange $flops $first [expr { $first + 7 }]]
+    set name "[$driver getName]_leaf_[expr { $first / 8 }]"
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y iterm
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr hung
+    }
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    $leaf setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+    $leaf setPlacementStatus PLACED
+    incr leaf_count
+  }
+}
+utl::info FLW 973 "$hung flops on branch nets moved behind $leaf_count leaf buffers"
+
+# TREE BUFFER SIZES
+# The tree builder puts its characterization buffer, sg13g2_buf_16, on every
+# level. Above the leaves a buffer drives at most eight leaf inputs or a few
+# level buffers and their wire, which sg13g2_buf_8 drives for 0.02 to 0.05 ns
+# more per level at about half the internal power. Delay buffers drive one
+# input and take sg13g2_buf_8 too. A buffer that clocks registers itself
+# becomes a leaf cell. The roots and the trunk keep sg13g2_buf_16.
+set level_master [[ord::get_db] findMaster sg13g2_buf_8]
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match delaybuf_* $name] && [$inst getMaster] ne $level_master } {
+    $inst swapMaster $level_master
+    incr resized
+    continue
+  }
+  if { ![string match clkbuf_* $name] || [string match clkbuf_regs_0_* $name] } {
+    continue
+  }
+  set net [regroup_output_net $inst]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set master $level_master
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regroup_is_sink $iterm] } {
+      set master $leaf_master
+    }
+  }
+  if { [$inst getMaster] ne $master } {
+    $inst swapMaster $master
+    incr resized
+  }
+}
+utl::info FLW 974 "$resized clock buffers resized to sg13g2_buf_8 above the leaves and [$leaf_master getName] at them"
+
 # RAM CLOCK PINS
-# Each RAM gets a clock buffer of its own beside the leaf buffer that clocks
-# its address flops, fed from the same net, so that the macro, the flops that
-# drive it and those that capture it share one branch of the tree.
+# Each RAM joins the leaf of its address flops, or a leaf beside it on the
+# same feed net, so that the macro, the flops that drive it and those that
+# capture it share one branch of the tree. Only where those leaves are full
+# does the RAM get a clock buffer of its own on the feed net.
 set block [ord::get_db_block]
 foreach { pin old_net } $::ram_clock_pins {
   set ram [$pin getInst]
@@ -69,6 +168,43 @@ foreach { pin old_net } $::ram_clock_pins {
         set net [$iterm getNet]
       }
     }
+  }
+
+  # A buffer on a full feed net made it nine loads, and the fanout split
+  # below then put a level above the whole branch, which held the latest
+  # clk_core sink (2.797 ns with sg13g2_buf_4 leaves).
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set candidates [list [list -1 $leaf_net]]
+  foreach iterm [$feed_net getITerms] {
+    set sibling [$iterm getInst]
+    if { ![$iterm isInputSignal] || $sibling eq $leaf_buffer || ![string match sg13g2_buf_* [[$sibling getMaster] getName]] } {
+      continue
+    }
+    set net [regroup_output_net $sibling]
+    if { $net eq "NULL" } {
+      continue
+    }
+    lassign [regroup_location $sibling] x y
+    lappend candidates [list [expr { abs($x - $pin_x) + abs($y - $pin_y) }] $net]
+  }
+  set joined ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set net [lindex $candidate 1]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads < 8 } {
+      set joined $net
+      break
+    }
+  }
+  if { $joined ne "" } {
+    $pin connect $joined
+    utl::info FLW 949 "[$ram getName]: clocked on [$joined getName] beside the leaf of its address flops"
+    continue
   }
 
   set name "[$ram getName]_clock_buffer"
@@ -202,8 +338,54 @@ foreach iterm [[$scan_port getNet] getITerms] {
 }
 utl::info FLW 954 "scan_clk: $scan_buffers input buffers now sg13g2_buf_16"
 
-# REGISTER BRANCH DELAY
-trim_register_delay u_core_clock_mux.u_mux
+# CORE CLOCK TRUNK
+# The tree is built from the clk_core mux at the centroid of its sinks. The
+# port's driver then drove the 546 um wire to the mux, and the mux drove both
+# tree roots with a 0.44 ns input slew, 0.83 ns from the port to the roots at
+# the slow corner. The mux goes back beside the pin, and two sg13g2_buf_16
+# drive the trunk, one beside the mux and one halfway, 0.2 ns faster.
+set mux [$block findInst u_core_clock_mux.u_mux]
+set root_net [regroup_output_net $mux]
+lassign [$mux getLocation] root_x root_y
+set clock_port [$block findBTerm clk_core]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set mux_x [expr { [[$block getCoreArea] xMin] + 5 * [$block getDbUnitsPerMicron] }]
+set mux_y [expr { $port_y - [[$mux getMaster] getHeight] / 2 }]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set feed $root_net
+foreach stage { 1 0 } {
+  set x [expr { round($mux_x + $stage * ($root_x - $mux_x) / 2.0) }]
+  set y [expr { round($mux_y + $stage * ($root_y - $mux_y) / 2.0) }]
+  set trunk [odb::dbInst_create $block $trunk_master "core_clock_trunk_$stage"]
+  set net [odb::dbNet_create $block "core_clock_trunk_$stage"]
+  $net setSigType CLOCK
+  foreach iterm [$feed getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$trunk findITerm A] connect $feed
+  [$trunk findITerm X] connect $net
+  $trunk setLocation $x $y
+  $trunk setPlacementStatus PLACED
+}
+$mux setLocation $mux_x $mux_y
+$mux setPlacementStatus PLACED
+
+# The scan_clk input buffer drives the wire to the clk_smp and clk_mom muxes.
+# The clk_core mux now sits beside the scan_clk pin and takes the port
+# itself, or shift would reach the clk_core tree one buffer later than func.
+set scan_pin [$mux findITerm A1]
+$scan_pin disconnect
+$scan_pin connect [$scan_port getNet]
+utl::info FLW 972 "clk_core mux beside the pin, trunk of two buffers to the tree root, scan_clk from the port"
+
+# DELAY CHAINS
+# The chains are judged on legal positions of the moved and added buffers,
+# since legalization moved cells by up to 120 um.
+detailed_placement
+balance_delay_chains u_core_clock_mux.u_mux
 global_connect
 
 # PROPAGATED CLOCKS

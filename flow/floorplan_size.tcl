@@ -63,15 +63,7 @@ puts [format "Floorplan size: cells %.0f um2 (ABC buffers %.0f left out), ties %
   $cell_area $buffer_area $tie_extra $scan_extra $macro_area]
 puts [format "Floorplan size: box %.2f x %.2f um, notch %.2f x %.2f um, L core %.0f um2, utilization %.2f%%" \
   $width $height [expr { $width - $::notch_x }] [expr { $height - $::notch_y }] $core_area $utilization]
-# The outline stays release 1.1's, so that the block keeps its place in the
-# chip. A netlist that fills the core above the band stops here, because
-# placement and routing were sized for 52%. One that fills it less, as the
-# clock gates of release 1.2 leave it, is warned of here and judged by the
-# floorplan rules (scripts/check_floorplan.tcl).
-if { $utilization > $::env(CORE_UTIL_TARGET) + 0.5 } {
-  utl::error FLW 998 [format "The netlist fills %.2f%% of the frozen L core, above %s%% + 0.5" \
-    $utilization $::env(CORE_UTIL_TARGET)]
-} elseif { $utilization < $::env(CORE_UTIL_TARGET) - 0.5 } {
-  utl::warn FLW 999 [format "The netlist fills %.2f%% of the frozen L core, below %s%% - 0.5" \
+if { abs($utilization - $::env(CORE_UTIL_TARGET)) > 0.5 } {
+  utl::error FLW 998 [format "The netlist fills %.2f%% of the frozen L core, outside %s%% +/- 0.5" \
     $utilization $::env(CORE_UTIL_TARGET)]
 }

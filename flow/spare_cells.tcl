@@ -13,7 +13,7 @@ set spare_masters {
 }
 set tie_master [$db findMaster sg13g2_tielo]
 if { $tie_master eq "NULL" } {
-  utl::error FLW 950 "sg13g2_tielo not found"
+  utl::error FLW 955 "sg13g2_tielo not found"
 }
 
 # About one cell in a hundred, counted without taps and fill
@@ -21,7 +21,7 @@ set logic_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [string match $spare_prefix* [$inst getName]] } {
-    utl::error FLW 951 "[$inst getName] already uses the spare prefix"
+    utl::error FLW 956 "[$inst getName] already uses the spare prefix"
   }
   if { ![$master isBlock] && [$master getType] eq "CORE" } {
     incr logic_cells
@@ -57,7 +57,7 @@ for { set y [expr { [$core yMin] + $pitch / 2 }] } { $y < [$core yMax] } { incr 
   }
 }
 if { [llength $points] == 0 } {
-  utl::error FLW 952 "No row holds a spare cluster at a pitch of $pitch"
+  utl::error FLW 957 "No row holds a spare cluster at a pitch of $pitch"
 }
 
 # CLUSTERS
@@ -74,7 +74,7 @@ foreach point $points {
   foreach name $spare_masters {
     set master [$db findMaster $name]
     if { $master eq "NULL" } {
-      utl::error FLW 953 "$name not found"
+      utl::error FLW 958 "$name not found"
     }
     set cell [regsub {^sg13g2_} $name {}]
     set spare [odb::dbInst_create $block $master "${spare_prefix}${cell}_$index"]
@@ -105,4 +105,4 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-utl::info FLW 954 "$created spare cells in $index clusters of $cluster_size at a pitch of [expr { $pitch / [$block getDbUnitsPerMicron] }] um, for $logic_cells cells"
+utl::info FLW 959 "$created spare cells in $index clusters of $cluster_size at a pitch of [expr { $pitch / [$block getDbUnitsPerMicron] }] um, for $logic_cells cells"

@@ -118,54 +118,39 @@ module peq_capture (
   end
 
   // WINDOW REGISTERS
-  // The reference sample and the result of each window have clock gates of
-  // their own, which open on their loads.
-  logic [1:0] sample_clock;
-  logic [1:0] result_clock;
+  // The reference samples and results of both windows share one clock gate,
+  // which opens on a reference word or a result.
+  logic window_clock;
 
-  for (genvar window = 0; window < 2; window++) begin : g_window
-    peq_clock_gate u_sample_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      (reference_word && word_window == 1'(window)),
-      .scan_en     (scan_en),
-      .gated_clock (sample_clock[window])
-    );
+  peq_clock_gate u_window_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (reference_word | result_write),
+    .scan_en     (scan_en),
+    .gated_clock (window_clock)
+  );
 
-    peq_clock_gate u_result_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      (result_write && running_window == 1'(window)),
-      .scan_en     (scan_en),
-      .gated_clock (result_clock[window])
-    );
-
-    always_ff @(posedge sample_clock[window] or negedge rst_n) begin
-      if (!rst_n) begin
-        pending_sample[window] <= '0;
-      end else begin
-        pending_sample[window] <= word_data;
-      end
-    end
-  end
-
-  always_ff @(posedge result_clock[0] or negedge rst_n) begin
+  always_ff @(posedge window_clock or negedge rst_n) begin
     if (!rst_n) begin
+      pending_sample[0] <= '0;
+      pending_sample[1] <= '0;
       phasor0 <= '0;
-      phase0 <= '0;
-    end else begin
-      phasor0 <= cordic_phasor;
-      phase0 <= cordic_phase;
-    end
-  end
-
-  always_ff @(posedge result_clock[1] or negedge rst_n) begin
-    if (!rst_n) begin
       phasor1 <= '0;
+      phase0 <= '0;
       phase1 <= '0;
     end else begin
-      phasor1 <= cordic_phasor;
-      phase1 <= cordic_phase;
+      if (reference_word) begin
+        pending_sample[word_window] <= word_data;
+      end
+      if (result_write) begin
+        if (running_window) begin
+          phasor1 <= cordic_phasor;
+          phase1 <= cordic_phase;
+        end else begin
+          phasor0 <= cordic_phasor;
+          phase0 <= cordic_phase;
+        end
+      end
     end
   end
 

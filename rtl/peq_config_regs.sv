@@ -85,6 +85,7 @@ module peq_config_regs #(
   logic [15:0] saturated;
   logic [15:0] status;
   logic [15:0] read_value;
+  logic        register_clock;
 
   // DECODE
   assign op = config_op;
@@ -96,17 +97,8 @@ module peq_config_regs #(
   assign refuse = commit & bank_in_use[pointer_bank];
 
   // SETTINGS
-  logic settings_clock;
 
-  peq_clock_gate u_settings_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (write),
-    .scan_en     (scan_en),
-    .gated_clock (settings_clock)
-  );
-
-  always_ff @(posedge settings_clock or negedge rst_n) begin
+  always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin
       epochs <= 5'd12;
       mu_shift <= 4'd4;
@@ -114,7 +106,7 @@ module peq_config_regs #(
       target_bank <= 1'b0;
       gates <= 12'd2048;
       target_i <= 16'd0;
-    end else begin
+    end else if (write) begin
       case (address)
         ADDR_EPOCHS: epochs <= (data > EPOCH_LIMIT) ? EPOCH_LIMIT[4:0] : data[4:0];
         ADDR_MU_SHIFT: mu_shift <= data[3:0];
@@ -161,42 +153,22 @@ module peq_config_regs #(
     end
   end
 
-  logic target_clock;
-
-  peq_clock_gate u_target_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (commit && !refuse),
-    .scan_en     (scan_en),
-    .gated_clock (target_clock)
-  );
-
-  always_ff @(posedge target_clock) begin
-    target_addr <= {1'b1, pointer_bank, pointer_word};
-    target_wdata <= {target_i, data};
+  always_ff @(posedge register_clock) begin
+    if (commit && !refuse) begin
+      target_addr <= {1'b1, pointer_bank, pointer_word};
+      target_wdata <= {target_i, data};
+    end
   end
 
   // COUNTERS
-  // Each counter has a clock gate that opens on its event while it can
-  // still count.
+  // A counter loads on its event while it can still count.
   logic [4:0] count_enable;
-  logic [4:0] count_clock;
 
   assign count_enable[0] = open_valid;
   assign count_enable[1] = pulse_dropped && dropped != 16'hffff;
   assign count_enable[2] = pulse_lost && lost != 16'hffff;
   assign count_enable[3] = refuse && refused != 16'hffff;
   assign count_enable[4] = gate_clipped && saturated != 16'hffff;
-
-  for (genvar counter = 0; counter < 5; counter++) begin : g_counter
-    peq_clock_gate u_count_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      (count_enable[counter]),
-      .scan_en     (scan_en),
-      .gated_clock (count_clock[counter])
-    );
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,42 +178,42 @@ module peq_config_regs #(
     end
   end
 
-  always_ff @(posedge count_clock[0] or negedge rst_n) begin
+  always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin
       pulses <= 16'd0;
-    end else begin
+    end else if (count_enable[0]) begin
       pulses <= pulses + 16'd1;
     end
   end
 
-  always_ff @(posedge count_clock[1] or negedge rst_n) begin
+  always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin
       dropped <= 16'd0;
-    end else begin
+    end else if (count_enable[1]) begin
       dropped <= dropped + 16'd1;
     end
   end
 
-  always_ff @(posedge count_clock[2] or negedge rst_n) begin
+  always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin
       lost <= 16'd0;
-    end else begin
+    end else if (count_enable[2]) begin
       lost <= lost + 16'd1;
     end
   end
 
-  always_ff @(posedge count_clock[3] or negedge rst_n) begin
+  always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin
       refused <= 16'd0;
-    end else begin
+    end else if (count_enable[3]) begin
       refused <= refused + 16'd1;
     end
   end
 
-  always_ff @(posedge count_clock[4] or negedge rst_n) begin
+  always_ff @(posedge register_clock or negedge rst_n) begin
     if (!rst_n) begin
       saturated <= 16'd0;
-    end else begin
+    end else if (count_enable[4]) begin
       saturated <= saturated + 16'd1;
     end
   end
@@ -278,19 +250,22 @@ module peq_config_regs #(
     end
   end
 
-  logic reply_clock;
-
-  peq_clock_gate u_reply_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (read),
-    .scan_en     (scan_en),
-    .gated_clock (reply_clock)
-  );
-
-  always_ff @(posedge reply_clock) begin
-    reply_address <= address;
-    reply_data <= read_value;
+  always_ff @(posedge register_clock) begin
+    if (read) begin
+      reply_address <= address;
+      reply_data <= read_value;
+    end
   end
+
+  // REGISTER CLOCK
+  // Every register here loads on a configuration word or a counted event,
+  // so they share one clock gate that opens on any of them.
+  peq_clock_gate u_register_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (write | read | (commit & !refuse) | |count_enable),
+    .scan_en     (scan_en),
+    .gated_clock (register_clock)
+  );
 
 endmodule

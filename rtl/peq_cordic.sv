@@ -123,11 +123,9 @@ module peq_cordic (
     end
   end
 
-  // DATAPATH CLOCK GATES
-  // x, y and z are clocked from the start through the rotation, and the
-  // phase only in the turn.
+  // DATAPATH CLOCK GATE
+  // x, y, z and the phase are clocked from the start through the rotation.
   logic vector_clock;
-  logic phase_clock;
 
   peq_clock_gate u_vector_gate (
     .clock       (clk),
@@ -135,14 +133,6 @@ module peq_cordic (
     .enable      ((state == IDLE && start) || state == VECTOR || state == TURN || state == ROTATE),
     .scan_en     (scan_en),
     .gated_clock (vector_clock)
-  );
-
-  peq_clock_gate u_phase_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (state == TURN),
-    .scan_en     (scan_en),
-    .gated_clock (phase_clock)
   );
 
   always_ff @(posedge vector_clock or negedge rst_n) begin
@@ -179,10 +169,10 @@ module peq_cordic (
     end
   end
 
-  always_ff @(posedge phase_clock or negedge rst_n) begin
+  always_ff @(posedge vector_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else begin
+    end else if (state == TURN) begin
       phase <= z;
     end
   end

@@ -76,28 +76,22 @@ module peq_equalizer #(
   logic        accept;
 
   assign accept = start && state == IDLE;
+
+  // The job and the two queues share one clock gate, which opens on any of
+  // their loads.
+  logic queue_clock;
   logic busy;
 
   assign busy = state != IDLE;
   assign done = state == FINISH;
 
-  logic job_clock;
-
-  peq_clock_gate u_job_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (accept),
-    .scan_en     (scan_en),
-    .gated_clock (job_clock)
-  );
-
-  always_ff @(posedge job_clock or negedge rst_n) begin
+  always_ff @(posedge queue_clock or negedge rst_n) begin
     if (!rst_n) begin
       job_line <= 1'b0;
       job_gates <= '0;
       job_tap_set <= '0;
       job_words <= '0;
-    end else begin
+    end else if (accept) begin
       job_line <= line;
       job_gates <= gates;
       job_tap_set <= tap_set;
@@ -135,26 +129,29 @@ module peq_equalizer #(
     end
   end
 
-  // Each tap word (two taps) has a clock gate of its own, whose enable is
-  // the word's load folded with the equalizer's busy condition.
-  for (genvar word = 0; word < 8; word++) begin : g_tap
-    logic tap_clock;
+  // The taps share one clock gate, which opens on a tap word while the
+  // equalizer is busy.
+  logic tap_clock;
 
-    peq_clock_gate u_tap_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      ((busy | start) & tap_rvalid & !taps_loaded & tap_count[2:0] == 3'(word)),
-      .scan_en     (scan_en),
-      .gated_clock (tap_clock)
-    );
+  peq_clock_gate u_tap_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      ((busy | start) & tap_rvalid & !taps_loaded),
+    .scan_en     (scan_en),
+    .gated_clock (tap_clock)
+  );
 
-    always_ff @(posedge tap_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        tap[2*word] <= '0;
-        tap[2*word+1] <= '0;
-      end else begin
-        tap[2*word] <= tap_rdata[31:0];
-        tap[2*word+1] <= tap_rdata[63:32];
+  always_ff @(posedge tap_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) begin
+        tap[k] <= '0;
+      end
+    end else if (tap_rvalid && !taps_loaded) begin
+      for (int word = 0; word < 8; word++) begin
+        if (tap_count[2:0] == 3'(word)) begin
+          tap[2*word] <= tap_rdata[31:0];
+          tap[2*word+1] <= tap_rdata[63:32];
+        end
       end
     end
   end
@@ -197,23 +194,12 @@ module peq_equalizer #(
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_word
-    logic word_clock;
-
-    peq_clock_gate u_word_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      (!accept & word_push & (word_head ^ word_count[0]) == 1'(entry)),
-      .scan_en     (scan_en),
-      .gated_clock (word_clock)
-    );
-
-    always_ff @(posedge word_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        word_fifo[entry] <= '0;
-      end else begin
-        word_fifo[entry] <= line_rdata;
-      end
+  always_ff @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word_fifo[0] <= '0;
+      word_fifo[1] <= '0;
+    end else if (!accept && word_push) begin
+      word_fifo[word_head ^ word_count[0]] <= line_rdata;
     end
   end
 
@@ -387,23 +373,12 @@ module peq_equalizer #(
     end
   end
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_result
-    logic result_clock;
-
-    peq_clock_gate u_result_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      (!accept & mac_sum_valid & (result_head ^ result_count[0]) == 1'(entry)),
-      .scan_en     (scan_en),
-      .gated_clock (result_clock)
-    );
-
-    always_ff @(posedge result_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        result_fifo[entry] <= '0;
-      end else begin
-        result_fifo[entry] <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
-      end
+  always_ff @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      result_fifo[0] <= '0;
+      result_fifo[1] <= '0;
+    end else if (!accept && mac_sum_valid) begin
+      result_fifo[result_head ^ result_count[0]] <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
     end
   end
 
@@ -442,5 +417,14 @@ module peq_equalizer #(
 
   word_room: assert property (@(posedge clk) disable iff (in_reset)
     !word_push || word_count != 2'd2 || word_pop);
+
+  // QUEUE CLOCK
+  peq_clock_gate u_queue_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (accept | word_push | mac_sum_valid),
+    .scan_en     (scan_en),
+    .gated_clock (queue_clock)
+  );
 
 endmodule

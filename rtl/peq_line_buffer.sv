@@ -58,6 +58,7 @@ module peq_line_buffer (
   logic [1:0]  read_ram_1;
   logic [1:0]  read_ram_2;
   logic [1:0]  read_ram_3;
+  logic        hold_clock;
 
   // ECHO WRITER
   // An odd gate completes its word. A closing line with an odd count writes its last gate alone,
@@ -69,18 +70,10 @@ module peq_line_buffer (
   assign ram_write_data[63:32] = (echo_valid & echo_gate[0]) ? echo_data : 32'd0;
   assign ram_write_data[31:0] = (echo_valid & ~echo_gate[0]) ? echo_data : held;
 
-  logic held_clock;
-
-  peq_clock_gate u_held_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (echo_valid && !echo_gate[0]),
-    .scan_en     (scan_en),
-    .gated_clock (held_clock)
-  );
-
-  always_ff @(posedge held_clock) begin
-    held <= echo_data;
+  always_ff @(posedge hold_clock) begin
+    if (echo_valid && !echo_gate[0]) begin
+      held <= echo_data;
+    end
   end
 
   // The line is reported one cycle after its last write, so its reads follow that write.
@@ -92,20 +85,12 @@ module peq_line_buffer (
     end
   end
 
-  logic done_clock;
-
-  peq_clock_gate u_done_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (close_valid),
-    .scan_en     (scan_en),
-    .gated_clock (done_clock)
-  );
-
-  always_ff @(posedge done_clock) begin
-    line_done_line <= close_line;
-    line_done_count <= close_count;
-    line_done_cut <= close_cut;
+  always_ff @(posedge hold_clock) begin
+    if (close_valid) begin
+      line_done_line <= close_line;
+      line_done_count <= close_count;
+      line_done_cut <= close_cut;
+    end
   end
 
   // RAM SELECT
@@ -160,5 +145,16 @@ module peq_line_buffer (
       default: line_rdata = ram3_read_data;
     endcase
   end
+
+  // HOLD CLOCK
+  // The held gate and the line report share one clock gate, which opens on
+  // either load.
+  peq_clock_gate u_hold_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      ((echo_valid & !echo_gate[0]) | close_valid),
+    .scan_en     (scan_en),
+    .gated_clock (hold_clock)
+  );
 
 endmodule

@@ -133,20 +133,11 @@ module peq_lms_solver #(
   logic [1:0]  job_out_set;
 
   logic        accept;
+  logic        staging_clock;
 
   assign accept = start && state == IDLE;
 
-  logic job_clock;
-
-  peq_clock_gate u_job_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (accept),
-    .scan_en     (scan_en),
-    .gated_clock (job_clock)
-  );
-
-  always_ff @(posedge job_clock or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       job_window <= 1'b0;
       job_length <= '0;
@@ -156,7 +147,7 @@ module peq_lms_solver #(
       job_seed_valid <= 1'b0;
       job_seed_set <= '0;
       job_out_set <= '0;
-    end else begin
+    end else if (accept) begin
       job_window <= window;
       job_length <= length;
       job_bank <= bank;
@@ -264,20 +255,10 @@ module peq_lms_solver #(
     end
   end
 
-  logic target_clock;
-
-  peq_clock_gate u_target_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (!accept & period_start & next_filter),
-    .scan_en     (scan_en),
-    .gated_clock (target_clock)
-  );
-
-  always_ff @(posedge target_clock or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       target_current <= '0;
-    end else begin
+    end else if (!accept && period_start && next_filter) begin
       target_current <= staged_target;
     end
   end
@@ -556,38 +537,29 @@ module peq_lms_solver #(
       end
     end
 
-    logic current_clock;
-    logic result_clock;
+    logic pipeline_clock;
 
-    peq_clock_gate u_current_gate (
+    peq_clock_gate u_pipeline_gate (
       .clock       (clk),
       .reset_n     (rst_n),
-      .enable      (pipe_valid[2]),
+      .enable      (pipe_valid[2] | pipe_valid[3]),
       .scan_en     (scan_en),
-      .gated_clock (current_clock)
+      .gated_clock (pipeline_clock)
     );
 
-    peq_clock_gate u_result_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      (pipe_valid[3]),
-      .scan_en     (scan_en),
-      .gated_clock (result_clock)
-    );
-
-    always_ff @(posedge current_clock or negedge rst_n) begin
+    always_ff @(posedge pipeline_clock or negedge rst_n) begin
       if (!rst_n) begin
         weight_current <= '0;
-      end else begin
+      end else if (pipe_valid[2]) begin
         weight_current <= weight_fetched;
       end
     end
 
-    always_ff @(posedge result_clock or negedge rst_n) begin
+    always_ff @(posedge pipeline_clock or negedge rst_n) begin
       if (!rst_n) begin
         result_real[lane] <= '0;
         result_imag[lane] <= '0;
-      end else begin
+      end else if (pipe_valid[3]) begin
         if (pipe_mode[3] == MODE_UPDATE) begin
           result_real[lane] <= 26'(signed'(weight_current[47:24])) + 26'(shifted_real);
           result_imag[lane] <= 26'(signed'(weight_current[23:0])) + 26'(shifted_imag);
@@ -692,42 +664,37 @@ module peq_lms_solver #(
     end
   end
 
-  logic seed_clock;
-
-  peq_clock_gate u_seed_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (seed_write),
-    .scan_en     (scan_en),
-    .gated_clock (seed_clock)
-  );
-
-  always_ff @(posedge seed_clock) begin
-    seed_held <= seed_word;
+  always_ff @(posedge staging_clock) begin
+    if (seed_write) begin
+      seed_held <= seed_word;
+    end
   end
 
-  // Each weight has a clock gate of its own, whose enable is the weight's
-  // load folded with the solver's busy condition, so that a weight is
-  // clocked only in the cycles in which it loads.
-  for (genvar tap = 0; tap < 16; tap++) begin : g_weight
-    logic weight_clock;
+  // The weights share one clock gate, which opens on any tap's load while
+  // the solver is busy.
+  logic weight_clock;
 
-    peq_clock_gate u_weight_gate (
-      .clock       (clk),
-      .reset_n     (rst_n),
-      .enable      ((busy | start) & (seed_load[tap] | update_load[tap])),
-      .scan_en     (scan_en),
-      .gated_clock (weight_clock)
-    );
+  peq_clock_gate u_weight_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      ((busy | start) & (|seed_load | |update_load)),
+    .scan_en     (scan_en),
+    .gated_clock (weight_clock)
+  );
 
-    always_ff @(posedge weight_clock or negedge rst_n) begin
-      if (!rst_n) begin
+  always_ff @(posedge weight_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int tap = 0; tap < 16; tap++) begin
         weight[tap] <= '0;
-      end else if (seed_load[tap]) begin
-        weight[tap] <= tap % 2 == 1 ? {seed_held[63:48], 8'd0, seed_held[47:32], 8'd0}
-                                    : {seed_held[31:16], 8'd0, seed_held[15:0], 8'd0};
-      end else begin
-        weight[tap] <= weight_next[tap % LANES];
+      end
+    end else begin
+      for (int tap = 0; tap < 16; tap++) begin
+        if (seed_load[tap]) begin
+          weight[tap] <= tap % 2 == 1 ? {seed_held[63:48], 8'd0, seed_held[47:32], 8'd0}
+                                      : {seed_held[31:16], 8'd0, seed_held[15:0], 8'd0};
+        end else if (update_load[tap]) begin
+          weight[tap] <= weight_next[tap % LANES];
+        end
       end
     end
   end
@@ -745,55 +712,27 @@ module peq_lms_solver #(
     end
   end
 
-  logic output_clock;
-  logic error_next_clock;
-  logic error_current_clock;
-
-  peq_clock_gate u_output_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (mac_sum_valid),
-    .scan_en     (scan_en),
-    .gated_clock (output_clock)
-  );
-
-  peq_clock_gate u_error_next_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (output_valid),
-    .scan_en     (scan_en),
-    .gated_clock (error_next_clock)
-  );
-
-  peq_clock_gate u_error_current_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (period_active & !slot_update & group_last),
-    .scan_en     (scan_en),
-    .gated_clock (error_current_clock)
-  );
-
-  always_ff @(posedge output_clock or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       output_sample <= '0;
-    end else begin
+    end else if (mac_sum_valid) begin
       output_sample <= {round_sum(mac_sum[75:38]), round_sum(mac_sum[37:0])};
     end
   end
 
-  always_ff @(posedge error_next_clock or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_next <= '0;
-    end else begin
+    end else if (output_valid) begin
       error_next <= {saturate16(25'(signed'(target_current[31:16])) - 25'(signed'(output_sample[31:16]))),
                      saturate16(25'(signed'(target_current[15:0])) - 25'(signed'(output_sample[15:0])))};
     end
   end
 
-  always_ff @(posedge error_current_clock or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       error_current <= '0;
-    end else begin
+    end else if (period_active && !slot_update && group_last) begin
       error_current <= error_next;
     end
   end
@@ -1011,37 +950,19 @@ module peq_lms_solver #(
   end
 
   // The staged pair has two clock gates, one for each word of the fetch.
-  logic staged_sample_clock;
-  logic staged_target_clock;
 
-  peq_clock_gate u_staged_sample_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (!accept & fetch_enable & burst_rvalid & !fetch_second),
-    .scan_en     (scan_en),
-    .gated_clock (staged_sample_clock)
-  );
-
-  peq_clock_gate u_staged_target_gate (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (!accept & fetch_enable & burst_rvalid & fetch_second),
-    .scan_en     (scan_en),
-    .gated_clock (staged_target_clock)
-  );
-
-  always_ff @(posedge staged_sample_clock or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       staged_sample <= '0;
-    end else begin
+    end else if (!accept && fetch_enable && burst_rvalid && !fetch_second) begin
       staged_sample <= burst_rdata;
     end
   end
 
-  always_ff @(posedge staged_target_clock or negedge rst_n) begin
+  always_ff @(posedge staging_clock or negedge rst_n) begin
     if (!rst_n) begin
       staged_target <= '0;
-    end else begin
+    end else if (!accept && fetch_enable && burst_rvalid && fetch_second) begin
       staged_target <= burst_rdata;
     end
   end
@@ -1113,5 +1034,17 @@ module peq_lms_solver #(
                     || (pipe_valid[2] && pipe_mode[2] == MODE_UPDATE && pipe_group[2] == slot_group)
                     || (pipe_valid[3] && pipe_mode[3] == MODE_UPDATE && pipe_group[3] == slot_group)
                     || (result_valid && result_mode == MODE_UPDATE && result_group == slot_group)));
+
+  // STAGING CLOCK
+  // The job, the staged sample and target, the seed word and the error
+  // registers share one clock gate, which opens on any of their loads.
+  peq_clock_gate u_staging_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (accept | (period_start & next_filter) | (fetch_enable & burst_rvalid) | seed_write
+                  | mac_sum_valid | output_valid | (period_active & !slot_update & group_last)),
+    .scan_en     (scan_en),
+    .gated_clock (staging_clock)
+  );
 
 endmodule

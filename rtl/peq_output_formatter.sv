@@ -94,6 +94,7 @@ module peq_output_formatter (
   logic        status_lost;
   logic [7:0]  dropped_count;
   logic [7:0]  dropped_snapshot;
+  logic        hold_clock;
 
   // DESCRIPTOR LATCH
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,22 +107,14 @@ module peq_output_formatter (
     end
   end
 
-  logic descriptor_clock;
-
-  peq_clock_gate u_descriptor_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (line_start),
-    .scan_en     (scan_en),
-    .gated_clock (descriptor_clock)
-  );
-
-  always_ff @(posedge descriptor_clock) begin
-    pulse <= line_pulse;
-    pulse_flags <= line_flags;
-    gate_count <= line_gate_count;
-    phase <= line_phase;
-    burst_length <= line_burst_length;
+  always_ff @(posedge hold_clock) begin
+    if (line_start) begin
+      pulse <= line_pulse;
+      pulse_flags <= line_flags;
+      gate_count <= line_gate_count;
+      phase <= line_phase;
+      burst_length <= line_burst_length;
+    end
   end
 
   // STATUS QUEUE
@@ -147,18 +140,10 @@ module peq_output_formatter (
     end
   end
 
-  logic reply_clock;
-
-  peq_clock_gate u_reply_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (reply_valid && !reply_full),
-    .scan_en     (scan_en),
-    .gated_clock (reply_clock)
-  );
-
-  always_ff @(posedge reply_clock) begin
-    replies[reply_tail] <= {reply_address, reply_data};
+  always_ff @(posedge hold_clock) begin
+    if (reply_valid && !reply_full) begin
+      replies[reply_tail] <= {reply_address, reply_data};
+    end
   end
 
   // PACKET SEQUENCE
@@ -249,18 +234,10 @@ module peq_output_formatter (
     end
   end
 
-  logic slot1_clock;
-
-  peq_clock_gate u_slot1_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (push),
-    .scan_en     (scan_en),
-    .gated_clock (slot1_clock)
-  );
-
-  always_ff @(posedge slot1_clock) begin
-    slot1 <= produced;
+  always_ff @(posedge hold_clock) begin
+    if (push) begin
+      slot1 <= produced;
+    end
   end
 
   // HEADER FLAGS
@@ -301,5 +278,16 @@ module peq_output_formatter (
   assign fifo_data[31:24] = (head_tag == TAG_INFO) ? dropped_snapshot : slot0[31:24];
   assign fifo_data[23:12] = (head_tag == TAG_HEADER) ? (slot0[23:12] | sticky) : slot0[23:12];
   assign fifo_data[11:0] = slot0[11:0];
+
+  // HOLD CLOCK
+  // The line descriptor, the second output slot and the reply queue share
+  // one clock gate, which opens on any of their loads.
+  peq_clock_gate u_hold_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (line_start | push | (reply_valid & !reply_full)),
+    .scan_en     (scan_en),
+    .gated_clock (hold_clock)
+  );
 
 endmodule

@@ -97,6 +97,7 @@ module peq_stream_decoder (
   logic        dropped_pulse_d;
   logic        dropped_word_d;
   logic        resync_word_d;
+  logic        hold_clock;
 
   // FIFO WORD
   assign fifo_read = ~fifo_empty;
@@ -109,18 +110,10 @@ module peq_stream_decoder (
     end
   end
 
-  logic sample_clock;
-
-  peq_clock_gate u_sample_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (fifo_read),
-    .scan_en     (scan_en),
-    .gated_clock (sample_clock)
-  );
-
-  always_ff @(posedge sample_clock) begin
-    sample <= fifo_data;
+  always_ff @(posedge hold_clock) begin
+    if (fifo_read) begin
+      sample <= fifo_data;
+    end
   end
 
   assign kind = sample[33:32];
@@ -269,18 +262,10 @@ module peq_stream_decoder (
     end
   end
 
-  logic open_clock;
-
-  peq_clock_gate u_open_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (open_valid),
-    .scan_en     (scan_en),
-    .gated_clock (open_clock)
-  );
-
-  always_ff @(posedge open_clock) begin
-    line_gates <= gates;
+  always_ff @(posedge hold_clock) begin
+    if (open_valid) begin
+      line_gates <= gates;
+    end
   end
 
   // OUTPUT STAGE
@@ -316,20 +301,12 @@ module peq_stream_decoder (
     end
   end
 
-  logic word_clock;
-
-  peq_clock_gate u_word_gate (
-    .clock       (clk),
-    .reset_n     (1'b1),
-    .enable      (taken),
-    .scan_en     (scan_en),
-    .gated_clock (word_clock)
-  );
-
-  always_ff @(posedge word_clock) begin
-    word_data <= sample[31:0];
-    word_index <= open_d ? 6'd0 : burst_count[5:0];
-    echo_gate <= echo_index[10:0];
+  always_ff @(posedge hold_clock) begin
+    if (taken) begin
+      word_data <= sample[31:0];
+      word_index <= open_d ? 6'd0 : burst_count[5:0];
+      echo_gate <= echo_index[10:0];
+    end
   end
 
   // Length and flag hold until the next pulse opens, at least one word after the close.
@@ -340,5 +317,16 @@ module peq_stream_decoder (
   assign open_ref_index = ref_index;
   assign word_window = last_pulse[0];
   assign echo_line = last_pulse[0];
+
+  // HOLD CLOCK
+  // The sample, the word and the line length share one clock gate, which
+  // opens on any of their loads.
+  peq_clock_gate u_hold_gate (
+    .clock       (clk),
+    .reset_n     (1'b1),
+    .enable      (fifo_read | taken | open_valid),
+    .scan_en     (scan_en),
+    .gated_clock (hold_clock)
+  );
 
 endmodule

@@ -1,35 +1,9 @@
 source [file dirname [info script]]/l_outline.tcl
 
-# OPEN ITEMS
-# A rule named in signoff/pending (first word of a row) that fails is
-# reported OPEN and leaves the verdict alone. A listed rule that passes
-# fails, because its row must then be removed.
-set ::pending {}
-set pending_file [file dirname [info script]]/../signoff/pending
-if { [file exists $pending_file] } {
-  set channel [open $pending_file]
-  foreach line [split [read $channel] "\n"] {
-    if { [string trim $line] ne "" && ![string match "#*" [string trim $line]] } {
-      lappend ::pending [lindex [split [string trim $line]] 0]
-    }
-  }
-  close $channel
-}
-
 set ::failures 0
-set ::open 0
 proc rule { name passed detail } {
-  set listed [expr { $name in $::pending }]
-  if { $passed && $listed } {
-    puts [format "FAIL %-24s %s (passes, but signoff/pending still lists it)" $name $detail]
-    incr ::failures
-  } elseif { $passed } {
-    puts [format "PASS %-24s %s" $name $detail]
-  } elseif { $listed } {
-    puts [format "OPEN %-24s %s (listed in signoff/pending)" $name $detail]
-    incr ::open
-  } else {
-    puts [format "FAIL %-24s %s" $name $detail]
+  puts [format "%s %-24s %s" [expr { $passed ? "PASS" : "FAIL" }] $name $detail]
+  if { !$passed } {
     incr ::failures
   }
 }
@@ -76,7 +50,7 @@ rule scan_chain_count [expr { $::env(SCAN_CHAINS) == 8 }] "$::env(SCAN_CHAINS) c
 set floorplan [read_block $::env(FLOORPLAN_ODB)]
 set target $::env(CORE_UTIL_TARGET)
 set start [utilization_pct $floorplan]
-rule starting_utilization [expr { abs($start - $target) <= 0.5 }] \
+rule floorplan_utilization [expr { abs($start - $target) <= 0.5 }] \
   [format "%.2f%% of the L core at the floorplan, target %s%% +/- 0.5" $start $target]
 
 set block [read_block $::env(PLACED_ODB)]
@@ -653,9 +627,5 @@ rule spare_cells [expr { $spares > 0 && $spare_faults eq {} }] \
 if { $::failures } {
   puts "FLOORPLAN RULES FAILED: $::failures"
   exit 1
-}
-if { $::open } {
-  puts "FLOORPLAN RULES OPEN: $::open listed in signoff/pending"
-  exit 0
 }
 puts "FLOORPLAN RULES PASSED"

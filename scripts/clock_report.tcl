@@ -157,6 +157,13 @@ puts "database      [file tail $database]"
 puts "corner        $corner"
 puts "mode          $mode"
 puts "parasitics    $parasitics"
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    incr spares
+  }
+}
+puts "spare cells   $spares (spare_*, no part of any tree)"
 if { $corner eq "fast" } {
   puts "note          the kit's fast RAM views are characterized at -55 C, so RAM figures are estimates"
 }
@@ -192,6 +199,92 @@ foreach clock [lsort [dict keys $flops]] {
     set last [expr { max($late, $ram_late) }]
   }
   lappend verdicts [list $clock skew [expr { $last - $first }] $skew_limit] [list $clock insertion $last $insertion_limit]
+}
+puts ""
+
+# TREE BY LEVEL
+# Every stage from each clock port is listed by level. The arrival is the
+# latest one at a stage output of the level, less the clock's rise time, and
+# an inverted stage output is timed on its falling edge.
+source [file dirname [info script]]/power/clock_tree.tcl
+set gate_cells [clock_gate_cells $::env([string toupper $corner]_LIB_FILES)]
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+}
+puts "tree by level"
+puts [format "%-10s %-14s %6s %8s %8s %10s   %s" clock level cells fanout max "latest ns" types]
+foreach name [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+  set clock [sta::find_clock $name]
+  set rise_time [$clock time rise]
+  set levels [dict create]
+  set last_segment 0
+  foreach source [get_property $clock sources] {
+    foreach stage [clock_tree_stages [get_full_name $source] $clock_pins $gate_cells] {
+      lassign $stage segment level stage_name cell_name kind fanout net output_pin inverted
+      set arrival ""
+      if { $output_pin ne "" } {
+        set pin [sta::find_pin $stage_name/$output_pin]
+        set arrival [get_property $pin [expr { $inverted ? "arrival_max_fall" : "arrival_max_rise" }]]
+      }
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        set arrival ""
+      } else {
+        set arrival [expr { $arrival - $rise_time }]
+      }
+      if { $kind eq "dummy load" } {
+        set key [list 1000 dummy]
+      } else {
+        set key [expr { $kind eq "clock mux" ? [list $segment mux] : [list $segment $level] }]
+        set last_segment [expr { max($last_segment, $segment) }]
+      }
+      dict lappend levels $key [list $cell_name $fanout $arrival]
+    }
+  }
+  if { [dict size $levels] == 0 } {
+    error "$name has no clock tree stage"
+  }
+  set ordered [lsort -command {apply {{a b} {
+    lassign $a left_segment left_level
+    lassign $b right_segment right_level
+    if { $left_segment != $right_segment } {
+      return [expr { $left_segment < $right_segment ? -1 : 1 }]
+    }
+    if { $left_level in { mux dummy } || $right_level in { mux dummy } } {
+      return [expr { $left_level eq "mux" ? -1 : 1 }]
+    }
+    return [expr { $left_level < $right_level ? -1 : ($left_level > $right_level ? 1 : 0) }]
+  }}} [dict keys $levels]]
+  foreach key $ordered {
+    lassign $key segment level
+    set members [dict get $levels $key]
+    set types [dict create]
+    set fanout_sum 0
+    set fanout_max 0
+    set latest ""
+    foreach member $members {
+      lassign $member cell_name fanout arrival
+      dict incr types [string map {sg13g2_ ""} $cell_name]
+      incr fanout_sum $fanout
+      set fanout_max [expr { max($fanout_max, $fanout) }]
+      if { $arrival ne "" && ($latest eq "" || $arrival > $latest) } {
+        set latest $arrival
+      }
+    }
+    if { $level eq "dummy" } {
+      set level "dummy loads"
+    } elseif { $level ne "mux" && $segment < $last_segment } {
+      set level "$level before mux"
+    }
+    set latest_text untimed
+    if { $latest ne "" } {
+      set latest_text [format "%.3f" $latest]
+    }
+    puts [format "%-10s %-14s %6d %8.1f %8d %10s   %s" $name $level [llength $members] \
+      [expr { double($fanout_sum) / [llength $members] }] $fanout_max $latest_text \
+      [join [lmap {type count} $types { string cat "$count $type" }] ", "]]
+  }
 }
 puts ""
 

@@ -20,29 +20,9 @@ puts [format "%-34s %12.0f um2" "core box" $box_core]
 puts [format "%-34s %12.2f %%" "utilization over the L core" [expr { 100.0 * ($cells + $macros) / $l_core }]]
 puts [format "%-34s %12.2f %%" "utilization over the core box" [expr { 100.0 * ($cells + $macros) / $box_core }]]
 
-# A miss listed in signoff/pending under starting_utilization is reported
-# OPEN, and a listed figure that meets the target fails, as its row must go.
-set listed 0
-set pending_file [file dirname [info script]]/../signoff/pending
-if { [file exists $pending_file] } {
-  set channel [open $pending_file]
-  foreach line [split [read $channel] "\n"] {
-    if { [lindex [split [string trim $line]] 0] eq "starting_utilization" } {
-      set listed 1
-    }
-  }
-  close $channel
-}
-set figure [format "%.2f%% of the L core at the floorplan (target %.0f%% +/- %.1f)" $start $target $tolerance]
-set met [expr { abs($start - $target) <= $tolerance }]
-if { $met && !$listed } {
-  puts "PASS starting utilization: $figure"
-} elseif { !$met && $listed } {
-  puts "OPEN starting utilization: $figure, listed in signoff/pending"
-} elseif { $met } {
-  puts "FAIL starting utilization: $figure, but signoff/pending still lists it"
-  exit 1
+if { abs($start - $target) <= $tolerance } {
+  puts [format "PASS starting utilization: %.2f%% of the L core at the floorplan (target %.0f%% +/- %.1f)" $start $target $tolerance]
 } else {
-  puts "FAIL starting utilization: $figure"
+  puts [format "FAIL starting utilization: %.2f%% of the L core at the floorplan (target %.0f%% +/- %.1f)" $start $target $tolerance]
   exit 1
 }

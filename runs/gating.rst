@@ -1,0 +1,134 @@
+Clock gates of release 1.2 (gating-1 to gating-2, trial-1 to trial-8)
+=====================================================================
+
+Release 1.2 adds clock gates to the register banks that load on an
+enable, from the RTL's own load conditions, so that the flops and the tree
+below each gate see only the edges on which something loads. Every gate is
+a ``peq_clock_gate`` (sg13g2_slgcp_1) with ``scan_en`` on its test enable.
+The function is held to release 1.1 in two ways: the locked bench on the RTL,
+and ``make equiv``, which proves the synthesized netlist against release
+1.1's synthesized netlist register by register with the clock gates proved
+as enables.
+
+Two gate sets were built. Gating-1 gave almost every bank a gate of its own
+(66 gates). Its trees could not be balanced, so gating-2 shares one gate
+among the banks of a unit that load rarely (16 gates), and each bank keeps
+its own enable inside.
+
+RTL and equivalence
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - run
+     - commit
+     - result
+     - note
+   * - equiv-1
+     - 65e433f
+     - PASS 6 of 6 in 28 s
+     - release 1.1's own final netlist against its synthesized one
+   * - gating-1 a
+     - not committed
+     - synthesis stopped: ``$mem_v2`` unmapped
+     - FIFO words written from 16 processes on 16 clocks
+   * - gating-1 b
+     - not committed
+     - equiv ERROR: 1 of 6,457 registers undecided
+     - ``u_scheduler.g_record[0].pulse[0]``
+   * - gating-1 c
+     - not committed
+     - bench 8 of 18
+     - reset never applied in RTL simulation (below)
+   * - gating-1 d
+     - not committed
+     - equiv FAIL: 6 registers differ, 3 without a partner
+     - renamed FIFO words matched to the wrong registers
+   * - gating-1
+     - f980150
+     - equiv PASS 6 of 6, bench 18 of 18, coverage 100% / 99.65%, mutants 29 of 30 and 19 of 20
+     - 66 gates
+   * - gating-2
+     - see the log
+     - equiv PASS 6 of 6 in 22 s, bench 18 of 18
+     - 16 gates
+
+What failed and why:
+
+- A FIFO whose words each had a gate of its own wrote one array from 16
+  processes on 16 clocks. Yosys keeps that as a memory with 16 write clocks,
+  which its mapper leaves unmapped, and ``check -assert`` stopped synthesis.
+  Words held in a generate block mapped, but renamed every word flop
+  (``g_memory[13].word[10]`` for ``memory[13][10]``), and the equivalence
+  run then matched six of them to the wrong partners. The FIFO memories,
+  the reply queue and the scheduler's records now each sit behind one gate
+  with release 1.1's single write process, so their flops keep 1.1's names.
+- The RTL bench failed in 10 of 18 runs with wrong register reads
+  (``status reply 1 is 01000000, expected 0100000c``). The bench starts with
+  the resets low, and an ``always_ff`` block with an asynchronous reset
+  applies it only on an edge of its clock or of the reset. A register behind
+  a closed gate saw neither, so it kept its random start value. Every gate
+  of reset flops now also opens while its reset is asserted
+  (``peq_clock_gate`` takes ``reset_n``). The flops are in reset then, so
+  nothing they hold changes, and the netlist proof passed with it.
+- The scheduler's pulse record bit 0 equals its window, so synthesis
+  reduces release 1.1's flop to one that can only clear. The proof left the
+  gated form of it undecided. Under one gate with 1.1's write process it is
+  proved.
+
+Trees
+-----
+
+Every trial reran the tree step on the same placement of gating-1's
+netlist (variant trial1), except trial-8, which is gating-2 from synthesis.
+Skew and insertion are clk_core's in ``func`` at the slow corner on
+placement parasitics, from ``scripts/clock_report.tcl`` as it stood at
+release 1.1. The limits are 0.6 and 2.7 ns, and release 1.1's tree read
+0.388 / 2.736 ns at this stage (clock-3, base).
+
+======== ========================================================= ===============
+trial    tree                                                      skew / insertion
+======== ========================================================= ===============
+trial-1  66 gates, release 1.1's tree settings                     0.842 / 3.327
+trial-2  trial-1 with sg13g2_buf_4 leaves                          0.842 / 3.325
+trial-3  gates clustered in groups of 4 within 150 um              0.997 / 3.483
+trial-4  trial-3 with ``-balance_levels``                          the same database as trial-3
+trial-5  gates hung on the register tree by our own taps           1.552 / 3.324
+         (4 passes, 800 um reach)
+trial-5b the gates on a tree of their own, padded to the latest    1.533 / 3.406
+         group
+trial-7  builder's delay chains off, early gates padded            over 0.75 / 3.508
+trial-8  16 gates, the tree of clock-3 (tH)                        see below
+======== ========================================================= ===============
+
+The tree builder puts the gates' clock pins on a tree of their own beside
+the register tree and balances the two by chains of delay buffers. With 66
+gates whose own trees take from 0.45 ns (12 flops) to 0.95 ns (560 flops)
+below the gate, that balance failed: in trial-1 the line descriptor's gate
+hung behind eight delay buffers and its flops came at 2.75 ns past the edge,
+while the tap gates had none and their flops came at 1.98 ns. Clustering the
+gates (trial-3) and the level balance (trial-4) changed nothing that
+helped. Our own placement of the gates on the register tree (trial-5) and a
+tree of their own with padding (trial-5b) could not find early enough taps
+within reach, because the register tree itself spread by 0.67 ns with only
+1,670 ungated flops, and the latest gated groups came 0.5 ns after it.
+Trial-7 turned the builder's chains off and padded the early gates, and the
+latest groups still came too late.
+
+The fix that followed is in the RTL, not the tree. Gating-2 shares one gate
+among a unit's rarely loaded banks, with the OR of their loads as its
+enable, so that 16 gates drive larger and more alike trees, as release
+1.1's four gates did. The enables of the shared banks stay in their
+``always_ff`` blocks. That keeps 1.1's enable multiplexers, and the
+netlist fills 51.84% of the frozen L core at the floorplan, inside the 52%
++/- 0.5 that gating-1 (50.52%) missed.
+
+Not run
+-------
+
+No trial was routed. No trial's power was estimated with the workload's
+activity before trial-8; the scratch estimate with the tool's default
+activity does not show what a gate saves, because it clocks every gated net
+at the full rate.
