@@ -277,7 +277,8 @@ belong to release 1.1's commit ``cf62e27``.
        place of a tree level, the plan budgets its delay, and the tree
        hooks tuned to release 1.0's four gates are tuned again.
      - scripts/clock_report.tcl in both modes at the slow corner on each
-       trial's tree, and sign-off skew and insertion (not run yet)
+       trial's tree (runs/gating.rst, trial-1 to trial-18, insertion not
+       met yet), and sign-off skew and insertion (not run yet)
    * - P2
      - The placed database drives every flop from one ideal clock net, so
        the clock network (27.2 mW in release 1.0, the largest term) does
@@ -287,8 +288,10 @@ belong to release 1.1's commit ``cf62e27``.
      - Each trial is judged after the tree and its repair (``4_cts.odb``)
        with the workload's activity, beside the clock report of the same
        database.
-     - the trial records in runs/ and sign-off power on the chosen layout
-       (not run yet)
+     - ``make power-estimate`` on each trial's ``4_cts.odb``, within 0.06%
+       of sign-off on release 1.1 and 0.24% of it before routing
+       (runs/power-1.1.rst), and sign-off power on the chosen layout (not
+       run yet)
    * - P3
      - The bench and the gate-level runs see only the ports, and a review
        draw of mutants already found control faults that they miss. A
@@ -300,8 +303,9 @@ belong to release 1.1's commit ``cf62e27``.
        (``make equiv``, release 1.1's synthesized netlist as
        ``files.synth``, clock gates proved as enables). Operand isolation
        stays combinational.
-     - ``make equiv`` on release 1.2's synthesized and final netlists (the
-       configuration passed on release 1.1's own final netlist)
+     - ``make equiv`` on release 1.2's synthesized netlist (gating-1 and
+       gating-2 pass, runs/gating.rst) and on its final netlist (not run
+       yet)
    * - P4
      - A flop with its clock tied is on no ``scan_clk`` chain, so the
        floorplan rules fail on it, the clock report stops on a flop
@@ -310,8 +314,9 @@ belong to release 1.1's commit ``cf62e27``.
      - Spare cells are combinational only, created after global placement
        with ``dont_touch`` and one name prefix that the own scripts leave
        out and count. A change that needs a flop comes as a functional ECO.
-     - the floorplan rules and clock report on the placed and final
-       databases, CI's flow run (not run yet)
+     - the floorplan rules on the placed database (413 spares pass on
+       trial-8's, and the rule fails when one spare loses ``dont_touch``),
+       CI's flow run, and the final database (not run yet)
    * - P5
      - A clean checkout has no release 1.1 database, so the analysis waits
        three hours for a rebuild ahead of release 1.2's own run and the

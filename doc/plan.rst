@@ -1040,3 +1040,15 @@ Open items
   lost. The interface states the limit, and no bench run tests it.
 - The seed-7 review draw of mutants catches 25 of 30, below the 85% bar,
   with its survivors argued above and not proved.
+- Release 1.2's tree misses insertion. With the 16 gates and the tree of
+  clock-3, clk_core reads 0.577 / 3.133 ns of skew and insertion and
+  scan_clk 0.759 / 3.176 ns after the tree step on placement parasitics
+  (trial-8), against 0.6 / 2.7 ns. The builder's delay chains line every
+  branch up with the deepest gated trees. Copies of each gate by region,
+  standing in the place of leaf buffers, are the next step
+  (runs/gating.rst).
+- Survivor 97 of the gated RTL's draw (the staged target's load condition
+  stuck at 1) is not caught by the locked bench. The burst RAM's read data
+  holds the target word until the next read, which comes only after the
+  period start that uses it, so the extra loads write the same word. That
+  is argued from the RTL, not proved.

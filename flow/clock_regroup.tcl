@@ -538,7 +538,7 @@ proc balance_delay_chains { mux_name } {
     for { set k 0 } { $k < [dict get $added $name] } { incr k } {
       set feed [$root_pin getNet]
       set buffer [odb::dbInst_create $block $delay_master "${name}_balance_$k"]
-      set net [odb::dbNet_create $block "${name}_balance_$k"]
+      set net [odb::dbNet_create $block "${name}_balance_${k}_clock"]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm X] connect $net

@@ -45,7 +45,7 @@ foreach net [$block getNets] {
     set members [lrange $flops $first [expr { $first + 7 }]]
     set name "[$driver getName]_leaf_[expr { $first / 8 }]"
     set leaf [odb::dbInst_create $block $leaf_master $name]
-    set leaf_net [odb::dbNet_create $block $name]
+    set leaf_net [odb::dbNet_create $block "${name}_clock"]
     $leaf_net setSigType CLOCK
     set sum_x 0
     set sum_y 0
@@ -357,7 +357,7 @@ foreach stage { 1 0 } {
   set x [expr { round($mux_x + $stage * ($root_x - $mux_x) / 2.0) }]
   set y [expr { round($mux_y + $stage * ($root_y - $mux_y) / 2.0) }]
   set trunk [odb::dbInst_create $block $trunk_master "core_clock_trunk_$stage"]
-  set net [odb::dbNet_create $block "core_clock_trunk_$stage"]
+  set net [odb::dbNet_create $block "core_clock_trunk_${stage}_clock"]
   $net setSigType CLOCK
   foreach iterm [$feed getITerms] {
     if { [$iterm isInputSignal] } {

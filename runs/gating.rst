@@ -1,5 +1,5 @@
-Clock gates of release 1.2 (gating-1 to gating-2, trial-1 to trial-8)
-=====================================================================
+Clock gates of release 1.2 (gating-1, gating-2, trial-1 to trial-18)
+====================================================================
 
 Release 1.2 adds clock gates to the register banks that load on an
 enable, from the RTL's own load conditions, so that the flops and the tree
@@ -51,7 +51,7 @@ RTL and equivalence
      - equiv PASS 6 of 6, bench 18 of 18, coverage 100% / 99.65%, mutants 29 of 30 and 19 of 20
      - 66 gates
    * - gating-2
-     - see the log
+     - ef3efe7
      - equiv PASS 6 of 6 in 22 s, bench 18 of 18
      - 16 gates
 
@@ -81,26 +81,42 @@ What failed and why:
 Trees
 -----
 
-Every trial reran the tree step on the same placement of gating-1's
-netlist (variant trial1), except trial-8, which is gating-2 from synthesis.
-Skew and insertion are clk_core's in ``func`` at the slow corner on
-placement parasitics, from ``scripts/clock_report.tcl`` as it stood at
-release 1.1. The limits are 0.6 and 2.7 ns, and release 1.1's tree read
-0.388 / 2.736 ns at this stage (clock-3, base).
+Trial-1 to trial-7 reran the tree step on one placement of gating-1's
+netlist (variant trial1), and trial-9 to trial-18 on trial-8's placement of
+gating-2's netlist. Skew and insertion are clk_core's in ``func`` at the
+slow corner on placement parasitics, from ``scripts/clock_report.tcl``
+where the line names both, or the sink range that the tree hook printed.
+The limits are 0.6 and 2.7 ns, and release 1.1's tree read 0.388 /
+2.736 ns at this stage (clock-3, base).
 
 ======== ========================================================= ===============
-trial    tree                                                      skew / insertion
+trial    tree                                                      skew /
+                                                                   insertion ns
 ======== ========================================================= ===============
 trial-1  66 gates, release 1.1's tree settings                     0.842 / 3.327
 trial-2  trial-1 with sg13g2_buf_4 leaves                          0.842 / 3.325
 trial-3  gates clustered in groups of 4 within 150 um              0.997 / 3.483
-trial-4  trial-3 with ``-balance_levels``                          the same database as trial-3
-trial-5  gates hung on the register tree by our own taps           1.552 / 3.324
-         (4 passes, 800 um reach)
-trial-5b the gates on a tree of their own, padded to the latest    1.533 / 3.406
-         group
-trial-7  builder's delay chains off, early gates padded            over 0.75 / 3.508
-trial-8  16 gates, the tree of clock-3 (tH)                        see below
+trial-4  trial-3 with ``-balance_levels``                          trial-3's
+                                                                   database
+trial-5  gates held out of the tree and hung on the register tree  1.552 / 3.324
+         by our own taps (4 passes, 800 um reach)
+trial-5b gates on a tree of their own, padded to the latest group  1.533 / 3.406
+trial-7  builder's delay chains off, early gates padded            sinks 2.65
+                                                                   to 3.50
+trial-8  16 gates, the tree of clock-3 (tH)                        0.577 / 3.133
+trial-9  trial-8 with each gate copied by region, at most 64 pins  sinks 2.77
+         a copy (105 gates)                                        to 3.65
+trial-10 trial-9 with the copies hung on the register tree by our  sinks 2.2
+         own taps                                                  to 3.7
+trial-11 trial-8 with ``-delay_buffer_derate 0``                   trial-8's
+                                                                   figures
+trial-13 trial-8 with the chain balance free to widen the spread   trial-8's
+                                                                   figures
+trial-14 copies of at most 8 pins (780), held by proxy flops in    sinks 2.25
+         the tree step, each then put beside the leaf above it     to 3.23
+trial-15 trial-14, or two levels up where the first is full        1.053 / 3.092
+trial-17 trial-14 with each copy moved among its leaf and the      sinks 2.14
+         four nets above it by measured arrival (2 passes)         to 3.27
 ======== ========================================================= ===============
 
 The tree builder puts the gates' clock pins on a tree of their own beside
@@ -109,21 +125,39 @@ gates whose own trees take from 0.45 ns (12 flops) to 0.95 ns (560 flops)
 below the gate, that balance failed: in trial-1 the line descriptor's gate
 hung behind eight delay buffers and its flops came at 2.75 ns past the edge,
 while the tap gates had none and their flops came at 1.98 ns. Clustering the
-gates (trial-3) and the level balance (trial-4) changed nothing that
-helped. Our own placement of the gates on the register tree (trial-5) and a
-tree of their own with padding (trial-5b) could not find early enough taps
-within reach, because the register tree itself spread by 0.67 ns with only
-1,670 ungated flops, and the latest gated groups came 0.5 ns after it.
-Trial-7 turned the builder's chains off and padded the early gates, and the
-latest groups still came too late.
+gates (trial-3) and the level balance (trial-4) did not help. Our own
+placement of the gates on the register tree (trial-5) and a tree of their
+own with padding (trial-5b) could not find early enough nets within reach,
+because the register tree itself spread by 0.67 ns with only 1,670 ungated
+flops, and the latest gated groups came 0.5 ns after it.
 
-The fix that followed is in the RTL, not the tree. Gating-2 shares one gate
-among a unit's rarely loaded banks, with the OR of their loads as its
-enable, so that 16 gates drive larger and more alike trees, as release
-1.1's four gates did. The enables of the shared banks stay in their
-``always_ff`` blocks. That keeps 1.1's enable multiplexers, and the
-netlist fills 51.84% of the frozen L core at the floorplan, inside the 52%
-+/- 0.5 that gating-1 (50.52%) missed.
+Gating-2 shares one gate among a unit's rarely loaded banks, so that 16
+gates drive larger and more alike trees, as release 1.1's four gates did.
+With clock-3's tree (trial-8) skew passed, at 0.577 ns, but insertion read
+3.133 ns in ``func`` and 3.176 ns in shift, and ``scan_clk`` skew 0.759 ns.
+The paths show why: the builder put five delay buffers (0.6 ns) on the
+register branch and three in front of the weight gate, to line both up with
+gated trees that run up to 1.38 ns below their gates (the solver's staging
+gate, whose 306 flops lie all over the solver). ``-delay_buffer_derate 0``
+left every chain in place (trial-11), so they do not come from the
+macro-to-register balance that this option scales, and a chain balance free
+to widen the spread removed no more of them (trial-13), because the gated
+groups behind no chain already came at 3.0 to 3.1 ns.
+
+Copies of each gate by region should shorten those trees. With 105 copies
+of at most 64 pins the builder's balance failed again (trial-9), and our taps
+found no early enough nets within reach (trial-10). Copies of at most eight
+pins stand in the place of a leaf buffer (trial-14 to trial-17): a proxy flop
+holds each copy's place in the tree step, and afterwards the copy takes the
+proxy's leaf or a net above it. Because the leaves' parents are full at the
+kit's fanout limit of 8, a third of the copies stayed a level too low and
+their flops came 0.4 to 0.6 ns late, while others came 0.4 ns early.
+
+The flow keeps trial-8's tree. The next step is to build the tree above the
+copies with room for them: with the copies clustered among the registers in
+the tree step, each leaf parent must keep a place for the copies of its
+cluster, or the copies must get the cluster's leaf net while the leaf
+buffers of their cluster move one level up.
 
 Not run
 -------

@@ -27,3 +27,12 @@ drc-extra-3,a9c587d configuration on eco-3,the kit's extra DRC rule groups on ec
 full-12,cf62e27,make eco-signoff from a clean checkout (release 1.0 rebuilt with full-11's SHA-1; ECO database equal to eco-3's; SIGNOFF PASS of palermo_peq_eco; release 1.1),+0.143 (sign-off slow),0,0.067 (fast),0,0,837502,runs/eco-saturated.rst
 eco-function-1,8a2a6e1,function checks of palermo_peq_eco (lock design bench gatesim coverage mutants) on eco-3's netlists with the two-refusal solver case (all passed; mutants 28/30 and 19/20),,,,,,,runs/eco-saturated.rst
 views-5,cf62e27,make eco-views on full-12's build (both views checks PASS; LEF PINS PASS 100 pins),,,,,,,runs/views-check.rst
+power-1.1,65e433f tools on full-12's eco_saturated database,power of release 1.1 with the workload's activity (53.853 mW against sign-off's 53.885),,,,,,,runs/power-1.1.rst
+power-probe-1,65e433f tools on full-12's base 4_cts.odb,power of release 1.0 after the tree on placement parasitics (53.838 mW),,,,,,,runs/power-1.1.rst
+duty-1.1,65e433f,enable duty of every register bank on the workload (bench passed),,,,,,,runs/power-1.1.rst
+clock-3,ef3efe7 hooks on full-12's base 3_place.odb,tree step only (nine trials; tH taken: clock power 17.18 to 7.29 mW in the ranking estimate; clk_core 0.370 / 2.607 ns),,,,,,,runs/clock-3.rst
+equiv-1,65e433f,make equiv on release 1.1's own final netlist (PASS 6 of 6),,,,,,,runs/gating.rst
+gating-1,f980150,66 gates: synthesis and equiv against release 1.1 (PASS 6 of 6); bench coverage mutants pass; 50.52% at the floorplan,,,,,,,runs/gating.rst
+gating-2,ef3efe7,16 gates: synthesis and equiv against release 1.1 (PASS 6 of 6); bench coverage mutants pass; 51.84% at the floorplan,,,,,,,runs/gating.rst
+trial-1,f980150,tree step on gating-1's placement (clk_core skew 0.842 / insertion 3.327 ns at placement RC),,,,,,,runs/gating.rst
+trial-8,ef3efe7,synthesis to the tree of gating-2 (clk_core 0.577 / 3.133 ns; scan_clk 0.759 / 3.176 ns at placement RC),,,,,,,runs/gating.rst

@@ -33,12 +33,25 @@ Status
 
 Release 1.0 is signed off at `e54edbb` and release 1.1 at `cf62e27`. The
 repository carries no tag. Release 1.2, the power recovery, is in work and
-not signed off: the tree now holds release 1.1's function (RTL, bench,
-model, cases and interface note with the ECO's patches applied), and
-`signoff/palermo_peq.toml` configures the new layout, with the power goal of
-at most 40.0 mW at the sign-off workload (release 1.1: 53.9 mW, run full-12).
-No 1.2 layout has been built yet, so the figures below are those of the
-released layouts.
+not signed off. The tree holds release 1.1's function (RTL, bench, model,
+cases and interface note with the ECO's patches applied) with 16 clock
+gates in place of release 1.1's four, and `signoff/palermo_peq.toml`
+configures the new layout with the power goal of at most 40.0 mW at the
+sign-off workload (release 1.1: 53.9 mW, run full-12). So far:
+
+- the gated RTL is proved equal to release 1.1's synthesized netlist by
+  `make equiv` (6 of 6), and the locked bench, coverage and mutants pass on
+  it (runs/gating.rst)
+- the power of release 1.1 is analysed by kind, unit, tree level and
+  register bank with tools of our own that match sign-off within 0.06%
+  (runs/power-1.1.rst), and a tree of smaller cells drew 58% less clock
+  power on release 1.0's placement (runs/clock-3.rst)
+- no layout of release 1.2 has been routed: the best tree of the gated
+  netlist so far (trial-8) has 0.577 ns of `clk_core` skew but 3.133 ns of
+  insertion at placement parasitics, and `scan_clk` 0.759 / 3.176 ns,
+  against 0.6 / 2.7 ns (runs/gating.rst)
+
+The figures below are those of the released layouts.
 
 Each release is rebuilt from its own commit by
 
@@ -118,13 +131,19 @@ Closed:
 Open:
 
 - release 1.2: power at most 40.0 mW at the sign-off workload, a new layout
-  with release 1.1's function, pins and outline; not built yet
-  (signoff/pending)
+  with release 1.1's function, pins and outline. The gated RTL and the
+  power tools have landed, the tree of the gated netlist misses insertion,
+  and nothing is routed (signoff/pending)
+- release 1.2's RTL draws new mutants, and survivor 97 (the staged
+  target's load condition stuck at 1) is not caught by the locked bench. It
+  is argued to be hidden because the burst RAM's read data holds the target
+  word until the next read, which has not been proved
 - the `rtl` check proves all but one of 21,003 compare points of each
   release's netlist; `u_scheduler.record_pulse[0][0]` rests on 20,000
   random cycles
-- three surviving mutants (15, 16 and 109) are argued equivalent in the
-  plan's verification notes; no test claims them. A review draw with
+- release 1.1's draw left three surviving mutants (15, 16 and 109), argued
+  equivalent in the plan's verification notes; no test claims them. The
+  gated RTL's draw leaves 16, 109 and 97 (above). A review draw with
   `--seed 7` caught 24 of 30 and 14 of 20, below the 85% bar, with all 12
   survivors in release 1.0 logic. A second refused commit in the 1.1 solver
   case now catches one of them (25 of 30, still below the bar), and the
@@ -243,6 +262,11 @@ with `make release RELEASE=1.1 RELEASE_TARGET=eco-synth` (about a minute),
 and `EQUIV_ODB` names the database under test (by default the ECO stage's
 final database). On release 1.1's own final database it passed in 28 s
 (6 of 6 items).
+
+`make power-estimate` simulates the workload on a database's netlist and
+reports its power at the typical corner by kind, unit and tree level
+(`POWER_ODB`, by default the variant's `4_cts.odb`, so a tree is judged
+before routing). It takes about 35 minutes, most of it the simulation.
 
 `make views` builds the hand-off views from the ECO database into
 `build/views/` (GDS, LEF with the L footprint, timing models per mode and
