@@ -159,10 +159,44 @@ the tree step, each leaf parent must keep a place for the copies of its
 cluster, or the copies must get the cluster's leaf net while the leaf
 buffers of their cluster move one level up.
 
+Power of trial-18
+-----------------
+
+Trial-18 is trial-8's tree again, with the clock nets that the tree hook
+creates named apart from their buffers, because Verilator refused a
+netlist in which an instance and a net share a name, and so did the power
+estimate of trial-8. ``make power-estimate`` on its ``4_cts.odb`` (workload
+run passed, 163,840 of 163,840 pins annotated, typical corner, placement
+parasitics) gave:
+
+================ ============ ============ =========
+kind             release 1.1  trial-18     change
+                 (power-1.1)  (estimate)
+================ ============ ============ =========
+clock buffers    27.274 mW    6.933 mW     -75%
+clock gates      0.015 mW     0.034 mW
+clock muxes      0.022 mW     0.013 mW
+flops            21.413 mW    10.660 mW    -50%
+combinational    4.454 mW     4.429 mW     -1%
+RAMs             0.676 mW     0.676 mW     0%
+total            53.853 mW    22.744 mW    -58%
+================ ============ ============ =========
+
+The tree has 1,487 clock buffers, and levels 14 to 17 of clk_core, where
+the leaves are, draw 5.5 of its 6.9 mW. u_mac_array keeps 5.8 mW (2.9 in
+its flops, 2.9 in logic), the largest unit now, and the ungated RAM
+wrapper flops keep about 2.5 mW. The estimate reads release 1.0's tree
+0.24% above its routed sign-off figure (power-probe-1), but no routed tree
+of release 1.2 has been measured, and routing, hold repair and the final
+clock wires will add to it. The leaf table shows buf_4 leaves up to 197 fF
+with a clock-pin slew of 0.334 ns on placement parasitics, over the
+0.150 ns limit, so the leaves must be sized by their load before routing.
+
 Not run
 -------
 
-No trial was routed. No trial's power was estimated with the workload's
-activity before trial-8; the scratch estimate with the tool's default
-activity does not show what a gate saves, because it clocks every gated net
-at the full rate.
+No trial was routed. Only trial-18's power was estimated with the
+workload's activity. The scratch estimate with the tool's default activity,
+which ranked the other trials, does not show what a gate saves, because it
+clocks every gated net at the full rate. Hold and setup after the tree were
+not compared with release 1.1.

@@ -36,3 +36,5 @@ gating-1,f980150,66 gates: synthesis and equiv against release 1.1 (PASS 6 of 6)
 gating-2,ef3efe7,16 gates: synthesis and equiv against release 1.1 (PASS 6 of 6); bench coverage mutants pass; 51.84% at the floorplan,,,,,,,runs/gating.rst
 trial-1,f980150,tree step on gating-1's placement (clk_core skew 0.842 / insertion 3.327 ns at placement RC),,,,,,,runs/gating.rst
 trial-8,ef3efe7,synthesis to the tree of gating-2 (clk_core 0.577 / 3.133 ns; scan_clk 0.759 / 3.176 ns at placement RC),,,,,,,runs/gating.rst
+trial-18,d75be40,tree of gating-2 on trial-8's placement and make power-estimate (22.744 mW at the typical corner on placement parasitics; clk_core 0.577 / 3.133 ns),,,,,,,runs/gating.rst
+ci-d75be40,d75be40,.ci/run from a clean clone with an empty HOME (passed in 658 s),,,,,,,README.md

@@ -50,6 +50,10 @@ sign-off workload (release 1.1: 53.9 mW, run full-12). So far:
   netlist so far (trial-8) has 0.577 ns of `clk_core` skew but 3.133 ns of
   insertion at placement parasitics, and `scan_clk` 0.759 / 3.176 ns,
   against 0.6 / 2.7 ns (runs/gating.rst)
+- that tree's power, estimated by `make power-estimate` with the workload's
+  activity before routing (trial-18), is 22.7 mW against release 1.1's
+  53.9 mW: an estimate at the typical corner on placement parasitics, not a
+  sign-off figure
 
 The figures below are those of the released layouts.
 
@@ -227,7 +231,7 @@ scripts named, which read the ECO database with SPEF at 1.11 (slow), 1.0
 | mutants | 85%, 70% | 28 of 30, 19 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (DRC: the kit's main rules) | sign-off drc, lvs |
 | routing and antennas | clean | clean | sign-off routing, antenna |
-| power at the sign-off workload | <= 40.0 mW (release 1.2 goal) | 53.7 mW (1.0, full-11), 53.9 mW (1.1, full-12); 1.2 not built | sign-off power, goals |
+| power at the sign-off workload | <= 40.0 mW (release 1.2 goal) | 53.7 mW (1.0, full-11), 53.9 mW (1.1, full-12); 1.2 not routed (estimate after the tree 22.7 mW, trial-18) | sign-off power, goals; make power-estimate |
 | scan chains | 8, domain-pure | 342, 66, 1,006 x 2, 1,005 x 4, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
 
 Building and testing
@@ -242,9 +246,9 @@ then two jobs side by side: `signoff run signoff/palermo_peq.toml --only
 lock,design,bench,coverage,mutants`, and the flow through detailed
 placement with `signoff run --early` on the placed database and the
 floorplan rule script (`scripts/check_floorplan.tcl`). The flow runs in a
-make of its own beside the bench. `.ci/run` from a clean clone of `196e7b4`
-with an empty `HOME`, which also ran release 1.1's bench on the patched
-copy, passed here in 12 minutes (698 s) on an otherwise idle machine.
+make of its own beside the bench. `.ci/run` from a clean clone of `d75be40`
+with an empty `HOME` passed here in 11 minutes (658 s), beside a power
+estimate and a tree trial on the same machine.
 
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage
 (repair rounds on the routed database), the full sign-off, the equivalence
