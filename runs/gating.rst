@@ -117,6 +117,13 @@ trial-14 copies of at most 8 pins (780), held by proxy flops in    sinks 2.25
 trial-15 trial-14, or two levels up where the first is full        1.053 / 3.092
 trial-17 trial-14 with each copy moved among its leaf and the      sinks 2.14
          four nets above it by measured arrival (2 passes)         to 3.27
+trial-18 trial-8 with clock nets named apart from their buffers    0.577 / 3.133
+trial-19 trial-8 with copies of at most 160 pins (40 gates)        sinks 2.38
+                                                                   to 3.47
+trial-20 trial-8 with repeaters every 400 um                       sinks 2.65
+                                                                   to 3.22
+trial-21 trial-17 with repeaters every 400 um                      sinks 1.80
+                                                                   to 3.03
 ======== ========================================================= ===============
 
 The tree builder puts the gates' clock pins on a tree of their own beside
@@ -191,6 +198,23 @@ of release 1.2 has been measured, and routing, hold repair and the final
 clock wires will add to it. The leaf table shows buf_4 leaves up to 197 fF
 with a clock-pin slew of 0.334 ns on placement parasitics, over the
 0.150 ns limit, so the leaves must be sized by their load before routing.
+
+Global route of trial-18
+------------------------
+
+The flow's global route step on trial-18's tree (8 threads, 515 s) routed
+48,519 nets with no overflow, Metal2 and Metal3 at 49% and 48% of their
+resources. Its repair left setup at +0.163 ns against the flow's 0.3 ns
+margin (19 endpoints inside the margin, such as
+``u_line_ram2.read_data[9]``) and inserted 216 hold buffers, after which
+hold met the 0.15 ns margin::
+
+  final |  0 |  245 |  65 |  0 |  48 | +0.1% |  0.163 |  0.0 |  0.0 |  19 | u_line_ram2.read_data\[9\]$_DFF_P_/D
+  [INFO RSZ-0032] Inserted 216 hold buffers.
+
+So data timing is near closure with the gated netlist, and the clock tree's
+insertion is what stands between it and detailed routing, which was not
+started.
 
 Not run
 -------

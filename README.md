@@ -30,6 +30,7 @@ Status
 |---|---|---|---|
 | 1.0 | `e54edbb` | run full-11: `make signoff` from a clean checkout, SIGNOFF PASS (29 passed), `--release` PASS, views-3 checked | first release |
 | 1.1 | `cf62e27` | run full-12: `make eco-signoff` from a clean checkout, SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-5 checked; extra DRC groups without a marker (drc-extra-3) | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
+| 1.2 | in work | not signed off: no routed layout yet | power recovery with release 1.1's function, pins and outline: 16 clock gates, a tree of smaller cells, spare cells |
 
 Release 1.0 is signed off at `e54edbb` and release 1.1 at `cf62e27`. The
 repository carries no tag. Release 1.2, the power recovery, is in work and
