@@ -124,6 +124,9 @@ trial-20 trial-8 with repeaters every 400 um                       sinks 2.65
                                                                    to 3.22
 trial-21 trial-17 with repeaters every 400 um                      sinks 1.80
                                                                    to 3.03
+trial-22 trial-8 with every delay chain taken out, then delay in   0.934 / 3.052
+         front of the earliest roots
+trial-23 trial-22 with copies of at most 160 pins                  0.849 / 2.927
 ======== ========================================================= ===============
 
 The tree builder puts the gates' clock pins on a tree of their own beside
@@ -159,6 +162,15 @@ holds each copy's place in the tree step, and afterwards the copy takes the
 proxy's leaf or a net above it. Because the leaves' parents are full at the
 kit's fanout limit of 8, a third of the copies stayed a level too low and
 their flops came 0.4 to 0.6 ns late, while others came 0.4 ns early.
+
+Measured on trial-18's database, the delay chains are 0.17 to 1.03 ns a
+branch, and without them every clk_core group of flops would fall between
+1.81 and 2.78 ns, the latest behind the solver's staging gate (2.45 to
+2.78 ns, its 306 flops spread over the solver). Taking every chain out in
+the tree hook (trial-22) did not give that, because the hook's balance then
+put delay in front of the gates it read as earliest, and the solver's
+pipeline gate came at 3.05 ns. With copies of at most 160 pins as well
+(trial-23) insertion fell to 2.927 ns, with 0.849 ns of skew.
 
 The flow keeps trial-8's tree. The next step is to build the tree above the
 copies with room for them: with the copies clustered among the registers in
