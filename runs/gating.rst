@@ -167,9 +167,10 @@ Measured on trial-18's database, the delay chains are 0.17 to 1.03 ns a
 branch, and without them every clk_core group of flops would fall between
 1.81 and 2.78 ns, the latest behind the solver's staging gate (2.45 to
 2.78 ns, its 306 flops spread over the solver). Taking every chain out in
-the tree hook (trial-22) did not give that, because the hook's balance then
-put delay in front of the gates it read as earliest, and the solver's
-pipeline gate came at 3.05 ns. With copies of at most 160 pins as well
+the tree hook (trial-22) did not give that: the hook's balance added three
+delay buffers in front of gates, and the latest sink was a flop behind the
+solver's pipeline gate at 3.05 ns, where the figures without chains put
+that group at 2.03 to 2.19 ns. The cause was not found this time. With copies of at most 160 pins as well
 (trial-23) insertion fell to 2.927 ns, with 0.849 ns of skew.
 
 The flow keeps trial-8's tree. The next step is to build the tree above the
