@@ -1,4 +1,4 @@
-Clock gates of release 1.2 (gating-1, gating-2, trial-1 to trial-18)
+Clock gates of release 1.2 (gating-1, gating-2, trial-1 to trial-24)
 ====================================================================
 
 Release 1.2 adds clock gates to the register banks that load on an
@@ -127,6 +127,8 @@ trial-21 trial-17 with repeaters every 400 um                      sinks 1.80
 trial-22 trial-8 with every delay chain taken out, then delay in   0.934 / 3.052
          front of the earliest roots
 trial-23 trial-22 with copies of at most 160 pins                  0.849 / 2.927
+trial-24 trial-8 with every chain out and each early gate padded    groups 2.57
+         to the ungated flops' middle (42 buffers)                 to 3.07
 ======== ========================================================= ===============
 
 The tree builder puts the gates' clock pins on a tree of their own beside
@@ -170,7 +172,9 @@ branch, and without them every clk_core group of flops would fall between
 the tree hook (trial-22) did not give that: the hook's balance added three
 delay buffers in front of gates, and the latest sink was a flop behind the
 solver's pipeline gate at 3.05 ns, where the figures without chains put
-that group at 2.03 to 2.19 ns. The cause was not found this time. With copies of at most 160 pins as well
+that group at 2.03 to 2.19 ns. The cause was not found this time. Trial-24 took every chain out and
+padded each early gate to the middle of the ungated flops, which then read
+2.23 to 2.79 ns, and one gated group still came at 3.07 ns. With copies of at most 160 pins as well
 (trial-23) insertion fell to 2.927 ns, with 0.849 ns of skew.
 
 The flow keeps trial-8's tree. The next step is to build the tree above the
