@@ -127,8 +127,8 @@ trial-21 trial-17 with repeaters every 400 um                      sinks 1.80
 trial-22 trial-8 with every delay chain taken out, then delay in   0.934 / 3.052
          front of the earliest roots
 trial-23 trial-22 with copies of at most 160 pins                  0.849 / 2.927
-trial-24 trial-8 with every chain out and each early gate padded    groups 2.57
-         to the ungated flops' middle (42 buffers)                 to 3.07
+trial-24 trial-8, all chains out, early gates padded to the        groups 2.57
+         ungated flops' middle (42 buffers)                        to 3.07
 ======== ========================================================= ===============
 
 The tree builder puts the gates' clock pins on a tree of their own beside
