@@ -783,8 +783,13 @@ for that. Each gate's enable must arrive before the gate's clock, which
 comes earlier than the flops' clock by the tree below the gate. The enables
 come from flops and a few gates of decode, and they are timed as gating
 checks at sign-off. Before the tree, ``flow/cts_pre.tcl`` moves each gate to
-the centroid of the clock pins that it drives, and the tree below it is
-built from there.
+the centroid of the clock pins that it drives and takes its clock pin out
+of the tree, so that the builder builds each gated tree on its own and does
+not line the register tree up with the deepest of them. After the tree,
+``flow/gate_feed.tcl`` feeds the gates from the end of the clk_core trunk,
+one sg13g2_buf_16 for each group of up to eight gates, and pads each gate
+whose flops come early with a chain of sg13g2_buf_2 toward the middle of
+the ungated registers (runs/gating.rst, trial-27).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1044,13 +1049,12 @@ Open items
   lost. The interface states the limit, and no bench run tests it.
 - The seed-7 review draw of mutants catches 25 of 30, below the 85% bar,
   with its survivors argued above and not proved.
-- Release 1.2's tree misses insertion. With the 16 gates and the tree of
-  clock-3, clk_core reads 0.577 / 3.133 ns of skew and insertion and
-  scan_clk 0.759 / 3.176 ns after the tree step on placement parasitics
-  (trial-8), against 0.6 / 2.7 ns. The builder's delay chains line every
-  branch up with the deepest gated trees. Copies of each gate by region,
-  standing in the place of leaf buffers, are the next step
-  (runs/gating.rst).
+- Release 1.2's tree misses skew and insertion by a little. With the gates
+  fed from the trunk and padded (trial-27), clk_core reads 0.651 / 2.756 ns
+  and scan_clk 0.733 / 2.879 ns after the tree step on placement
+  parasitics, against 0.6 / 2.7 ns. The ungated register tree spreads by
+  0.55 ns itself, and in shift the sample FIFO's words come last behind the
+  clk_smp scan delay cell (runs/gating.rst).
 - Survivor 97 of the gated RTL's draw (the staged target's load condition
   stuck at 1) is not caught by the locked bench. The burst RAM's read data
   holds the target word until the next read, which comes only after the

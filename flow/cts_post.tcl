@@ -386,6 +386,15 @@ utl::info FLW 972 "clk_core mux beside the pin, trunk of two buffers to the tree
 # since legalization moved cells by up to 120 um.
 detailed_placement
 balance_delay_chains u_core_clock_mux.u_mux
+
+# CLOCK GATES
+# Fed from the end of the trunk once the tree is built, then padded to the
+# ungated registers with the chain step measured in run trial-26.
+source $::env(FLOW_DIR)/gate_feed.tcl
+feed_clock_gates $::gate_clock_pins core_clock_trunk_1_clock
+detailed_placement
+balance_clock_gates 0.13
+detailed_placement
 global_connect
 
 # PROPAGATED CLOCKS

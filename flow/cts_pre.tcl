@@ -24,19 +24,29 @@ $root setLocation [expr { round($sum_x / $sinks) }] [expr { round($sum_y / $sink
 utl::info FLW 941 "clk_core root at the centroid of $sinks sinks"
 
 # CLOCK GATES
-# Each clock gate moves to the centroid of the clock pins that it drives,
-# so that the tree below it is built from the middle of its registers and
-# the gate takes the place of a tree level. The tree step's legalization
-# puts it on a site.
-set gates 0
+# The tree builder puts clock gates on a tree of their own beside the
+# register tree and lines the two up with chains of delay buffers sized
+# against the deepest gated tree, which left clk_core at 3.13 ns of
+# insertion with 16 gates (run trial-8). Each gate moves to the centroid of
+# the clock pins that it drives and its own clock pin leaves the tree, and
+# the builder gets the mux outputs and the gated nets as separate trees.
+# flow/gate_feed.tcl feeds the gates from the trunk after the tree is built.
+set ::gate_clock_pins {}
+set clock_nets {}
 foreach inst [$block getInsts] {
-  if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+  set master [[$inst getMaster] getName]
+  if { [string match sg13g2_mux2* $master] && [string match *_clock_mux.u_mux [$inst getName]] } {
+    lappend clock_nets [[$inst findITerm X] getNet]
     continue
   }
+  if { ![string match sg13g2_*lgcp* $master] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
   set sum_x 0.0
   set sum_y 0.0
   set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  foreach iterm [$gated getITerms] {
     if { [$iterm isInputSignal] } {
       lassign [$iterm getAvgXY] found x y
       if { $found } {
@@ -50,9 +60,13 @@ foreach inst [$block getInsts] {
     utl::error FLW 939 "Clock gate [$inst getName] drives no placed clock pin"
   }
   $inst setLocation [expr { round($sum_x / $sinks) }] [expr { round($sum_y / $sinks) }]
-  incr gates
+  set pin [$inst findITerm CLK]
+  lappend ::gate_clock_pins $pin [$pin getNet]
+  $pin disconnect
+  lappend clock_nets $gated
 }
-utl::info FLW 938 "$gates clock gates at the centroid of their sinks"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [join [lmap net $clock_nets { $net getName }] " "]]]
+utl::info FLW 938 "[expr { [llength $::gate_clock_pins] / 2 }] clock gates at the centroid of their sinks, held out of the tree"
 
 # RAM CLOCK PINS
 # The tree builder would put the RAMs on a macro tree of their own. Their

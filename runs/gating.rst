@@ -1,4 +1,4 @@
-Clock gates of release 1.2 (gating-1, gating-2, trial-1 to trial-24)
+Clock gates of release 1.2 (gating-1, gating-2, trial-1 to trial-27)
 ====================================================================
 
 Release 1.2 adds clock gates to the register banks that load on an
@@ -129,6 +129,11 @@ trial-22 trial-8 with every delay chain taken out, then delay in   0.934 / 3.052
 trial-23 trial-22 with copies of at most 160 pins                  0.849 / 2.927
 trial-24 trial-8, all chains out, early gates padded to the        groups 2.57
          ungated flops' middle (42 buffers)                        to 3.07
+trial-25 gates held out of the tree, fed from the trunk's end by   groups 2.53
+         three sg13g2_buf_16, padded by 0.08 ns steps              to 3.03
+trial-26 trial-25 padded by 0.13 ns steps, short of the middle,    0.651 / 2.756
+         then topped up
+trial-27 trial-26 as committed in the flow                         0.651 / 2.756
 ======== ========================================================= ===============
 
 The tree builder puts the gates' clock pins on a tree of their own beside
@@ -177,11 +182,35 @@ padded each early gate to the middle of the ungated flops, which then read
 2.23 to 2.79 ns, and one gated group still came at 3.07 ns. With copies of at most 160 pins as well
 (trial-23) insertion fell to 2.927 ns, with 0.849 ns of skew.
 
-The flow keeps trial-8's tree. The next step is to build the tree above the
-copies with room for them: with the copies clustered among the registers in
-the tree step, each leaf parent must keep a place for the copies of its
-cluster, or the copies must get the cluster's leaf net while the leaf
-buffers of their cluster move one level up.
+The delay chains also served as repeaters on long branches, so taking them
+out did not take their delay out. What worked better was to keep the gates
+away from the builder altogether (trial-25 to trial-27). The gates' clock
+pins leave the tree in ``flow/cts_pre.tcl``, the builder builds the register
+tree and each gated tree on its own, and ``flow/gate_feed.tcl`` then feeds
+the gates from the end of the clk_core trunk through one sg13g2_buf_16 for
+each group of up to eight gates. Every gate's clock then comes early, and
+the gated flops came at 1.41 to 2.35 ns against 2.20 to 2.76 ns for the
+ungated ones. A chain of sg13g2_buf_2 in front of each early gate brings its
+flops toward the ungated flops' middle. With 0.08 ns assumed a buffer, the
+chains overshot to 3.03 ns (trial-25). Taken at 0.13 ns, cut short of the
+middle and topped up in a second pass (76 buffers), they left the gated
+groups at 2.27 to 2.81 ns (trial-26). In the committed flow (trial-27) that
+gives::
+
+  clk_core   flops    6048     2.104     2.756     0.651   u_sample_fifo.read_gray[1] / u_lms_solver.seed_held[39]
+  FAIL clk_core skew at slow, func: 0.651 ns (limit 0.6 ns)
+  FAIL clk_core insertion at slow, func: 2.756 ns (limit 2.7 ns)
+  FAIL scan_clk skew at slow, shift: 0.733 ns (limit 0.6 ns)
+  FAIL scan_clk insertion at slow, shift: 2.879 ns (limit 2.7 ns)
+
+Insertion is 0.38 ns lower than trial-8's and 0.056 ns over the limit on
+placement parasitics, which read release 1.0's tree about 0.15 ns late
+against its routed SPEF. The spread of the ungated register tree (0.55 ns)
+takes most of the skew. In shift the sample FIFO's words now come last
+(2.879 ns), behind their gate and the delay cell that the shift balance puts
+on the clk_smp mux's scan input, so that delay cell must be tuned again.
+The flow takes trial-27's tree. Next: narrow the register tree itself, size
+the leaves by load, and retune the shift delay cells.
 
 Power of trial-18
 -----------------

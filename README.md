@@ -47,14 +47,15 @@ sign-off workload (release 1.1: 53.9 mW, run full-12). So far:
   register bank with tools of our own that match sign-off within 0.06%
   (runs/power-1.1.rst), and a tree of smaller cells drew 58% less clock
   power on release 1.0's placement (runs/clock-3.rst)
-- no layout of release 1.2 has been routed: the best tree of the gated
-  netlist so far (trial-8) has 0.577 ns of `clk_core` skew but 3.133 ns of
-  insertion at placement parasitics, and `scan_clk` 0.759 / 3.176 ns,
-  against 0.6 / 2.7 ns (runs/gating.rst)
-- that tree's power, estimated by `make power-estimate` with the workload's
-  activity before routing (trial-18), is 22.7 mW against release 1.1's
-  53.9 mW: an estimate at the typical corner on placement parasitics, not a
-  sign-off figure
+- no layout of release 1.2 has been routed: the flow's tree of the gated
+  netlist (trial-27, gates fed from the trunk and padded) has `clk_core`
+  skew and insertion of 0.651 / 2.756 ns and `scan_clk` 0.733 / 2.879 ns at
+  placement parasitics, against 0.6 / 2.7 ns (runs/gating.rst)
+- the power of trial-18's tree (the builder's own gate tree, 0.577 /
+  3.133 ns), estimated by `make power-estimate` with the workload's
+  activity before routing, is 22.7 mW against release 1.1's 53.9 mW: an
+  estimate at the typical corner on placement parasitics, not a sign-off
+  figure
 
 The figures below are those of the released layouts.
 
@@ -137,8 +138,9 @@ Open:
 
 - release 1.2: power at most 40.0 mW at the sign-off workload, a new layout
   with release 1.1's function, pins and outline. The gated RTL and the
-  power tools have landed, the tree of the gated netlist misses insertion,
-  and nothing is routed (signoff/pending)
+  power tools have landed, the tree of the gated netlist misses skew and
+  insertion by 0.05 to 0.18 ns on placement parasitics, and nothing is
+  routed (signoff/pending)
 - release 1.2's RTL draws new mutants, and survivor 97 (the staged
   target's load condition stuck at 1) is not caught by the locked bench. It
   is argued to be hidden because the burst RAM's read data holds the target
