@@ -730,7 +730,8 @@ room for the estimates to be off by 40%. The first gated netlist after its
 tree (trial-18, placement parasitics, runs/gating.rst) read 22.7 mW: 6.9 in
 the clock tree, 10.7 in the flops, 4.4 in logic and 0.7 in the RAMs. So
 operand isolation and sizing are not needed for the goal, and they wait
-until a routed tree has been measured. Each trial is judged after the tree and
+until a routed tree has been measured. The committed tree (trial-27) read
+22.5 mW. Each trial is judged after the tree and
 its repair (``4_cts.odb``) with the workload's activity (``make
 power-estimate``), because the placed database clocks every flop from one
 ideal net and shows no clock tree at all.

@@ -209,7 +209,12 @@ against its routed SPEF. The spread of the ungated register tree (0.55 ns)
 takes most of the skew. In shift the sample FIFO's words now come last
 (2.879 ns), behind their gate and the delay cell that the shift balance puts
 on the clk_smp mux's scan input, so that delay cell must be tuned again.
-The flow takes trial-27's tree. Next: narrow the register tree itself, size
+``make power-estimate`` on trial-27's ``4_cts.odb`` (workload passed, all
+163,804 pins annotated, typical corner, placement parasitics) read
+22.506 mW: clock buffers 6.673, clock gates 0.035, flops 10.659, logic
+4.450 and RAMs 0.676 mW, so the gate feed and its 76 delay buffers cost
+nothing against trial-18's 22.744 mW. The leaves still reach 0.334 ns of
+clock-pin slew on 197 fF. The flow takes trial-27's tree. Next: narrow the register tree itself, size
 the leaves by load, and retune the shift delay cells.
 
 Power of trial-18

@@ -51,11 +51,10 @@ sign-off workload (release 1.1: 53.9 mW, run full-12). So far:
   netlist (trial-27, gates fed from the trunk and padded) has `clk_core`
   skew and insertion of 0.651 / 2.756 ns and `scan_clk` 0.733 / 2.879 ns at
   placement parasitics, against 0.6 / 2.7 ns (runs/gating.rst)
-- the power of trial-18's tree (the builder's own gate tree, 0.577 /
-  3.133 ns), estimated by `make power-estimate` with the workload's
-  activity before routing, is 22.7 mW against release 1.1's 53.9 mW: an
-  estimate at the typical corner on placement parasitics, not a sign-off
-  figure
+- that tree's power, estimated by `make power-estimate` with the
+  workload's activity before routing, is 22.5 mW (trial-27; trial-18's
+  tree read 22.7 mW) against release 1.1's 53.9 mW: an estimate at the
+  typical corner on placement parasitics, not a sign-off figure
 
 The figures below are those of the released layouts.
 
@@ -234,7 +233,7 @@ scripts named, which read the ECO database with SPEF at 1.11 (slow), 1.0
 | mutants | 85%, 70% | 28 of 30, 19 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (DRC: the kit's main rules) | sign-off drc, lvs |
 | routing and antennas | clean | clean | sign-off routing, antenna |
-| power at the sign-off workload | <= 40.0 mW (release 1.2 goal) | 53.7 mW (1.0, full-11), 53.9 mW (1.1, full-12); 1.2 not routed (estimate after the tree 22.7 mW, trial-18) | sign-off power, goals; make power-estimate |
+| power at the sign-off workload | <= 40.0 mW (release 1.2 goal) | 53.7 mW (1.0, full-11), 53.9 mW (1.1, full-12); 1.2 not routed (estimate after the tree 22.5 mW, trial-27) | sign-off power, goals; make power-estimate |
 | scan chains | 8, domain-pure | 342, 66, 1,006 x 2, 1,005 x 4, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
 
 Building and testing
