@@ -86,15 +86,17 @@ bursts. The framing rules are:
   must send an echo or configuration word before the first burst. A word
   that the decoder takes in the cycle in which it first sees the ``clk_smp``
   reset counts as the first word after that reset.
-- Dropped words set ``DROPPED_WORDS`` in the next header, and words dropped
-  during resynchronization set ``RESYNC``. Each dropped word sets one flag.
-  The words of a dropped pulse set only ``PULSE_DROPPED``, and burst words
-  past 64 set only ``BURST_LONG``.
+- Dropped words set ``DROPPED_WORDS`` in the next header, and each dropped
+  word sets one flag. Every word dropped during resynchronization, including
+  the echo or reserved word that ends it, sets ``RESYNC`` and no other flag.
+  A dropped pulse sets ``PULSE_DROPPED`` once, when it is dropped. Its later
+  burst and echo words set no flag, and a reserved word among them sets
+  ``DROPPED_WORDS``. Burst words past 64 set only ``BURST_LONG``.
 
 A pulse is usable when its burst ended normally (by an echo word) with more
 than ``REF_INDEX`` words. A usable pulse is always solved. A pulse is lost
-when its burst is cut by a reset of ``clk_smp``, when its burst is too short
-for its reference sample, or when its line gets no gate. A lost pulse sends
+when its burst is cut by a reset of ``clk_smp`` or when its burst is too
+short for its reference sample. A lost pulse sends
 no line, releases its window and line buffer, is counted in ``LOST`` and sets
 ``PULSE_LOST`` in the next header. A lost pulse whose burst was usable is
 still solved, so its taps seed the next solve. A pulse whose burst is too
@@ -168,9 +170,14 @@ bits    field
 [5:4]   target bank in use, per bank
 [7:6]   target bank valid, per bank
 [11:8]  seed set valid, per set
-[13:12] last solved set
+[13:12] last solved set (0 before the first solve)
 [15:14] 0
 ======= ===================================
+
+A window's owner bit is set when its pulse opens and clears when the pulse's
+solve ends. A line buffer's owner bit clears when the equalizer has handed
+the line's last gate to the output formatter. A lost pulse releases both
+when it is lost.
 
 EPOCHS, MU_SHIFT, REF_INDEX, TARGET_BANK and GATES are recorded by each pulse
 at its first burst word. A later write changes only pulses that open after
@@ -244,6 +251,9 @@ in gate order. A status reply is a packet of one word. Status replies are
 sent in request order, and never inside a line packet. Between packets a
 waiting status reply goes ahead of a waiting line. The status queue holds 4
 replies. A read that finds it full is dropped and sets ``STATUS_LOST``.
+With ``gate_ready`` held low, 19 words wait between the formatter and
+``gate_data`` besides the status queue: 16 in the gate FIFO, two in the
+formatter's output queue and one in the gate port's register.
 
 ``phase`` is the burst phase in binary angle (2^16 is one turn), ``dropped``
 counts dropped pulses since the last line header (saturating at 255), and
@@ -375,8 +385,9 @@ that exchange, and the exchange completes even when a reset is shorter.
   discards a word, and words already in the gate FIFO are cleared with it
   without a flag.
 - ``rst_core_n`` alone: all processing stops and every word in flight is
-  lost. The sample port drops words, ``gate_valid`` falls, and the first line
-  header after the release sets ``RESTART``.
+  lost. The sample port drops words, ``gate_valid`` falls within 60 ns of the
+  assertion, and the first line header after the release sets ``RESTART``.
+  A word taken at ``gate_data`` before ``gate_valid`` falls is whole.
 
 No port accepts a transfer while the logic behind it is in reset. Each
 reset is released through a two-flop synchronizer, so after ``rst_smp_n``

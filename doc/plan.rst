@@ -22,7 +22,9 @@ Data flow
   recorded number of epochs against the target, writes the solved taps and
   then the taps rotated by the phasor.
 - The equalizer filters the line with the rotated taps and streams one gate
-  every P cycles to the output formatter.
+  every P cycles to the output formatter. Pulse n's line is equalized with
+  pulse n's own rotated taps once the line is complete, during the next PRT,
+  so each line is recohered with the phase of its own burst.
 - The output formatter adds the headers, merges status replies and writes
   the gate FIFO (16 words) into ``clk_mom``, where the gate port drives
   ``gate_data``.
@@ -103,7 +105,11 @@ LMS schedule
 ------------
 
 The array interleaves the passes as F(t), U(t-1), F(t+1), U(t), so a
-sample costs 2P cycles and an epoch 128P. U(t) of sample t issues tap
+sample costs 2P cycles and an epoch of a full burst 128P. An epoch runs over
+the stored words only. With a burst of L < 64 words the last sample's update
+runs in a period of its own before the next epoch's first filter pass, and an
+epoch takes 2P·L + P + 1 cycles. At one lane, run epoch-probe-1 measured
+657 cycles for 20 words and 1,201 for 37, against 2,048 for a full burst. U(t) of sample t issues tap
 group j at 3P + j after F(t) starts, and F(t+2) reads group j at 4P + j, so
 the update path from operand issue to tap register may take at most P - 1
 cycles. We build it to 5 cycles, so that every lane count meets the rule,
@@ -368,8 +374,9 @@ since one lane is not rated for 400 us.
 Cycle and latency budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budget follows the LMS schedule. A solve of E epochs takes 128P·E cycles
-and the closing pass P more, and a line takes one gate every P cycles. The
+The budget follows the LMS schedule. With full bursts a solve of E epochs
+takes 128P·E cycles and the closing pass P more (a shorter burst gives
+shorter epochs, as above), and a line takes one gate every P cycles. The
 rest of a pulse's work on the array is the in-place rotation, the seed and
 tap transfers, the tap rotation, the headers and the pipeline drains. We
 estimate it at about 250 cycles at every lane count, from the state sequences

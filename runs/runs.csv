@@ -41,3 +41,4 @@ ci-d75be40,d75be40,.ci/run from a clean clone with an empty HOME (passed in 658 
 trial-18-grt,d9292df,global route of trial-18 (no overflow; setup +0.163 ns against the 0.3 ns repair margin; 216 hold buffers),+0.163 (flow slow; margin 0.3),,0.150 (margin),0,,,runs/gating.rst
 trial-27,db9ae3e,tree step on trial-8's placement with the gates fed from the trunk and padded (clk_core 0.651 / 2.756 ns; scan_clk 0.733 / 2.879 ns at placement RC),,,,,,,runs/gating.rst
 trial-27-power,db9ae3e,make power-estimate on trial-27's 4_cts.odb (22.506 mW at the typical corner on placement parasitics),,,,,,,runs/gating.rst
+epoch-probe-1,579216f solver RTL,epoch times at one lane from +test=short with scripts/probes/epoch_probe.sv bound into the bench (657 cycles for 20 words; 1201 for 37; 2048 for 64),,,,,,,runs/epoch-probe-1.rst
