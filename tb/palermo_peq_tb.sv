@@ -1756,7 +1756,9 @@ module palermo_peq_tb;
       start_test();
       play_case(name);
     end else begin
-      fail({"unknown run ", name});
+      // Any other name plays the case of that name, and fails when it has no files.
+      start_test();
+      play_case(name);
     end
   endtask
 
