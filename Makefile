@@ -264,8 +264,8 @@ eco: $(RESULTS)/6_final.odb
 	done
 
 # SIGN-OFF
-# The whole rebuild, the sign-off command in both modes at every corner, the
-# equivalence with release 1.1, then the project's own checks. A failing part does not stop the others.
+# The whole rebuild, the sign-off command in both modes at every corner, then
+# the project's own checks. A failing part does not stop the others.
 OWN_CHECKS = check-floorplan utilization hold-area typical-hold clock-report scan-shift four-state
 
 signoff:
@@ -273,26 +273,10 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	status=0; \
 	signoff run signoff/palermo_peq.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory equiv || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PLACED_ODB=$(ECO_RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
-
-
-# EQUIVALENCE WITH RELEASE 1.1
-# The new layout is proved against release 1.1's synthesized netlist, register
-# by register, with the clock gates proved as their enables. EQUIV_ODB picks
-# the netlist: the synthesized one (1_synth.odb) once the RTL changes, the
-# ECO database before a release.
-RELEASE_11_SYNTH = $(BUILD)/release_1.1/tree/build/flow/results/ihp-sg13g2/palermo_peq/eco_saturated/1_2_yosys.v
-EQUIV_ODB       ?= $(ECO_RESULTS)/6_final.odb
-
-.PHONY: equiv release
-equiv:
-	@[ -f $(RELEASE_11_SYNTH) ] || $(MAKE) --no-print-directory release RELEASE=1.1 RELEASE_TARGET=eco-synth
-	signoff run signoff/palermo_peq_equiv.toml -j $(NUM_CORES) --only equiv \
-	  -D synth=$(RELEASE_11_SYNTH) -D odb=$(EQUIV_ODB) --out $(BUILD)/signoff/equiv_$(notdir $(basename $(EQUIV_ODB)))
 
 # RELEASES
 # A released design is rebuilt from its commit in a folder of its own, by
@@ -307,6 +291,7 @@ RELEASE            ?= 1.1
 RELEASE_TARGET     ?= $(RELEASE_DEFAULT_$(RELEASE))
 RELEASE_TREE        = $(BUILD)/release_$(RELEASE)/tree
 
+.PHONY: release
 release:
 	@[ -n "$(RELEASE_COMMIT_$(RELEASE))" ] || { echo "release: no release $(RELEASE) (1.0 or 1.1)"; exit 1; }
 	rm -rf $(RELEASE_TREE)

@@ -80,10 +80,10 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +prt_us=400",
-      "+test=resets",
+      "+test=resets,mom_waiting",
       "+test=resets_step,clock_stop",
       "+test=seeds",
-      "+test=malformed",
+      "+test=malformed,resync_cut",
       "+test=overrun",
       "+test=solver",
       "+test=registers,saturated,saturated_bound",

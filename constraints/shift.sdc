@@ -51,6 +51,13 @@ foreach { fifo reader } { u_sample_fifo u_stream_decoder u_gate_fifo u_gate_port
     $fifo.u_read_exchange.u_request_sync.stage*/D $fifo.u_read_exchange.u_acknowledge_sync.stage*/D"]
   set_max_delay 8.333 -ignore_clock_latency -to $first_stages
   set_false_path -hold -to $first_stages
+  # The gate FIFO also returns the gate port's taken count to clk_core, a
+  # Gray count under the same bound.
+  if {$fifo eq "u_gate_fifo"} {
+    set taken_stages [get_pins $fifo.g_taken.u_taken_sync.stage*/D]
+    set_max_delay 8.333 -ignore_clock_latency -to $taken_stages
+    set_false_path -hold -to $taken_stages
+  }
 
   set words [get_cells $fifo.memory*]
   set_max_delay 8.333 -ignore_clock_latency -from $words -to [get_cells $reader.*]

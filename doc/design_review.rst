@@ -303,9 +303,13 @@ belong to release 1.1's commit ``cf62e27``.
        (``make equiv``, release 1.1's synthesized netlist as
        ``files.synth``, clock gates proved as enables). Operand isolation
        stays combinational.
-     - ``make equiv`` on release 1.2's synthesized netlist (gating-1 and
-       gating-2 pass, runs/gating.rst) and on its final netlist (not run
-       yet)
+     - ``make equiv`` on the gated RTL's synthesized netlist (gating-1 and
+       gating-2 pass, runs/gating.rst). The three reset and framing repairs
+       that release 1.2 also carries change the function on purpose, so the
+       comparison with release 1.1 does not apply to 1.2's final netlist and
+       was not run on it. ``make equiv`` runs at ``579216f``. The final
+       netlist is compared with its own RTL by the sign-off command's
+       ``equiv`` and ``rtl`` checks
    * - P4
      - A flop with its clock tied is on no ``scan_clk`` chain, so the
        floorplan rules fail on it, the clock report stops on a flop

@@ -78,14 +78,22 @@ bursts. The framing rules are:
   pulse is dropped closes the line in the same way.
 - An echo word with no line open is a dropped word.
 - After any reset of ``clk_core`` or ``clk_smp``, and after a word that the
-  sample port marks as following a loss, the decoder resynchronizes. It
-  drops burst and echo words until a word that is not a burst word arrives,
-  and only a later burst word can open a pulse. Configuration words are
-  executed during resynchronization. Note that a burst whose first word is
+  sample port marks as following a loss, the decoder resynchronizes, and
+  each such reset or marked word starts it again. It drops burst and echo
+  words. It ends on an echo word, or on a configuration or reserved word
+  when no burst word has been dropped since it started, and only a later
+  burst word can open a pulse. Burst words dropped during resynchronization
+  count as the last burst word, so the rest of a cut burst is dropped up to
+  its echo packet, also when configuration or reserved words come inside
+  it. Configuration words are executed during resynchronization. Note that a burst whose first word is
   the first word after a reset is dropped whole, so after a reset the DDC
   must send an echo or configuration word before the first burst. A word
   that the decoder takes in the cycle in which it first sees the ``clk_smp``
-  reset counts as the first word after that reset.
+  reset counts as the first word after that reset. A loss that ends exactly
+  before a configuration or reserved word, with the rest of the burst behind
+  that word, cannot be told from a new burst. The rest then opens a pulse
+  with a shorter burst and the phase of its own word ``REF_INDEX``, and that
+  pulse is lost when the rest has no more than ``REF_INDEX`` words.
 - Dropped words set ``DROPPED_WORDS`` in the next header, and each dropped
   word sets one flag. Every word dropped during resynchronization, including
   the echo or reserved word that ends it, sets ``RESYNC`` and no other flag.
@@ -282,7 +290,10 @@ bit  flag           meaning
 previous line header was written into the gate FIFO, and cleared when this
 one is. An event in the cycle that a header is written goes into the next
 header. A header discarded during a ``clk_mom`` reset clears nothing, so its
-events go into the next header that is written.
+events go into the next header that is written. The same holds for a header
+that a ``clk_mom`` reset clears from the gate FIFO or the gate port's register
+before it is taken, and the dropped count of its info word is then added to
+the next info word's count (saturating at 255).
 
 Throughput
 ~~~~~~~~~~
@@ -381,9 +392,10 @@ that exchange, and the exchange completes even when a reset is shorter.
 - ``rst_mom_n`` alone: ``gate_valid`` is low. The formatter discards the rest
   of the current packet and every later packet at full rate until the reset
   has ended, and the next line header sets ``OUTPUT_LOST``. Lines that leave
-  after the release are whole. ``OUTPUT_LOST`` is set only when the formatter
-  discards a word, and words already in the gate FIFO are cleared with it
-  without a flag.
+  after the release are whole. Words in the gate FIFO and in the gate port's
+  register are cleared with it. When a word that was not yet taken is
+  cleared, whether part of a line or a status reply, the next line header
+  sets ``OUTPUT_LOST`` and carries the events of every line header cleared.
 - ``rst_core_n`` alone: all processing stops and every word in flight is
   lost. The sample port drops words, ``gate_valid`` falls within 60 ns of the
   assertion, and the first line header after the release sets ``RESTART``.

@@ -182,6 +182,32 @@ crosses through a two-flop ``peq_sync``. The entries are flops written on the
 write clock and read at the read pointer without a register, so the word at
 the head is valid whenever ``empty`` is low.
 
+A write is decided by one flop, ``write_commit``, which samples ``write &
+~full`` together with the word (``commit_data``). On the next edge that flop
+alone steps the write pointer and opens the entries' clock gate, so a reset
+that falls asynchronously into ``write`` or ``full`` lands on one side of the
+decision and can never step the pointer over a word that was not written.
+``full`` counts the committed word. The Gray pointer reaches the far side
+through three more flops (``write_gray_published``), so a request that a
+reset raises around a commit always arrives ahead of that commit's pointer
+step, and the far side halts before it can read the word. This costs three
+write-clock cycles of latency and 100 flops without a clock gate over both
+FIFOs.
+
+The gate FIFO also counts the words that the gate port hands over
+(``gate_valid`` and ``gate_ready`` high) in a Gray counter on ``clk_mom``,
+which returns to ``clk_core`` through its own ``peq_sync``. The formatter
+keeps a ledger of up to eight line headers that are written and not yet
+taken, each with its events and dropped count. At most 17 words wait in the
+FIFO and the port, and a line packet has at least three, so six entries are
+ever in use. When a ``clk_mom`` reset starts an exchange,
+the formatter reads the taken count two cycles after the request arrives and
+hands the events of every header not taken, and ``OUTPUT_LOST`` if any word
+was not taken, to the next header. The count changes one bit per word, so a
+reset near a take counts that word or not, and the count is cleared only
+after the core side has acknowledged, at least five ``clk_core`` cycles after
+it is read.
+
 A side that is halted reports ``full`` or ``empty``, so the units on either
 side need no gating of their own. Each side also gets its halted level as a
 port (``read_side_reset`` on the write side, ``write_side_reset`` on the read

@@ -103,6 +103,16 @@ def burst_samples(rng, pulse, length):
             for n in range(length)]
 
 
+def chirp_burst(rng, pulse, length=peq.WINDOW):
+    """A burst at full level over the whole window, so that its phase turns from word to word to the end."""
+    samples = []
+    for n in range(length):
+        phase = pulse.start_phase + 2.0 * math.pi * (pulse.offset * n + 0.5 * pulse.sweep / PULSE_WIDTH * n * n)
+        value = PULSE_AMPLITUDE * complex(math.cos(phase), math.sin(phase))
+        samples.append(quantize_complex(value + complex(rng.gauss(0.0, BURST_NOISE), rng.gauss(0.0, BURST_NOISE))))
+    return samples
+
+
 # TIMING ESTIMATE
 
 # Events whose outcome depends on job timing are kept this many clk_core cycles
@@ -404,6 +414,8 @@ class Playback:
         self.segment_estimates = []
         self.bursts = 0
         self.dropped_bursts = []
+        self.bench_resync = False
+        self.bench_kind = None
 
     def _timeline(self):
         """Edge time in clk_smp cycles of every entry, segment by segment."""
@@ -425,7 +437,8 @@ class Playback:
                 time += entry[1]
                 if drop_window is not None and time < concurrent_assertion:
                     raise CaseError(f"{self.case.name}: a word comes between a concurrent reset and its assertion")
-                dropped = drop_window is not None and drop_window[0] <= time <= drop_window[1]
+                # a word dropped at the port is passed over by the bench too, one dropped by the FIFO is not
+                dropped = "port" if drop_window is not None and drop_window[0] <= time <= drop_window[1] else False
                 loss = False
                 if drop_window is not None and time > drop_window[1]:
                     drop_window = None
@@ -434,7 +447,7 @@ class Playback:
                 if core_stopped:
                     stopped_words += 1
                     if stopped_words > SAMPLE_FIFO_DEPTH:
-                        dropped = True
+                        dropped = dropped or "fifo"
                         core_loss = True
                 else:
                     if time - core_changed < CORE_ROOM:
@@ -542,17 +555,18 @@ class Playback:
 
             if kind == "word":
                 self.stim.append((entry[1], entry[2]))
+                counted = dropped != "port" and self._bench_counts(entry[2])
                 if dropped:
+                    self._tell_bench(counted, False, False)
                     continue
                 state = model.state
                 opened = len(model.pulses)
                 model.word(entry[2], loss=loss)
                 self._record_item(core_time)
 
-                # the bench numbers pulses from bursts, so it is told which burst opens none
                 dropped_now = model.state == "drop_burst" and state != "drop_burst"
+                self._tell_bench(counted, len(model.pulses) > opened, dropped_now)
                 if dropped_now:
-                    self.stim.insert(len(self.stim) - 1, (0, OP_DROPPED << 30))
                     self.dropped_bursts.append(self.bursts)
                 if dropped_now or len(model.pulses) > opened:
                     self.bursts += 1
@@ -568,7 +582,11 @@ class Playback:
                     core_reset_time = core_time
                     break
                 if which & RESET_SMP:
+                    self.bench_resync = True
                     model.reset_smp()
+                    self._record_item(core_time)
+                if which & RESET_MOM:
+                    model.reset_mom()
                     self._record_item(core_time)
             elif kind == "momcut":
                 self.stim.append((0, (OP_MOMCUT << 30) | entry[1]))
@@ -583,6 +601,10 @@ class Playback:
                 self.stim.append((0, (OP_CLOCK << 30) | clock | (ns << 8)))
             elif kind == "ready":
                 self.stim.append((0, (OP_READY << 30) | entry[1] | (entry[2] << 8)))
+                if entry[1] == 1:
+                    model.hold_output()
+                else:
+                    model.release_output()
             elif kind == "drain":
                 self._drain(segment)
                 self.segment += 1
@@ -603,6 +625,27 @@ class Playback:
         self._verify()
         for test in self.case.checks:
             test(self.model)
+
+    def _bench_counts(self, data):
+        """Whether the bench takes this word as one that opens a pulse, by its own framing."""
+        kind = (data >> 32) & 0x3
+        if self.bench_resync:
+            if kind != peq.KIND_BURST:
+                self.bench_resync = False
+                self.bench_kind = kind if kind == peq.KIND_ECHO else None
+            return False
+        counted = kind == peq.KIND_BURST and self.bench_kind != peq.KIND_BURST
+        if kind in (peq.KIND_BURST, peq.KIND_ECHO):
+            self.bench_kind = kind
+        return counted
+
+    def _tell_bench(self, counted, numbered, dropped_whole):
+        """The bench numbers pulses from bursts, so it is told of every burst it counts that opens none."""
+        if counted and not numbered:
+            self.stim.insert(len(self.stim) - 1, (0, OP_DROPPED << 30))
+        elif (numbered or dropped_whole) and not counted:
+            raise CaseError(f"{self.case.name}: the bench cannot see the burst at stimulus line {len(self.stim)} "
+                            "open a pulse")
 
     def _count_opened(self):
         """The bench checks its own count of numbered pulses against the model's."""
@@ -674,7 +717,7 @@ class Playback:
                     yield job, "end"
             elif kind == "status":
                 yield job, "end"
-            elif kind == "flag":
+            elif kind in ("flag", "momclear"):
                 if job.kind == "line":
                     yield job, "start"
             elif kind in ("read", "momcut", "saturated"):
@@ -1396,6 +1439,85 @@ def case_clock_stop():
     return case
 
 
+CUT_WORD = 11     # last burst word before the cut
+INSIDE_WORD = 40  # first burst word after the read or reserved word
+
+
+def case_resync_cut():
+    case = Case("resync_cut", "A burst cut after word 11 by rst_smp_n and by a sample FIFO overflow, with a read "
+                "or a reserved word between burst words 39 and 40 while the decoder resynchronizes.")
+    case.setup(epochs=0, gates=8, ref_index=20)
+    pulse = case.transmit()
+    case.send(peq.KIND_BURST, chirp_burst(case.rng, pulse))
+    case.echo(pulse, 8)
+    case.drain()
+    reserved = peq.sample_word(peq.KIND_RESERVED, (0x0F0F, -0x0F0F))
+
+    for inside in (peq.config_word(peq.OP_READ, peq.REG_STATUS), None, reserved):
+        pulse = case.transmit()
+        samples = chirp_burst(case.rng, pulse)
+        case.send(peq.KIND_BURST, samples, range(CUT_WORD + 1))
+        if inside is None:
+            case.idle(CORE_QUIET)
+            case.core_clock(False)
+            case.send(peq.KIND_BURST, samples, range(CUT_WORD + 1, CUT_WORD + SAMPLE_FIFO_DEPTH + 2))
+            case.idle(40)
+            case.core_clock(True)
+            case.idle(CORE_ROOM)
+            case.send(peq.KIND_BURST, samples, range(CUT_WORD + SAMPLE_FIFO_DEPTH + 2, INSIDE_WORD))
+            case.read(peq.REG_STATUS)
+        else:
+            case.reset(RESET_SMP, held=False, delay=6, length=8)
+            case.word(peq.sample_word(peq.KIND_BURST, samples[CUT_WORD + 1]), gap=8)
+            case.send(peq.KIND_BURST, samples, range(CUT_WORD + 2, INSIDE_WORD))
+            case.word(inside)
+        case.send(peq.KIND_BURST, samples, range(INSIDE_WORD, peq.WINDOW))
+        case.echo(pulse, 8)
+        pulse = case.transmit()
+        case.send(peq.KIND_BURST, chirp_burst(case.rng, pulse))
+        case.echo(pulse, 8)
+        case.drain()
+
+    case.reset(RESET_SMP, held=True, delay=8)
+    case.word(reserved)
+    pulse = case.transmit()
+    case.send(peq.KIND_BURST, chirp_burst(case.rng, pulse))
+    case.echo(pulse, 8)
+    case.drain()
+
+    case.note("Every burst fills its window at full level and chirps, and REF_INDEX is 20. Pulses 1, 3 and 5 "
+              "are cut after burst word 11 and lost. rst_smp_n cuts pulses 1 and 5 for 8 cycles while the DDC "
+              "goes on. Pulse 3 is cut by a stop of clk_core, in which words 12 to 19 wait in the sample FIFO "
+              "and word 20 is dropped, so word 21 carries the loss mark.")
+    case.note("Between burst words 39 and 40 comes a STATUS read (pulses 1 and 3) or a reserved word (pulse "
+              "5). Burst words have been dropped since the cut, so neither ends resynchronization, and the "
+              "rest of the burst is dropped up to the first echo word. The other echo words have no line. "
+              "The next burst opens a pulse as usual, and its line has PULSE_LOST, RESYNC and DROPPED_WORDS.")
+    case.note("After a last rst_smp_n, a reserved word that comes before any burst word still ends "
+              "resynchronization, so pulse 7 opens and its line has RESYNC alone.")
+    return case
+
+
+def case_mom_waiting():
+    case = Case("mom_waiting", "A clk_mom reset clears a line packet that waits untaken behind gate_ready "
+                "held low since before it was written.")
+    case.idle(40)
+    case.load_target(0)
+    case.write(peq.REG_EPOCHS, 0)
+    case.write(peq.REG_GATES, 4)
+    case.ready(1)
+    case.pulse(echoes=4, length=8)
+    case.idle(1600)
+    case.reset(RESET_MOM, held=True, delay=8, length=8)
+    case.ready(0)
+    case.pulse(echoes=4, length=8)
+    case.note("The line packet of pulse 0 (header, info word and 4 gates) is written into the gate FIFO while "
+              "gate_ready is low, and its header waits at gate_data. rst_mom_n comes 40 us after the last "
+              "echo word, when the packet is written at every lane count, and clears it. Line 1 then has "
+              "OUTPUT_LOST and the RESTART that the cleared header carried.")
+    return case
+
+
 # FULL-SCALE GATES
 
 FULL_I = (32767, 0)
@@ -1599,7 +1721,7 @@ def case_saturated_after():
 CASES = [case_workload_one_lane, case_overload_one_lane, case_workload_more_lanes, case_resets_a, case_resets_b, case_resets_c,
          case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
          lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short,
-         case_clock_stop, case_saturated, case_saturated_after]
+         case_clock_stop, case_saturated, case_saturated_after, case_resync_cut, case_mom_waiting]
 
 
 def lane_neutral(packets):

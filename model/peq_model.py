@@ -209,6 +209,10 @@ CONFIG_REFUSED = 1 << 9
 STATUS_LOST = 1 << 10
 RESTART = 1 << 11
 
+# flags that collect events since the last line header
+EVENT_FLAGS = (PULSE_DROPPED | DROPPED_WORDS | PULSE_LOST | RESYNC | OUTPUT_LOST | CONFIG_REFUSED
+               | STATUS_LOST | RESTART)
+
 FLAG_NAMES = {
     SEED_IMPULSE: "SEED_IMPULSE",
     PULSE_DROPPED: "PULSE_DROPPED",
@@ -355,6 +359,7 @@ class PeqModel:
         self.serial = 0
         self.pulses = []
         self.target = [[(0, 0)] * WINDOW for _ in range(2)]
+        self.held_from = None  # first packet written since gate_ready went low
         self._clear_core()
 
     def _clear_core(self):
@@ -385,6 +390,7 @@ class PeqModel:
         self.running = None
         self.momcut_gate = None
         self.state = "resync"
+        self.resync_burst = False  # a burst word was dropped since resynchronization began
         self.pulse = None
 
     # ITEMS
@@ -424,6 +430,32 @@ class PeqModel:
         self.momcut_gate = gate
         self._end_item()
 
+    def hold_output(self):
+        """gate_ready goes low, so every packet written from here on waits ahead of gate_data."""
+        self.held_from = len(self.packets)
+
+    def release_output(self):
+        self.held_from = None
+
+    def reset_mom(self):
+        """The clk_mom reset with gate_ready still low since hold_output().
+
+        Every packet written since then waits untaken and is cleared. The next line header sets
+        OUTPUT_LOST and takes over the events of the cleared headers, and the next line info word
+        their dropped counts.
+        """
+        self._begin_item()
+        self._mark("momclear")
+        if self.held_from is not None:
+            for packet in self.packets[self.held_from:]:
+                self.events |= OUTPUT_LOST
+                if packet.kind == "line":
+                    self.events |= header_fields(packet.words[0])["flags"] & EVENT_FLAGS
+                    dropped = info_fields(packet.words[1])["dropped"]
+                    self.dropped_since = min(self.dropped_since + dropped, 255)
+            del self.packets[self.held_from:]
+        self._end_item()
+
     def finish(self):
         """The running job ends (explicit_jobs only)."""
         if self.running is None:
@@ -445,21 +477,25 @@ class PeqModel:
         payload = data & 0xFFFFFFFF
         state = self.state
 
+        # Once a burst word has been dropped while resynchronizing, only an echo word ends it, because the
+        # rest of a cut burst may follow.
         if kind == KIND_CONFIG:
             self._configure(payload)
-            if state == "resync":
+            if state == "resync" and not self.resync_burst:
                 self.state = "idle"
 
         elif kind == KIND_RESERVED:
             if state == "resync":
                 self.events |= RESYNC
-                self.state = "idle"
+                if not self.resync_burst:
+                    self.state = "idle"
             else:
                 self.events |= DROPPED_WORDS
 
         elif kind == KIND_BURST:
             if state == "resync":
                 self.events |= RESYNC
+                self.resync_burst = True
             elif state == "burst":
                 if len(self.pulse.burst) < WINDOW:
                     self.pulse.burst.append(to_complex(payload))
@@ -491,6 +527,7 @@ class PeqModel:
         elif self.state == "echo":
             self._close_line(cut=True)
         self.state = "resync"
+        self.resync_burst = False
         self.pulse = None
 
     # PULSES
@@ -746,7 +783,8 @@ class PeqModel:
 
         An item is a 34-bit smp_data word, ("loss", data) for a word that the
         sample port marks as following a loss, ("reset_core",), ("reset_smp",),
-        ("momcut", gate) or, with explicit_jobs, ("finish",).
+        ("momcut", gate), ("hold_output",), ("release_output",), ("reset_mom",)
+        or, with explicit_jobs, ("finish",).
         """
         for item in items:
             if isinstance(item, int):

@@ -256,6 +256,35 @@ class Packets(unittest.TestCase):
         self.assertEqual(headers(model)[0]["pulse"], 1)
         self.assertTrue(headers(model)[0]["flags"] & peq.PULSE_LOST)
 
+    def cut_burst(self, cut, inside):
+        """Pulse 0, then a burst cut after word 11 with `inside` between words 39 and 40, then pulse 2."""
+        model = peq.PeqModel()
+        model.run(self.setup_words(gates=8) + [write(peq.REG_REF_INDEX, 20)] + pulse_words(BURST, ECHO[:8]))
+        words = pulse_words(BURST[:12], [])
+        rest = pulse_words(BURST[12:40], [])
+        if cut == "reset":
+            words += [("reset_smp",)] + rest
+        else:
+            words += [("loss", rest[0])] + rest[1:]
+        words += [inside] + pulse_words(BURST[40:], ECHO[:8]) + pulse_words(BURST, ECHO[:8])
+        model.run(words)
+        return model
+
+    def test_config_inside_cut_burst_keeps_resync(self):
+        for cut in ("reset", "loss"):
+            model = self.cut_burst(cut, read(peq.REG_STATUS))
+            self.assertEqual([h["pulse"] for h in headers(model)], [0, 2], cut)
+            self.assertEqual(headers(model)[1]["flags"], peq.PULSE_LOST | peq.RESYNC | peq.DROPPED_WORDS, cut)
+            self.assertEqual(peq.info_fields(model.lines()[1].words[1])["burst_length"], 64, cut)
+            self.assertEqual(peq.info_fields(model.lines()[1].words[1])["phase"], peq.cordic_phase(BURST[20]), cut)
+            self.assertEqual([address for address, _ in replies(model)], [peq.REG_STATUS], cut)
+            self.assertEqual(model.pulses_opened, 3, cut)
+
+    def test_reserved_inside_cut_burst_keeps_resync(self):
+        model = self.cut_burst("reset", peq.sample_word(peq.KIND_RESERVED, (1, 1)))
+        self.assertEqual([h["pulse"] for h in headers(model)], [0, 2])
+        self.assertEqual(headers(model)[1]["flags"], peq.PULSE_LOST | peq.RESYNC | peq.DROPPED_WORDS)
+
     def test_target_write_refused_in_use(self):
         words = self.setup_words() + pulse_words(BURST[:10], []) + target_words(0, [(1, 1)])
         words += [read(peq.REG_REFUSED), read(peq.REG_TGT_POINTER)] + pulse_words(BURST[10:], ECHO[:16])
@@ -297,6 +326,48 @@ class Packets(unittest.TestCase):
         model = self.run_model(words)
         self.assertEqual(replies(model), [(1, 24), (5, 2048), (2, 15), (0x40, 0)])
 
+
+
+class OutputCleared(unittest.TestCase):
+    def setup_words(self):
+        return [NOP, write(peq.REG_GATES, 4), write(peq.REG_EPOCHS, 0)] + target_words(0, TARGET)
+
+    def pulse(self):
+        return pulse_words(BURST[:8], ECHO[:4])
+
+    def test_waiting_line_is_cleared(self):
+        model = peq.PeqModel()
+        model.run(self.setup_words() + [("hold_output",)] + self.pulse())
+        self.assertEqual(headers(model)[0]["flags"], peq.SEED_IMPULSE | peq.RESTART)
+        model.run([("reset_mom",), ("release_output",)] + self.pulse())
+        self.assertEqual([h["pulse"] for h in headers(model)], [1])
+        self.assertEqual(headers(model)[0]["flags"], peq.OUTPUT_LOST | peq.RESTART)
+
+    def test_waiting_reply_is_cleared(self):
+        model = peq.PeqModel()
+        model.run(self.setup_words() + self.pulse() + [("hold_output",), read(peq.REG_ID), ("reset_mom",)])
+        model.run([("release_output",)] + self.pulse())
+        self.assertEqual(replies(model), [])
+        self.assertEqual([(h["pulse"], h["flags"]) for h in headers(model)],
+                         [(0, peq.SEED_IMPULSE | peq.RESTART), (1, peq.OUTPUT_LOST)])
+
+    def test_events_and_counts_carry_over(self):
+        # two cleared headers stand in for lines whose pulses had their own flags and dropped counts
+        model = peq.PeqModel()
+        model.run(self.setup_words() + self.pulse() + [("hold_output",)])
+        flags = peq.SEED_IMPULSE | peq.TARGET_INVALID | peq.LINE_CUT | peq.PULSE_DROPPED | peq.STATUS_LOST
+        for dropped in (200, 100):
+            model.packets.append(peq.Packet("line", [peq.gate_word(peq.TAG_HEADER, flags << 12),
+                                                     peq.gate_word(peq.TAG_INFO, dropped << 24)]))
+        model.run([("reset_mom",), ("release_output",)] + self.pulse())
+        self.assertEqual(len(model.lines()), 2)
+        self.assertEqual(headers(model)[1]["flags"], peq.PULSE_DROPPED | peq.STATUS_LOST | peq.OUTPUT_LOST)
+        self.assertEqual(peq.info_fields(model.lines()[1].words[1])["dropped"], 255)
+
+    def test_reset_with_nothing_waiting(self):
+        model = peq.PeqModel()
+        model.run(self.setup_words() + self.pulse() + [("reset_mom",)] + self.pulse())
+        self.assertEqual([h["flags"] for h in headers(model)], [peq.SEED_IMPULSE | peq.RESTART, 0])
 
 
 class Saturated(unittest.TestCase):

@@ -99,19 +99,24 @@ module palermo_peq #(
     .WIDTH (35),
     .DEPTH (8)
   ) u_sample_fifo (
-    .write_clock      (smp_clock),
-    .write_reset_n    (smp_reset_n),
-    .scan_en          (scan_en),
-    .write            (sample_write),
-    .write_data       (sample_write_data),
-    .full             (sample_full),
-    .read_side_reset  (sample_core_reset),
-    .read_clock       (core_clock),
-    .read_reset_n     (core_reset_n),
-    .read             (sample_read),
-    .empty            (sample_empty),
-    .read_data        (sample_read_data),
-    .write_side_reset (sample_smp_reset)
+    .write_clock        (smp_clock),
+    .write_reset_n      (smp_reset_n),
+    .scan_en            (scan_en),
+    .write              (sample_write),
+    .write_data         (sample_write_data),
+    .full               (sample_full),
+    .read_side_reset    (sample_core_reset),
+    .read_side_request  (),
+    .write_side_pending (),
+    .written            (),
+    .taken              (),
+    .read_clock         (core_clock),
+    .read_reset_n       (core_reset_n),
+    .read               (sample_read),
+    .empty              (sample_empty),
+    .read_data          (sample_read_data),
+    .read_taken         (1'b0),
+    .write_side_reset   (sample_smp_reset)
   );
 
   // STREAM DECODER
@@ -679,6 +684,11 @@ module palermo_peq #(
   logic        output_empty;
   logic [35:0] output_read_data;
   logic        output_core_reset;
+  logic        output_mom_request;
+  logic        output_exchange;
+  logic [4:0]  output_written;
+  logic [4:0]  output_taken;
+  logic        output_port_taken;
 
   peq_output_formatter u_output_formatter (
     .clk               (core_clock),
@@ -704,26 +714,36 @@ module palermo_peq #(
     .fifo_write        (output_write),
     .fifo_data         (output_write_data),
     .fifo_full         (output_full),
-    .mom_side_reset    (output_mom_reset)
+    .mom_side_reset    (output_mom_reset),
+    .mom_reset_request (output_mom_request),
+    .own_exchange      (output_exchange),
+    .fifo_written      (output_written),
+    .fifo_taken        (output_taken)
   );
 
   peq_async_fifo #(
     .WIDTH (36),
-    .DEPTH (16)
+    .DEPTH (16),
+    .TAKEN (1)
   ) u_gate_fifo (
-    .write_clock      (core_clock),
-    .write_reset_n    (core_reset_n),
-    .scan_en          (scan_en),
-    .write            (output_write),
-    .write_data       (output_write_data),
-    .full             (output_full),
-    .read_side_reset  (output_mom_reset),
-    .read_clock       (mom_clock),
-    .read_reset_n     (mom_reset_n),
-    .read             (output_read),
-    .empty            (output_empty),
-    .read_data        (output_read_data),
-    .write_side_reset (output_core_reset)
+    .write_clock        (core_clock),
+    .write_reset_n      (core_reset_n),
+    .scan_en            (scan_en),
+    .write              (output_write),
+    .write_data         (output_write_data),
+    .full               (output_full),
+    .read_side_reset    (output_mom_reset),
+    .read_side_request  (output_mom_request),
+    .write_side_pending (output_exchange),
+    .written            (output_written),
+    .taken              (output_taken),
+    .read_clock         (mom_clock),
+    .read_reset_n       (mom_reset_n),
+    .read               (output_read),
+    .empty              (output_empty),
+    .read_data          (output_read_data),
+    .read_taken         (output_port_taken),
+    .write_side_reset   (output_core_reset)
   );
 
   peq_gate_port u_gate_port (
@@ -735,7 +755,8 @@ module palermo_peq #(
     .fifo_far_reset (output_core_reset),
     .gate_valid     (gate_valid),
     .gate_data      (gate_data),
-    .gate_ready     (gate_ready)
+    .gate_ready     (gate_ready),
+    .taken          (output_port_taken)
   );
 
 endmodule

@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray pointers and a reset exchange between its two sides.
 module peq_async_fifo #(
   parameter int WIDTH = 35,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit TAKEN = 0              // count words taken behind the read side
 ) (
   input  logic             write_clock,
   input  logic             write_reset_n,
@@ -10,11 +11,16 @@ module peq_async_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
   output logic             read_side_reset,
+  output logic             read_side_request,
+  output logic             write_side_pending,
+  output logic [$clog2(DEPTH):0] written,
+  output logic [$clog2(DEPTH):0] taken,
   input  logic             read_clock,
   input  logic             read_reset_n,
   input  logic             read,
   output logic             empty,
   output logic [WIDTH-1:0] read_data,
+  input  logic             read_taken,
   output logic             write_side_reset
 );
 
@@ -26,10 +32,19 @@ module peq_async_fifo #(
   logic                  write_acknowledge;
   logic                  write_halted;
   logic                  write_clear;
+  logic                  write_far_request;
+  logic                  write_pending;
+  logic                  write_commit;       // the one decision behind a pointer step and its word
+  logic [WIDTH-1:0]      commit_data;
   logic [ADDRESS_BITS:0] write_binary;
   logic [ADDRESS_BITS:0] write_binary_next;
+  logic [ADDRESS_BITS:0] write_ahead;
+  logic [ADDRESS_BITS:0] write_ahead_gray;
   logic [ADDRESS_BITS:0] write_gray;
   logic [ADDRESS_BITS:0] write_gray_next;
+  logic [ADDRESS_BITS:0] write_gray_hold1;
+  logic [ADDRESS_BITS:0] write_gray_hold2;
+  logic [ADDRESS_BITS:0] write_gray_published;
   logic [ADDRESS_BITS:0] read_gray_sync;
   logic                  write_enable;
 
@@ -53,7 +68,9 @@ module peq_async_fifo #(
     .request         (write_request),
     .acknowledge     (write_acknowledge),
     .halted          (write_halted),
-    .clear           (write_clear)
+    .clear           (write_clear),
+    .far_reset       (write_far_request),
+    .own_reset       (write_pending)
   );
 
   peq_reset_exchange u_read_exchange (
@@ -64,16 +81,33 @@ module peq_async_fifo #(
     .request         (read_request),
     .acknowledge     (read_acknowledge),
     .halted          (read_halted),
-    .clear           (read_clear)
+    .clear           (read_clear),
+    .far_reset       (),
+    .own_reset       ()
   );
 
-  assign read_side_reset  = write_halted;
-  assign write_side_reset = read_halted;
+  assign read_side_reset    = write_halted;
+  assign read_side_request  = write_far_request;
+  assign write_side_pending = write_pending;
+  assign write_side_reset   = read_halted;
 
-  // WRITE SIDE
-  // Pointers carry no reset. Each side clears its own pointer on its own clock once the far side has stopped.
-  assign full              = write_halted | (write_gray == {~read_gray_sync[ADDRESS_BITS:ADDRESS_BITS-1], read_gray_sync[ADDRESS_BITS-2:0]});
+  // WRITE DECISION
+  // A reset falls asynchronously into write_enable. Only write_commit samples
+  // it, and both the pointer step and the memory write follow that flop, so a
+  // reset near the edge can never step the pointer over an unwritten word.
+  assign write_ahead       = write_binary + {{ADDRESS_BITS{1'b0}}, write_commit};
+  assign write_ahead_gray  = write_ahead ^ (write_ahead >> 1);
+  assign full              = write_halted | (write_ahead_gray == {~read_gray_sync[ADDRESS_BITS:ADDRESS_BITS-1], read_gray_sync[ADDRESS_BITS-2:0]});
   assign write_enable      = write & ~full;
+  assign written           = write_ahead;
+
+  always_ff @(posedge write_clock) begin
+    write_commit <= write_enable;
+    commit_data  <= write_data;
+  end
+
+  // WRITE POINTER
+  // Pointers carry no reset. Each side clears its own pointer on its own clock once the far side has stopped.
   assign write_binary_next = write_binary + 1'b1;
   assign write_gray_next   = write_binary_next ^ (write_binary_next >> 1);
 
@@ -81,26 +115,40 @@ module peq_async_fifo #(
     if (write_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else if (write_enable) begin
+    end else if (write_commit) begin
       write_binary <= write_binary_next;
       write_gray   <= write_gray_next;
     end
   end
 
-  // The words sit behind one clock gate that opens on a write, so that the
-  // FIFO's flops are clocked only in the cycles in which a word is written.
+  // The far side sees a pointer step three cycles after it is made, so a
+  // reset that falls around a commit reaches the far side as a request first
+  // and halts it before it can read that word.
+  always_ff @(posedge write_clock) begin
+    if (write_clear) begin
+      write_gray_hold1     <= '0;
+      write_gray_hold2     <= '0;
+      write_gray_published <= '0;
+    end else begin
+      write_gray_hold1     <= write_gray;
+      write_gray_hold2     <= write_gray_hold1;
+      write_gray_published <= write_gray_hold2;
+    end
+  end
+
+  // MEMORY
   logic memory_clock;
 
   peq_clock_gate u_memory_gate (
     .clock       (write_clock),
     .reset_n     (1'b1),
-    .enable      (write_enable),
+    .enable      (write_commit),
     .scan_en     (scan_en),
     .gated_clock (memory_clock)
   );
 
   always_ff @(posedge memory_clock) begin
-    memory[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+    memory[write_binary[ADDRESS_BITS-1:0]] <= commit_data;
   end
 
   peq_sync #(.WIDTH(ADDRESS_BITS + 1)) u_read_pointer_sync (
@@ -130,8 +178,51 @@ module peq_async_fifo #(
   peq_sync #(.WIDTH(ADDRESS_BITS + 1)) u_write_pointer_sync (
     .clock    (read_clock),
     .reset_n  (1'b1),
-    .data_in  (write_gray),
+    .data_in  (write_gray_published),
     .data_out (write_gray_sync)
   );
+
+  // TAKEN COUNT
+  // Words taken behind the read side, counted in Gray code alone, so that a
+  // reset near a take changes one bit and lands on the old or the new count.
+  if (TAKEN) begin : g_taken
+    logic [ADDRESS_BITS:0] taken_gray;
+    logic [ADDRESS_BITS:0] taken_binary;
+    logic [ADDRESS_BITS:0] taken_binary_next;
+    logic [ADDRESS_BITS:0] taken_gray_sync;
+
+    always_comb begin
+      taken_binary[ADDRESS_BITS] = taken_gray[ADDRESS_BITS];
+      for (int bit_index = ADDRESS_BITS - 1; bit_index >= 0; bit_index--) begin
+        taken_binary[bit_index] = taken_binary[bit_index + 1] ^ taken_gray[bit_index];
+      end
+    end
+
+    assign taken_binary_next = taken_binary + 1'b1;
+
+    always_ff @(posedge read_clock) begin
+      if (read_clear) begin
+        taken_gray <= '0;
+      end else if (read_taken) begin
+        taken_gray <= taken_binary_next ^ (taken_binary_next >> 1);
+      end
+    end
+
+    peq_sync #(.WIDTH(ADDRESS_BITS + 1)) u_taken_sync (
+      .clock    (write_clock),
+      .reset_n  (1'b1),
+      .data_in  (taken_gray),
+      .data_out (taken_gray_sync)
+    );
+
+    always_comb begin
+      taken[ADDRESS_BITS] = taken_gray_sync[ADDRESS_BITS];
+      for (int bit_index = ADDRESS_BITS - 1; bit_index >= 0; bit_index--) begin
+        taken[bit_index] = taken[bit_index + 1] ^ taken_gray_sync[bit_index];
+      end
+    end
+  end else begin : g_no_taken
+    assign taken = '0;
+  end
 
 endmodule

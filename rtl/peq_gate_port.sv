@@ -8,8 +8,11 @@ module peq_gate_port (
   input  logic        fifo_far_reset,
   output logic        gate_valid,
   output logic [35:0] gate_data,
-  input  logic        gate_ready
+  input  logic        gate_ready,
+  output logic        taken
 );
+
+  assign taken = gate_valid & gate_ready;
 
   // OUTPUT REGISTER LOAD
   assign fifo_read = ~fifo_empty & (~gate_valid | gate_ready);

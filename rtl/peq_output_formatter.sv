@@ -33,7 +33,11 @@ module peq_output_formatter (
   output logic        fifo_write,
   output logic [35:0] fifo_data,
   input  logic        fifo_full,
-  input  logic        mom_side_reset
+  input  logic        mom_side_reset,
+  input  logic        mom_reset_request,
+  input  logic        own_exchange,
+  input  logic [4:0]  fifo_written,
+  input  logic [4:0]  fifo_taken
 );
 
   localparam logic [3:0] TAG_HEADER = 4'd1;
@@ -95,6 +99,25 @@ module peq_output_formatter (
   logic [7:0]  dropped_count;
   logic [7:0]  dropped_snapshot;
   logic        hold_clock;
+
+  // LEDGER
+  localparam int LEDGER_DEPTH = 8;
+
+  logic [11:0]             ledger_events [LEDGER_DEPTH];
+  logic [7:0]              ledger_dropped [LEDGER_DEPTH];
+  logic [4:0]              ledger_position [LEDGER_DEPTH];
+  logic [LEDGER_DEPTH-1:0] ledger_valid;
+  logic [2:0]              ledger_head;
+  logic [2:0]              ledger_tail;
+  logic                    ledger_pop;
+  logic                    far_reset_seen;
+  logic                    clear_start;
+  logic [1:0]              clear_settle;
+  logic [4:0]              written_snapshot;
+  logic [4:0]              cleared_words;
+  logic                    restore;
+  logic [11:0]             restored_events;
+  logic [10:0]             restored_dropped;
 
   // DESCRIPTOR LATCH
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,12 +286,90 @@ module peq_output_formatter (
       dropped_count <= 8'd0;
       dropped_snapshot <= 8'd0;
     end else begin
-      sticky <= events | (header_written ? 12'd0 : sticky);
+      sticky <= events | restored_events | (header_written ? 12'd0 : sticky);
       if (header_written) begin
         dropped_snapshot <= dropped_count;
         dropped_count <= {7'd0, pulse_dropped};
+      end else if (restore) begin
+        dropped_count <= (restored_dropped > 11'd255) ? 8'hff : restored_dropped[7:0];
       end else if (pulse_dropped && dropped_count != 8'hff) begin
         dropped_count <= dropped_count + 8'd1;
+      end
+    end
+  end
+
+  // HEADERS IN FLIGHT
+  // Each header written into the gate FIFO keeps its events and dropped count
+  // here until the taken count passes it. A clk_mom reset clears the FIFO and
+  // the port register without a word to this side, so the ledger hands the
+  // events of every header not yet taken to the next header, as if the
+  // formatter had discarded it.
+  // The head leaves once the taken count has passed it.
+  assign ledger_pop = ledger_valid[ledger_head] & ~mom_side_reset &
+                      ((fifo_written - ledger_position[ledger_head]) > (fifo_written - fifo_taken));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ledger_valid <= '0;
+      ledger_head <= 3'd0;
+      ledger_tail <= 3'd0;
+    end else if (restore) begin
+      ledger_valid <= '0;
+      ledger_head <= ledger_tail;
+    end else begin
+      if (ledger_pop) begin
+        ledger_valid[ledger_head] <= 1'b0;
+        ledger_head <= ledger_head + 3'd1;
+      end
+      if (header_written) begin
+        ledger_valid[ledger_tail] <= 1'b1;
+        ledger_tail <= ledger_tail + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge hold_clock) begin
+    if (header_written) begin
+      ledger_events[ledger_tail] <= sticky;
+      ledger_dropped[ledger_tail] <= dropped_count;
+      ledger_position[ledger_tail] <= fifo_written;
+    end
+  end
+
+  // CLEAR BY A CLK_MOM RESET
+  // The taken count is read two cycles after the request arrives, because its
+  // last step may cross up to a cycle behind the request, and it is cleared
+  // only after this side has answered.
+  assign clear_start = mom_reset_request & ~far_reset_seen & ~own_exchange;
+  assign restore = clear_settle[1];
+  assign cleared_words = written_snapshot - fifo_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far_reset_seen <= 1'b1;
+      clear_settle <= 2'b00;
+    end else begin
+      far_reset_seen <= mom_reset_request;
+      clear_settle <= {clear_settle[0], clear_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      written_snapshot <= fifo_written;
+    end
+  end
+
+  always_comb begin
+    restored_events = 12'd0;
+    restored_dropped = {3'd0, dropped_count} + {10'd0, pulse_dropped};
+    if (restore) begin
+      restored_events[8] = cleared_words != 5'd0;
+      for (int entry = 0; entry < LEDGER_DEPTH; entry++) begin
+        if (ledger_valid[entry] && (written_snapshot - ledger_position[entry]) <= cleared_words) begin
+          restored_events = restored_events | ledger_events[entry];
+          restored_dropped = restored_dropped + {3'd0, ledger_dropped[entry]};
+        end
       end
     end
   end
@@ -280,12 +381,12 @@ module peq_output_formatter (
   assign fifo_data[11:0] = slot0[11:0];
 
   // HOLD CLOCK
-  // The line descriptor, the second output slot and the reply queue share
-  // one clock gate, which opens on any of their loads.
+  // The line descriptor, the second output slot, the reply queue and the
+  // ledger share one clock gate, which opens on any of their loads.
   peq_clock_gate u_hold_gate (
     .clock       (clk),
     .reset_n     (1'b1),
-    .enable      (line_start | push | (reply_valid & !reply_full)),
+    .enable      (line_start | push | (reply_valid & !reply_full) | header_written),
     .scan_en     (scan_en),
     .gated_clock (hold_clock)
   );

@@ -7,7 +7,9 @@ module peq_reset_exchange (
   output logic request,
   output logic acknowledge,
   output logic halted,             // own side must not move its pointer
-  output logic clear               // own pointer returns to zero
+  output logic clear,              // own pointer returns to zero
+  output logic far_reset,          // the far side asks for the exchange
+  output logic own_reset           // this side asks for the exchange
 );
 
   logic far_request_sync;
@@ -68,7 +70,9 @@ module peq_reset_exchange (
     end
   end
 
-  assign halted = pending | far_request_sync;
-  assign clear  = granted | far_request_sync;
+  assign halted    = pending | far_request_sync;
+  assign far_reset = far_request_sync;
+  assign own_reset = pending;
+  assign clear     = granted | far_request_sync;
 
 endmodule

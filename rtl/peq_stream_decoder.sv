@@ -70,6 +70,9 @@ module peq_stream_decoder (
   framing_t    state;
   framing_t    framing;
   framing_t    state_next;
+  logic        resync_burst;     // a burst word was dropped since resynchronization began
+  logic        resync_burst_next;
+  logic        resync_in_burst;
   logic [7:0]  last_pulse;       // number of the newest pulse, 255 after reset
   logic        next_parity;
   logic        next_owned;
@@ -133,10 +136,15 @@ module peq_stream_decoder (
   assign echo_next = echo_index + 12'd1;
   assign line_full = (echo_next == line_length);
 
+  // A configuration or reserved word ends resynchronization only before any burst word has been
+  // dropped, because after that it can sit inside the rest of a cut burst.
+  assign resync_in_burst = ~cut & resync_burst;
+
   // FRAMING
   always_comb begin
     framing = state;
     state_next = state;
+    resync_burst_next = resync_in_burst;
     burst_count_next = burst_count;
     burst_long_next = burst_long;
     echo_count_next = echo_count;
@@ -165,7 +173,7 @@ module peq_stream_decoder (
       case (kind)
         KIND_CONFIG: begin
           config_d = 1'b1;
-          if (framing == RESYNC) begin
+          if (framing == RESYNC && !resync_in_burst) begin
             state_next = IDLE;
           end
         end
@@ -173,7 +181,9 @@ module peq_stream_decoder (
         KIND_RESERVED: begin
           if (framing == RESYNC) begin
             resync_word_d = 1'b1;
-            state_next = IDLE;
+            if (!resync_in_burst) begin
+              state_next = IDLE;
+            end
           end else begin
             dropped_word_d = 1'b1;
           end
@@ -183,6 +193,7 @@ module peq_stream_decoder (
           case (framing)
             RESYNC: begin
               resync_word_d = 1'b1;
+              resync_burst_next = 1'b1;
             end
             BURST: begin
               if (burst_full) begin
@@ -247,12 +258,14 @@ module peq_stream_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RESYNC;
+      resync_burst <= 1'b0;
       last_pulse <= 8'hff;
       burst_count <= 7'd0;
       burst_long <= 1'b0;
       echo_count <= 12'd0;
     end else begin
       state <= state_next;
+      resync_burst <= resync_burst_next;
       burst_count <= burst_count_next;
       burst_long <= burst_long_next;
       echo_count <= echo_count_next;

@@ -66,12 +66,13 @@ reason = "flops are swapped to scan flops and stitched after global placement; s
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_gate_fifo.write_gray", "u_gate_fifo.read_gray",
+from = ["u_sample_fifo.write_gray_published", "u_sample_fifo.read_gray",
+        "u_gate_fifo.write_gray_published", "u_gate_fifo.read_gray", "u_gate_fifo.g_taken.taken_gray",
         "u_sample_fifo.u_write_exchange.request", "u_sample_fifo.u_write_exchange.acknowledge",
         "u_sample_fifo.u_read_exchange.request", "u_sample_fifo.u_read_exchange.acknowledge",
         "u_gate_fifo.u_write_exchange.request", "u_gate_fifo.u_write_exchange.acknowledge",
         "u_gate_fifo.u_read_exchange.request", "u_gate_fifo.u_read_exchange.acknowledge"]
-reason = "Gray pointers and the reset exchange handshake, each through a two-flop peq_sync"
+reason = "Gray pointers, the gate port's taken count and the reset exchange handshake, each through a two-flop peq_sync"
 
 [[crossing]]
 scheme = "qualified"
