@@ -66,8 +66,11 @@ Each release is rebuilt from its own commit by
 which unpacks the commit with `git archive` into `build/release_N/tree` and
 runs that commit's command there (`RELEASE_TARGET` names another of its
 targets, such as `eco-synth` or `eco-views`). CI does not run it. The
-ECO's files (`eco/`, `signoff/palermo_peq_eco.toml`) and release 1.0's
-unpatched sources belong to those commits and have left the tree. Release
+scripts and patches of release 1.1's ECO (`eco/` and
+`signoff/palermo_peq_eco.toml`) stay in the tree for reference. They run at
+`cf62e27`, through `make release RELEASE=1.1` (`make eco-signoff`), and
+neither the build nor CI uses them here. Release 1.0's unpatched sources
+belong to `e54edbb`. Release
 1.0's flow takes about 3.5 hours and release 1.1's about 4 (run full-12: 3 h
 51 min at 8 threads).
 
