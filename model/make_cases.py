@@ -1518,6 +1518,61 @@ def case_mom_waiting():
     return case
 
 
+def expect_carried(line, dropped, flags):
+    def test(model):
+        words = model.lines()[line].words
+        header = peq.header_fields(words[0])
+        count = peq.info_fields(words[1])["dropped"]
+        if count != dropped or header["flags"] & flags != flags:
+            raise CaseError(f"line {line} counts {count} dropped pulses with flags "
+                            f"{' '.join(peq.flag_names(header['flags']))}")
+    return test
+
+
+def case_mom_dropped():
+    case = Case("mom_dropped", "A clk_mom reset clears a waiting line packet whose info word counts dropped "
+                "pulses, and the next line counts them with its own.")
+    case.idle(40)
+    case.load_target(0)
+    case.write(peq.REG_EPOCHS, 0)
+    case.write(peq.REG_GATES, 4)
+    for _ in range(7):
+        case.pulse(echoes=4, length=8)
+        case.drain()
+    case.note("Lines 0 to 6 leave first, six words each, so the cleared line is read back from slots 10 to 15 "
+              "of the gate FIFO rather than from its first slots.")
+
+    case.write(peq.REG_EPOCHS, 6)
+    case.ready(1)
+    case.pulse(echoes=4, length=8)
+    case.write(peq.REG_REF_INDEX, 20)
+    case.pulse(echoes=4, length=8)
+    case.write(peq.REG_REF_INDEX, 0)
+    for _ in range(3):
+        case.pulse(echoes=4, length=8)
+    case.idle(8000)
+    case.reset(RESET_MOM, held=True, delay=8, length=8)
+    case.ready(0)
+    case.note("gate_ready goes low and pulse 7 solves for 6 epochs. Pulse 8 has 8 burst words with REF_INDEX "
+              "20, so it is lost when its burst ends and frees its buffers. The next three bursts find "
+              "window 1 still owned by the solve of pulse 7 and are dropped. Line 7 is then written into the "
+              "gate FIFO with PULSE_DROPPED, PULSE_LOST and a dropped count of 3, and its header waits at "
+              "gate_data until rst_mom_n clears it 200 us after the last echo word.")
+
+    case.idle(1600)
+    for _ in range(3):
+        case.pulse(echoes=4, length=8)
+    case.drain()
+    case.read(peq.REG_DROPPED)
+    case.read(peq.REG_LOST)
+    case.check(expect_carried(7, 4, peq.OUTPUT_LOST | peq.PULSE_DROPPED | peq.PULSE_LOST))
+    case.note("Pulses 9 and 10 open with gate_ready high, and the third burst finds window 1 owned by the "
+              "solve of pulse 9 and is dropped. Line 9 is the first header after the clear, so it has "
+              "OUTPUT_LOST and the events of line 7, and its info word counts the 3 cleared and its own "
+              "dropped pulse. DROPPED reads 4 and LOST 1.")
+    return case
+
+
 # FULL-SCALE GATES
 
 FULL_I = (32767, 0)
@@ -1721,7 +1776,8 @@ def case_saturated_after():
 CASES = [case_workload_one_lane, case_overload_one_lane, case_workload_more_lanes, case_resets_a, case_resets_b, case_resets_c,
          case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
          lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short,
-         case_clock_stop, case_saturated, case_saturated_after, case_resync_cut, case_mom_waiting]
+         case_clock_stop, case_saturated, case_saturated_after, case_resync_cut, case_mom_waiting,
+         case_mom_dropped]
 
 
 def lane_neutral(packets):

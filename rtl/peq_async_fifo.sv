@@ -15,6 +15,8 @@ module peq_async_fifo #(
   output logic             write_side_pending,
   output logic [$clog2(DEPTH):0] written,
   output logic [$clog2(DEPTH):0] taken,
+  input  logic [$clog2(DEPTH)-1:0] inspect_index,
+  output logic [WIDTH-1:0] inspect_data,
   input  logic             read_clock,
   input  logic             read_reset_n,
   input  logic             read,
@@ -26,7 +28,7 @@ module peq_async_fifo #(
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]      memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
 
   logic                  write_request;
   logic                  write_acknowledge;
@@ -137,19 +139,27 @@ module peq_async_fifo #(
   end
 
   // MEMORY
-  logic memory_clock;
+  // One clock gate for each word, so that a write clocks only the flops of
+  // its own word and the words need no load multiplexer.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clock;
 
-  peq_clock_gate u_memory_gate (
-    .clock       (write_clock),
-    .reset_n     (1'b1),
-    .enable      (write_commit),
-    .scan_en     (scan_en),
-    .gated_clock (memory_clock)
-  );
+    peq_clock_gate u_entry_gate (
+      .clock       (write_clock),
+      .reset_n     (1'b1),
+      .enable      (write_commit && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry)),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
 
-  always_ff @(posedge memory_clock) begin
-    memory[write_binary[ADDRESS_BITS-1:0]] <= commit_data;
+    always_ff @(posedge entry_clock) begin
+      memory[entry] <= commit_data;
+    end
   end
+
+  // The write side can read its words back, which the gate FIFO's writer
+  // does after a reset of the read side.
+  assign inspect_data = memory[inspect_index];
 
   peq_sync #(.WIDTH(ADDRESS_BITS + 1)) u_read_pointer_sync (
     .clock    (write_clock),

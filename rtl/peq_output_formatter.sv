@@ -37,13 +37,16 @@ module peq_output_formatter (
   input  logic        mom_reset_request,
   input  logic        own_exchange,
   input  logic [4:0]  fifo_written,
-  input  logic [4:0]  fifo_taken
+  input  logic [4:0]  fifo_taken,
+  output logic [3:0]  fifo_inspect_index,
+  input  logic [35:0] fifo_inspect_data
 );
 
   localparam logic [3:0] TAG_HEADER = 4'd1;
   localparam logic [3:0] TAG_INFO = 4'd2;
   localparam logic [3:0] TAG_GATE = 4'd3;
   localparam logic [3:0] TAG_REPLY = 4'd4;
+  localparam logic [11:0] EVENT_FLAGS = 12'hFD2;     // header flags that report events
 
   typedef enum logic [1:0] {
     IDLE,
@@ -100,24 +103,28 @@ module peq_output_formatter (
   logic [7:0]  dropped_snapshot;
   logic        hold_clock;
 
-  // LEDGER
-  localparam int LEDGER_DEPTH = 8;
-
-  logic [11:0]             ledger_events [LEDGER_DEPTH];
-  logic [7:0]              ledger_dropped [LEDGER_DEPTH];
-  logic [4:0]              ledger_position [LEDGER_DEPTH];
-  logic [LEDGER_DEPTH-1:0] ledger_valid;
-  logic [2:0]              ledger_head;
-  logic [2:0]              ledger_tail;
-  logic                    ledger_pop;
-  logic                    far_reset_seen;
-  logic                    clear_start;
-  logic [1:0]              clear_settle;
-  logic [4:0]              written_snapshot;
-  logic [4:0]              cleared_words;
-  logic                    restore;
-  logic [11:0]             restored_events;
-  logic [10:0]             restored_dropped;
+  // READ-BACK AFTER A CLK_MOM RESET
+  logic        far_reset_seen;
+  logic        clear_start;
+  logic [1:0]  clear_settle;
+  logic        scanning;
+  logic [4:0]  scan_position;    // next word to read back
+  logic [4:0]  written_snapshot;
+  logic        word_header;
+  logic        word_info;
+  logic [11:0] word_events;
+  logic [7:0]  word_dropped;
+  logic        use_shadow;
+  logic        shadow_valid;     // the port's word, kept because its slot was written again
+  logic [4:0]  shadow_position;
+  logic [11:0] shadow_events;
+  logic [7:0]  shadow_dropped;
+  logic [4:0]  waiting;          // words written and not yet taken
+  logic        shadow_capture;
+  logic [4:0]  shadow_lead;
+  logic [11:0] restored_events;
+  logic [7:0]  restored_dropped;
+  logic [9:0]  dropped_sum;
 
   // DESCRIPTOR LATCH
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,7 +237,7 @@ module peq_output_formatter (
 
   // OUTPUT QUEUE
   // The FIFO takes no word while its far side is in reset, so queued words are discarded.
-  assign fifo_write = (out_count != 2'd0) & ~fifo_full & ~mom_side_reset;
+  assign fifo_write = (out_count != 2'd0) & ~fifo_full & ~mom_side_reset & ~scanning;
 
   // The queue's space flag is kept as a register of its own, because
   // gate_ready reaches the equalizer's gate start within the cycle.
@@ -280,6 +287,8 @@ module peq_output_formatter (
                    1'b0};
   assign header_written = fifo_write & (head_tag == TAG_HEADER);
 
+  assign dropped_sum = {2'd0, dropped_count} + {2'd0, restored_dropped} + {9'd0, pulse_dropped};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sticky <= 12'h800;
@@ -290,67 +299,35 @@ module peq_output_formatter (
       if (header_written) begin
         dropped_snapshot <= dropped_count;
         dropped_count <= {7'd0, pulse_dropped};
-      end else if (restore) begin
-        dropped_count <= (restored_dropped > 11'd255) ? 8'hff : restored_dropped[7:0];
-      end else if (pulse_dropped && dropped_count != 8'hff) begin
-        dropped_count <= dropped_count + 8'd1;
+      end else begin
+        dropped_count <= (dropped_sum > 10'd255) ? 8'hff : dropped_sum[7:0];
       end
     end
   end
 
-  // HEADERS IN FLIGHT
-  // Each header written into the gate FIFO keeps its events and dropped count
-  // here until the taken count passes it. A clk_mom reset clears the FIFO and
-  // the port register without a word to this side, so the ledger hands the
-  // events of every header not yet taken to the next header, as if the
-  // formatter had discarded it.
-  // The head leaves once the taken count has passed it.
-  assign ledger_pop = ledger_valid[ledger_head] & ~mom_side_reset &
-                      ((fifo_written - ledger_position[ledger_head]) > (fifo_written - fifo_taken));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ledger_valid <= '0;
-      ledger_head <= 3'd0;
-      ledger_tail <= 3'd0;
-    end else if (restore) begin
-      ledger_valid <= '0;
-      ledger_head <= ledger_tail;
-    end else begin
-      if (ledger_pop) begin
-        ledger_valid[ledger_head] <= 1'b0;
-        ledger_head <= ledger_head + 3'd1;
-      end
-      if (header_written) begin
-        ledger_valid[ledger_tail] <= 1'b1;
-        ledger_tail <= ledger_tail + 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge hold_clock) begin
-    if (header_written) begin
-      ledger_events[ledger_tail] <= sticky;
-      ledger_dropped[ledger_tail] <= dropped_count;
-      ledger_position[ledger_tail] <= fifo_written;
-    end
-  end
-
-  // CLEAR BY A CLK_MOM RESET
-  // The taken count is read two cycles after the request arrives, because its
-  // last step may cross up to a cycle behind the request, and it is cleared
-  // only after this side has answered.
-  assign clear_start = mom_reset_request & ~far_reset_seen & ~own_exchange;
-  assign restore = clear_settle[1];
-  assign cleared_words = written_snapshot - fifo_taken;
+  // READ-BACK AFTER A CLK_MOM RESET
+  // A clk_mom reset clears the gate FIFO and the port's register without a
+  // word to this side, but the words stay in the FIFO's memory. Two cycles
+  // after the request arrives the taken count is final, so every word from
+  // there to the write count is read back, one a cycle, and the events of
+  // each header and the dropped count of each info word go to the next
+  // header, as if the formatter had discarded them. FIFO writes wait for the
+  // read-back.
+  assign clear_start = mom_reset_request & ~far_reset_seen & ~own_exchange & ~scanning;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       far_reset_seen <= 1'b1;
       clear_settle <= 2'b00;
+      scanning <= 1'b0;
     end else begin
       far_reset_seen <= mom_reset_request;
       clear_settle <= {clear_settle[0], clear_start};
+      if (clear_settle[1]) begin
+        scanning <= written_snapshot != fifo_taken;
+      end else if (scanning && scan_position + 5'd1 == written_snapshot) begin
+        scanning <= 1'b0;
+      end
     end
   end
 
@@ -358,19 +335,54 @@ module peq_output_formatter (
     if (clear_start) begin
       written_snapshot <= fifo_written;
     end
+    if (clear_settle[1]) begin
+      scan_position <= fifo_taken;
+    end else if (scanning) begin
+      scan_position <= scan_position + 5'd1;
+    end
   end
+
+  assign fifo_inspect_index = scanning ? scan_position[3:0] : fifo_written[3:0];
+  assign word_header = fifo_inspect_data[35:32] == TAG_HEADER;
+  assign word_info = fifo_inspect_data[35:32] == TAG_INFO;
+  assign word_events = word_header ? (fifo_inspect_data[23:12] & EVENT_FLAGS) : 12'd0;
+  assign word_dropped = word_info ? fifo_inspect_data[31:24] : 8'd0;
+  assign use_shadow = shadow_valid & (scan_position == shadow_position);
 
   always_comb begin
     restored_events = 12'd0;
-    restored_dropped = {3'd0, dropped_count} + {10'd0, pulse_dropped};
-    if (restore) begin
-      restored_events[8] = cleared_words != 5'd0;
-      for (int entry = 0; entry < LEDGER_DEPTH; entry++) begin
-        if (ledger_valid[entry] && (written_snapshot - ledger_position[entry]) <= cleared_words) begin
-          restored_events = restored_events | ledger_events[entry];
-          restored_dropped = restored_dropped + {3'd0, ledger_dropped[entry]};
-        end
-      end
+    restored_dropped = 8'd0;
+    if (clear_settle[1] && written_snapshot != fifo_taken) begin
+      restored_events[8] = 1'b1;
+    end
+    if (scanning) begin
+      restored_events = restored_events | (use_shadow ? shadow_events : word_events);
+      restored_dropped = use_shadow ? shadow_dropped : word_dropped;
+    end
+  end
+
+  // A write 16 or more words ahead of the taken count lands in the slot of a
+  // word that may still wait in the gate port's register, so that word's
+  // events are kept until the taken count passes it.
+  assign waiting = fifo_written - fifo_taken;
+  assign shadow_capture = fifo_write & waiting[4];
+  assign shadow_lead = fifo_taken - shadow_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_valid <= 1'b0;
+    end else if (shadow_capture) begin
+      shadow_valid <= 1'b1;
+    end else if (!mom_side_reset && !scanning && shadow_lead != 5'd0 && !shadow_lead[4]) begin
+      shadow_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hold_clock) begin
+    if (shadow_capture) begin
+      shadow_position <= fifo_written ^ 5'd16;
+      shadow_events <= word_events;
+      shadow_dropped <= word_dropped;
     end
   end
 
@@ -382,11 +394,11 @@ module peq_output_formatter (
 
   // HOLD CLOCK
   // The line descriptor, the second output slot, the reply queue and the
-  // ledger share one clock gate, which opens on any of their loads.
+  // shadow word share one clock gate, which opens on any of their loads.
   peq_clock_gate u_hold_gate (
     .clock       (clk),
     .reset_n     (1'b1),
-    .enable      (line_start | push | (reply_valid & !reply_full) | header_written),
+    .enable      (line_start | push | (reply_valid & !reply_full) | shadow_capture),
     .scan_en     (scan_en),
     .gated_clock (hold_clock)
   );
