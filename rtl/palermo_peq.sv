@@ -730,7 +730,8 @@ module palermo_peq #(
   peq_async_fifo #(
     .WIDTH (36),
     .DEPTH (16),
-    .TAKEN (1)
+    .TAKEN (1),
+    .WORD_GATES (0)
   ) u_gate_fifo (
     .write_clock        (core_clock),
     .write_reset_n      (core_reset_n),

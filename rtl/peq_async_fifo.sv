@@ -2,7 +2,8 @@
 module peq_async_fifo #(
   parameter int WIDTH = 35,
   parameter int DEPTH = 8,
-  parameter bit TAKEN = 0              // count words taken behind the read side
+  parameter bit TAKEN = 0,             // count words taken behind the read side
+  parameter bit WORD_GATES = 1         // a clock gate for each word
 ) (
   input  logic             write_clock,
   input  logic             write_reset_n,
@@ -139,21 +140,39 @@ module peq_async_fifo #(
   end
 
   // MEMORY
-  // One clock gate for each word, so that a write clocks only the flops of
-  // its own word and the words need no load multiplexer.
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clock;
+  // With WORD_GATES each word has a clock gate of its own, so a write clocks
+  // only its word and the words need no load multiplexer. The gate FIFO keeps
+  // one gate for all words, because 16 more gates fed from the clk_core trunk
+  // delayed the whole register tree by 0.49 ns (run full-15).
+  if (WORD_GATES) begin : g_word_gates
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic entry_clock;
 
-    peq_clock_gate u_entry_gate (
+      peq_clock_gate u_entry_gate (
+        .clock       (write_clock),
+        .reset_n     (1'b1),
+        .enable      (write_commit && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry)),
+        .scan_en     (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        memory[entry] <= commit_data;
+      end
+    end
+  end else begin : g_memory_gate
+    logic memory_clock;
+
+    peq_clock_gate u_memory_gate (
       .clock       (write_clock),
       .reset_n     (1'b1),
-      .enable      (write_commit && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry)),
+      .enable      (write_commit),
       .scan_en     (scan_en),
-      .gated_clock (entry_clock)
+      .gated_clock (memory_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
-      memory[entry] <= commit_data;
+    always_ff @(posedge memory_clock) begin
+      memory[write_binary[ADDRESS_BITS-1:0]] <= commit_data;
     end
   end
 
