@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +prt_us=400",
-      "+test=resets,mom_waiting,mom_dropped",
+      "+test=resets,mom_waiting,mom_dropped,mom_full",
       "+test=resets_step,clock_stop",
       "+test=seeds",
       "+test=malformed,resync_cut",

@@ -1573,6 +1573,45 @@ def case_mom_dropped():
     return case
 
 
+def case_mom_full():
+    case = Case("mom_full", "A clk_mom reset clears a line packet whose header waits at gate_data while the rest "
+                "of the packet fills the gate FIFO, so the header's slot is written again before the clear.")
+    case.idle(40)
+    case.load_target(0)
+    case.write(peq.REG_EPOCHS, 6)
+    case.write(peq.REG_GATES, 16)
+    case.ready(1)
+    case.pulse(echoes=16, length=8)
+    case.write(peq.REG_REF_INDEX, 20)
+    case.pulse(echoes=16, length=8)
+    case.write(peq.REG_REF_INDEX, 0)
+    for _ in range(4):
+        case.pulse(echoes=4, length=8)
+    case.idle(8000)
+    case.reset(RESET_MOM, held=True, delay=8, length=8)
+    case.ready(0)
+    case.note("gate_ready goes low before pulse 0, which solves for 6 epochs. Pulse 1 has 8 burst words with "
+              "REF_INDEX 20 and is lost, and the next four bursts find window 0 still owned by the solve of "
+              "pulse 0 and are dropped. Line 0 is the first line after rst_core_n, so its header has RESTART, "
+              "PULSE_DROPPED and PULSE_LOST, and its info word counts 4 dropped pulses.")
+    case.note("The header of line 0 is loaded into the gate port's register and waits there. Its info word "
+              "and the first 15 gates fill the gate FIFO, so the write of gate 14 lands in the header's slot, "
+              "and gate 15 waits in the formatter. rst_mom_n clears all of it 200 us after the last echo word.")
+
+    case.idle(1600)
+    for _ in range(4):
+        case.pulse(echoes=16, length=8)
+    case.drain()
+    case.read(peq.REG_DROPPED)
+    case.read(peq.REG_LOST)
+    case.check(expect_carried(0, 6, peq.OUTPUT_LOST | peq.RESTART | peq.PULSE_DROPPED | peq.PULSE_LOST))
+    case.note("Pulses 2 and 3 open with gate_ready high, and the next two bursts find window 0 owned by the "
+              "solve of pulse 2 and are dropped. Line 2 is the first header after the clear, so it has "
+              "OUTPUT_LOST and the events of line 0, RESTART among them, and its info word counts the 4 "
+              "cleared and its own 2 dropped pulses. DROPPED reads 6 and LOST 1.")
+    return case
+
+
 # FULL-SCALE GATES
 
 FULL_I = (32767, 0)
@@ -1777,7 +1816,7 @@ CASES = [case_workload_one_lane, case_overload_one_lane, case_workload_more_lane
          case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
          lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short,
          case_clock_stop, case_saturated, case_saturated_after, case_resync_cut, case_mom_waiting,
-         case_mom_dropped]
+         case_mom_dropped, case_mom_full]
 
 
 def lane_neutral(packets):
