@@ -180,7 +180,11 @@ entries, and the gate FIFO carries 36-bit words from ``clk_core`` to
 binary pointer and a Gray pointer with one wrap bit, and the Gray pointer
 crosses through a two-flop ``peq_sync``. The entries are flops written on the
 write clock and read at the read pointer without a register, so the word at
-the head is valid whenever ``empty`` is low.
+the head is valid whenever ``empty`` is low. In the sample FIFO each entry
+has its own clock gate, which opens only for a write to that entry, so a
+write clocks one word and the entries need no load multiplexer. The gate
+FIFO keeps one gate for its 16 entries, because 16 more gates fed from the
+``clk_core`` trunk delayed the whole register tree (run full-15).
 
 A write is decided by one flop, ``write_commit``, which samples ``write &
 ~full`` together with the word (``commit_data``). On the next edge that flop
@@ -196,17 +200,21 @@ FIFOs.
 
 The gate FIFO also counts the words that the gate port hands over
 (``gate_valid`` and ``gate_ready`` high) in a Gray counter on ``clk_mom``,
-which returns to ``clk_core`` through its own ``peq_sync``. The formatter
-keeps a ledger of up to eight line headers that are written and not yet
-taken, each with its events and dropped count. At most 17 words wait in the
-FIFO and the port, and a line packet has at least three, so six entries are
-ever in use. When a ``clk_mom`` reset starts an exchange,
-the formatter reads the taken count two cycles after the request arrives and
-hands the events of every header not taken, and ``OUTPUT_LOST`` if any word
-was not taken, to the next header. The count changes one bit per word, so a
-reset near a take counts that word or not, and the count is cleared only
-after the core side has acknowledged, at least five ``clk_core`` cycles after
-it is read.
+which returns to ``clk_core`` through its own ``peq_sync``. A ``clk_mom``
+reset clears the FIFO's pointers and the port's register, but the words stay
+in the FIFO's memory, which is on ``clk_core``. Two cycles after the request
+of such a reset arrives, the formatter takes the taken count as final and
+reads back every word from there to the write count, one a cycle through a
+read port of its own. It hands the event bits of each line header and the
+dropped count of each info word to the next header, and sets
+``OUTPUT_LOST`` if any word was not taken. FIFO writes wait until the
+read-back is done, at most 17 cycles. At most 17 words wait between the
+formatter and ``gate_data``, so a write 16 words ahead of the taken count can
+reuse the slot of the word in the port's register. That word's event bits or
+count are then kept in one shadow register until the taken count passes it.
+The count changes one bit per word, so a reset near a take counts that word
+or not, and it is cleared only after the core side has acknowledged, at
+least five ``clk_core`` cycles after it is read.
 
 A side that is halted reports ``full`` or ``empty``, so the units on either
 side need no gating of their own. Each side also gets its halted level as a
@@ -750,7 +758,8 @@ We take the levers in this order:
   release 1.0's placement this drew 58% less in the ranking estimate, with
   skew and insertion inside release 1.1's. If that share holds on the
   routed tree, the clock tree falls from 27.3 to about 11.5 mW.
-- Clock gates. 16 gates cover 4,658 of the 6,456 flops (below). A gated
+- Clock gates. 23 gates cover 4,674 of the 6,456 flops of release 1.1's
+  function (below). A gated
   flop's clock pin sees the gate's duty of the edges, and the leaves below
   it switch as rarely. The 1,798 ungated flops (MAC lanes, RAM wrappers,
   synchronizers, control) keep about 8 mW of flop power, and the gated ones
@@ -783,12 +792,12 @@ gates, which take the place of release 1.1's two bank gates.
 gate                 flops opens on
 ==================== ===== ==================================================
 solver weights       768   busy and a tap's seed or update load
-gate FIFO words      560   a write
+gate FIFO words      576   a write
 solver delay line    544   a line shift (release 1.1's gate)
 equalizer samples    512   a gate start (release 1.1's gate)
 equalizer taps       512   busy and a tap word read
 solver staging       306   job, staged sample or target, seed word, error
-sample FIFO words    280   a write (``clk_smp``)
+sample FIFO words    280   a write to that word, one gate per word (8, ``clk_smp``)
 equalizer queues     218   job, line word or result
 configuration        186   a register write or read, a commit, a counted event
 output formatter     178   a descriptor, the second slot or a reply
