@@ -266,16 +266,75 @@ proc regroup_center_leaves { tree leaves } {
   utl::info FLW 988 "$tree: $moved of [llength $leaves] leaf buffers moved to the middle of their loads, $far of them had a load over 150 um away"
 }
 
+# Net at the top of the buffer chain above an instance
+proc regroup_tree_of { inst } {
+  for { set hop 0 } { $hop < 64 } { incr hop } {
+    set net [regroup_input_net $inst]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver [regroup_driver_of $net]
+    if { $driver eq "" || ![regroup_is_buffer $driver] } {
+      return [$net getName]
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+proc regroup_is_leaf { inst } {
+  set net [regroup_output_net $inst]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { ![regroup_is_sink $iterm] } {
+      return 0
+    }
+    incr sinks
+  }
+  return [expr { $sinks > 0 }]
+}
+
+# A leaf is any tree buffer that drives clock pins alone. The builder
+# clusters the sinks of large nets only, and in the trees of the smaller
+# gates (stream decoder, output formatter, solver pipeline) its level
+# buffers drove six flops up to 880 um apart with 0.3 to 0.46 ns of slew.
+# There the clock pins are dealt out again among the leaves of one depth,
+# nearest first. The builder's own clusters are kept, since dealing them
+# out again left the last pins of the tap tree on leaves 400 um away.
 proc regroup_clock_trees { levels rounds max_loads } {
   set block [ord::get_db_block]
   set trees [dict create]
   foreach inst [$block getInsts] {
-    if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree] } {
-      dict lappend trees $tree $inst
+    if { [string match clkbuf_* [$inst getName]] && [regroup_is_buffer $inst] && [regroup_is_leaf $inst] } {
+      set tree [regroup_tree_of $inst]
+      if { $tree ne "" } {
+        dict lappend trees $tree $inst
+      }
     }
   }
-  dict for { tree children } $trees {
-    regroup_center_leaves $tree $children
+  dict for { tree leaves } $trees {
+    regroup_center_leaves $tree $leaves
+    set by_depth [dict create]
+    foreach leaf $leaves {
+      dict lappend by_depth [regroup_depth $leaf] $leaf
+    }
+    set children {}
+    dict for { depth group } $by_depth {
+      set clustered [llength [lsearch -all -glob [lmap leaf $group { $leaf getName }] clkbuf_leaf_*]]
+      if { [llength $group] < 2 || $clustered > 0 } {
+        set children [concat $children $group]
+        continue
+      }
+      lassign [regroup_level $group $max_loads $rounds] kept moved
+      utl::info FLW 989 "$tree, leaves at depth $depth: $moved clock pins moved among [llength $group] leaf buffers"
+      set children [concat $children $kept]
+    }
     for { set level 1 } { $level <= $levels } { incr level } {
       lassign [regroup_parents $children] parents repeaters
       if { [llength $parents] < 2 } {

@@ -1,8 +1,11 @@
 # CLOCK LEAF REGROUPING
 # Before the RAM clock pins join the tree, so that they join the regrouped
-# branch of their address flops (flow/clock_regroup.tcl).
+# branch of their address flops (flow/clock_regroup.tcl). Four levels above
+# the leaves are regrouped. With two, a buffer of the solver staging tree
+# three levels up drove 730 to 890 um of wire to the moved buffers below it,
+# and the staging flops came last (2.78 ns).
 source $::env(FLOW_DIR)/clock_regroup.tcl
-regroup_clock_trees 2 6 8
+regroup_clock_trees 4 6 8
 
 # FLOPS ON BRANCH NETS
 # The tree builder hangs a few flops straight on a level buffer (33 on the
@@ -235,9 +238,12 @@ foreach { pin old_net } $::ram_clock_pins {
 # full-3 placement, and two cells then put the clk_smp and clk_mom registers
 # 0.25 ns after the latest clk_core sink (placement parasitics, slow corner),
 # where one cell (0.6 to 0.85 ns) puts them inside the clk_core range. The
-# scan inputs now get one delay cell each.
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-foreach mux { u_smp_clock_mux.u_mux u_mom_clock_mux.u_mux } {
+# scan inputs now get one delay cell each. The sample FIFO's word gates hang
+# on the clk_smp mux, and behind a sg13g2_dlygate4sd3_1 their flops took
+# scan_clk at 2.66 to 2.76 ns, last of all, so clk_smp gets the shorter
+# sg13g2_dlygate4sd2_1.
+foreach { mux delay_cell } { u_smp_clock_mux.u_mux sg13g2_dlygate4sd2_1 u_mom_clock_mux.u_mux sg13g2_dlygate4sd3_1 } {
+  set delay_master [[ord::get_db] findMaster $delay_cell]
   set inst [$block findInst $mux]
   if { $inst eq "NULL" } {
     utl::error FLW 947 "Clock mux $mux not found"
@@ -256,7 +262,7 @@ foreach mux { u_smp_clock_mux.u_mux u_mom_clock_mux.u_mux } {
   }
   $scan_pin disconnect
   $scan_pin connect $feed
-  utl::info FLW 948 "$mux: scan_clk through one delay cell"
+  utl::info FLW 948 "$mux: scan_clk through one $delay_cell"
 }
 
 # CLOCK FANOUT
@@ -319,6 +325,37 @@ foreach buffer [$block getInsts] {
   }
   utl::info FLW 952 "[$buffer getName]: [llength $loads] loads split over $group buffers"
 }
+
+# LEAF SIZES
+# After the regrouping a few sg13g2_buf_4 leaves still drove up to 137 fF or
+# 280 um of wire, 0.17 to 0.23 ns of slew at their clock pins at the slow
+# corner. Each leaf with a clock pin over 0.15 ns there becomes a
+# sg13g2_buf_8. Every slew is read before any leaf is swapped.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set heavy {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || [$inst getMaster] ne $leaf_master } {
+    continue
+  }
+  set net [regroup_output_net $inst]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regroup_is_sink $iterm] } {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { [sta::get_property $pin slew_max_rise] > 0.15 } {
+        lappend heavy $inst
+        break
+      }
+    }
+  }
+}
+foreach inst $heavy {
+  $inst swapMaster $level_master
+}
+utl::info FLW 951 "[llength $heavy] leaf buffers with a clock pin slew over 0.15 ns now [$level_master getName]"
 
 # SCAN CLOCK INPUT
 # Port buffering gave scan_clk a sg13g2_buf_2, which drives the wire to all
