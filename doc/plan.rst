@@ -830,9 +830,15 @@ the centroid of the clock pins that it drives and takes its clock pin out
 of the tree, so that the builder builds each gated tree on its own and does
 not line the register tree up with the deepest of them. After the tree,
 ``flow/gate_feed.tcl`` feeds the gates from the end of the clk_core trunk,
-one sg13g2_buf_16 for each group of up to eight gates, and pads each gate
-whose flops come early with a chain of sg13g2_buf_2 toward the middle of
-the ungated registers (runs/gating.rst, trial-27).
+one sg13g2_buf_16 for each group of up to eight gates, with a second level
+of sg13g2_buf_16 halfway to each part of a group spread over more than
+400 um, and it moves each gate beside the root buffer of its own tree. It
+then measures every gate and pads each gate whose flops come early with a
+chain of sg13g2_buf_2 toward the middle of the ungated registers. The leaf
+regrouping treats every tree buffer that drives only clock pins as a leaf,
+also in the small gated trees that the builder left unclustered, and a
+leaf whose clock pin slews over 0.15 ns at the slow corner becomes a
+sg13g2_buf_8 (runs/tree-1.rst).
 
 Spare cells
 ~~~~~~~~~~~
