@@ -277,8 +277,10 @@ belong to release 1.1's commit ``cf62e27``.
        place of a tree level, the plan budgets its delay, and the tree
        hooks tuned to release 1.0's four gates are tuned again.
      - scripts/clock_report.tcl in both modes at the slow corner on each
-       trial's tree (runs/gating.rst, trial-1 to trial-18, insertion not
-       met yet), and sign-off skew and insertion (not run yet)
+       trial's tree (runs/gating.rst, trial-1 to trial-27; runs/tree-1.rst,
+       t0 to t16, met from t10 on), and on each routed release 1.2 database
+       (full-16 missed skew by 0.109 ns with the old hooks, full-17 with the
+       new ones in runs/full-17.rst)
    * - P2
      - The placed database drives every flop from one ideal clock net, so
        the clock network (27.2 mW in release 1.0, the largest term) does
@@ -290,8 +292,8 @@ belong to release 1.1's commit ``cf62e27``.
        database.
      - ``make power-estimate`` on each trial's ``4_cts.odb``, within 0.06%
        of sign-off on release 1.1 and 0.24% of it before routing
-       (runs/power-1.1.rst), and sign-off power on the chosen layout (not
-       run yet)
+       (runs/power-1.1.rst), and sign-off power on the routed layouts
+       (full-16: 23.231 mW; full-17 in runs/full-17.rst)
    * - P3
      - The bench and the gate-level runs see only the ports, and a review
        draw of mutants already found control faults that they miss. A
@@ -320,7 +322,7 @@ belong to release 1.1's commit ``cf62e27``.
        out and count. A change that needs a flop comes as a functional ECO.
      - the floorplan rules on the placed database (413 spares pass on
        trial-8's, and the rule fails when one spare loses ``dont_touch``),
-       CI's flow run, and the final database (not run yet)
+       CI's flow run, and the final database (399 spares pass on full-16's)
    * - P5
      - A clean checkout has no release 1.1 database, so the analysis waits
        three hours for a rebuild ahead of release 1.2's own run and the

@@ -25,7 +25,23 @@ set electrical [expr { $::env(ECO_SLEW_MISSES) + $::env(ECO_CAP_MISSES) }]
 utl::info FLW 960 [format "ECO: setup %.4f ns at slow, hold %.4f ns at fast, %d slew and capacitance misses" \
   $setup $hold $electrical]
 set timing [expr { ($setup < 0.0 || $hold < 0.0) && $::env(ECO_REPAIR) == 1 }]
-if { $electrical == 0 && $setup >= 0.0 && !$timing } {
+
+# SCAN DELAY
+# The tree step gives the clk_smp mux's scan input a sg13g2_dlygate4sd2_1,
+# chosen on placement estimates. Routed, the clk_smp registers then took
+# scan_clk in shift at 1.747 to 2.007 ns, 0.18 ns before the earliest
+# clk_core register (1.931 to 2.507 ns), while the clk_mom registers behind
+# a sg13g2_dlygate4sd3_1 came at 1.992 to 2.057 ns (run full-17, slow
+# corner). The cell takes the longer master on the routed database.
+set block [ord::get_db_block]
+set scan_delay [$block findInst u_smp_clock_mux.u_mux_scan_delay_0]
+if { $scan_delay eq "NULL" } {
+  utl::error FLW 936 "ECO: the clk_smp mux has no scan delay cell"
+}
+set scan_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set scan_delay_swap [expr { [$scan_delay getMaster] ne $scan_delay_master }]
+
+if { $electrical == 0 && $setup >= 0.0 && !$timing && !$scan_delay_swap } {
   utl::info FLW 961 "ECO: nothing to repair, the database keeps its cells and wires"
   write_db $::env(ECO_OUTPUT)
   return
@@ -39,6 +55,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+if { $scan_delay_swap } {
+  $scan_delay swapMaster $scan_delay_master
+  utl::info FLW 937 "ECO: scan delay of the clk_smp mux now [$scan_delay_master getName]"
+}
 
 # DRIVERS ON MISSED PATHS
 # Run full-4 missed setup by 0.229 ns through the flow's sg13g2_buf_1 fanout
