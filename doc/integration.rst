@@ -17,6 +17,40 @@ views-3's models, LEF, SDC and netlists are byte for byte those that
 named full-9 or views-2 below therefore hold for the release as well. Every
 figure in this note names the run that made it.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function with three repairs,
+signed off at commit ``27fb06f`` by run full-18 (runs/full-17.rst). The
+outline, the notch and every pin are release 1.1's: ``make views`` of that
+database holds the LEF's pins to release 1.1's list (``LEF PINS PASS: 100
+pins equal to scripts/views/release_1.1_pins.txt, shapes included``, run
+views-6), and its own check passed (``slow Liberty setup within 0.02 ns and
+clock-to-output from -0.05 to +0.02 ns of the database``). Every cell inside
+is placed anew, so release 1.1's timing models, netlists and SPEF do not
+apply to it.
+
+- Ports. After ``rst_mom_n`` clears output that was not yet taken, the next
+  line header sets ``OUTPUT_LOST`` and carries the events of the headers
+  cleared, and its info word counts their dropped pulses too. After a loss
+  inside a burst, the rest of the burst is dropped up to its echo packet
+  also when configuration or reserved words come inside it. The interface
+  note gives both rules. A word takes four more cycles of its write clock
+  through each FIFO.
+- Power at the sign-off workload: 23.258 mW (release 1.1: 53.9 mW, run
+  full-12).
+- Clocks at the slow corner: ``clk_core`` skew 0.576 ns and insertion 2.468 ns
+  (release 1.1: 0.471 and 2.548), ``scan_clk`` 0.576 and 2.507 ns (0.493
+  and 2.528), ``clk_smp`` 0.260 and 1.168 ns, ``clk_mom`` 0.065 and
+  0.843 ns, by ``make clock-report`` on full-18's database.
+- Scan: the six ``clk_core`` chains hold 1,025, 1,025, 1,024, 1,024, 1,024
+  and 1,024 flops, so a full load takes 1,025 ``scan_clk`` cycles (41.0 us
+  at 25 MHz). Chain 0 (``clk_smp``) holds 390 flops and chain 1
+  (``clk_mom``) 71 (views-6).
+- Spare cells: 399 combinational spares in clusters over the rows (nand2,
+  nor2, inv, buf, mux2 and a21oi, inputs tied low), named ``spare_`` and
+  ``dont_touch``, for a metal ECO. There is no spare flop.
+
 Release 1.1
 -----------
 

@@ -194,9 +194,9 @@ decision and can never step the pointer over a word that was not written.
 ``full`` counts the committed word. The Gray pointer reaches the far side
 through three more flops (``write_gray_published``), so a request that a
 reset raises around a commit always arrives ahead of that commit's pointer
-step, and the far side halts before it can read the word. This costs three
-write-clock cycles of latency and 100 flops without a clock gate over both
-FIFOs.
+step, and the far side halts before it can read the word. This costs four
+write-clock cycles of latency (the commit and three publishing flops) and
+100 flops without a clock gate over both FIFOs.
 
 The gate FIFO also counts the words that the gate port hands over
 (``gate_valid`` and ``gate_ready`` high) in a Gray counter on ``clk_mom``,

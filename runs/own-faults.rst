@@ -205,3 +205,40 @@ Not checked
 - No fault was planted in the flow settings that ``check-floorplan`` reads
   (routing layers, chain count), in pin or macro placement, or in the
   supply layers. The two floorplan faults exercise three of its rules.
+
+Release 1.2 (faults-1.2)
+------------------------
+
+``tests/faults/run.sh`` ran twice on run full-18's databases (in its
+checkout, with ``27fb06f``'s checks). The first run planted the faults as
+committed then and ended with ``FAULTS FAIL``: five plants named cells and
+nets of the release 1.0 database (``hold9838``,
+``clkbuf_leaf_628_core_clock_regs``, ``u_line_ram2.u_macro_clock_buffer``
+and two scan nets) and could not be planted. Those five were written again
+for full-18's database, and the second run took them alone::
+
+    tests/faults/run.sh hold_buffer clock_leaf ram_clock scan_swap scan_enable
+
+================= ================ ============================================
+fault             check            result on full-18's database
+================= ================ ============================================
+notch_cell        check-floorplan  fails, caught (run 1)
+floorplan_cells   check-floorplan  fails, caught (run 1)
+floorplan_cells   utilization      fails, caught (run 1)
+hold_cells        hold-area        fails, caught (run 1)
+gate_valid_reset  four-state       fails, caught (run 1)
+hold_buffer       typical-hold     fails, caught (run 2, hold9941 as buf_1)
+clock_leaf        clock-report     fails, caught (run 2, clkbuf_leaf_44 as buf_1)
+ram_clock         clock-report     stops with an error, not a fail verdict
+scan_swap         scan-shift       fails, caught (run 2)
+scan_enable       scan-shift       fails, caught (run 2)
+================= ================ ============================================
+
+Every clean run passed. In release 1.2 every RAM clock pin shares its leaf
+with flops, so the ram_clock plant puts a new delay cell in front of
+``u_tap_ram``'s ``A_CLK`` alone. Its net has no parasitics in the SPEF, and
+the clock report stops on it (``leaves 3 connected drivers without full
+parasitics, such as fault_ram_clock_delay/X``) instead of printing a verdict,
+so the runner counts the fault as not caught and the second run ended with
+``FAULTS FAIL``. That case is a listed miss until the plant carries its own
+parasitics.

@@ -42,3 +42,16 @@ trial-18-grt,d9292df,global route of trial-18 (no overflow; setup +0.163 ns agai
 trial-27,db9ae3e,tree step on trial-8's placement with the gates fed from the trunk and padded (clk_core 0.651 / 2.756 ns; scan_clk 0.733 / 2.879 ns at placement RC),,,,,,,runs/gating.rst
 trial-27-power,db9ae3e,make power-estimate on trial-27's 4_cts.odb (22.506 mW at the typical corner on placement parasitics),,,,,,,runs/gating.rst
 epoch-probe-1,579216f solver RTL,epoch times at one lane from +test=short with scripts/probes/epoch_probe.sv bound into the bench (657 cycles for 20 words; 1201 for 37; 2048 for 64),,,,,,,runs/epoch-probe-1.rst
+tests-before,579216f RTL with 7c8bbd0's bench and cases,the new cases on the RTL before the repairs (mom_waiting 1 error; mom_dropped 2; resync_cut 25),,,,,,,runs/repairs-1.2.rst
+crossings-before,579216f,signoff --only crossings on full-13's 4_cts.odb (4 of 5; one unlisted crossing u_sample_fifo.read_binary[3]),,,,,,,runs/repairs-1.2.rst
+full-13,579216f,flow to the final database; ECO stage stopped on constraints changed in the checkout; routed clk_core 0.730 / 2.722 ns (1.15 x RC),,,,,,,runs/full-13.rst
+full-14,15febbe,floorplan (FLW-0998: 53.22% of the frozen L core),,,,,,,runs/full-13.rst
+full-15,7c8bbd0,global route (stopped; 38 gates put the register tree 0.49 ns later),,,,,,,runs/full-13.rst
+crossings-after,d139c37,signoff --only crossings on full-16's 4_cts.odb (5 of 5),,,,,,,runs/repairs-1.2.rst
+bench-1.2,d139c37,lock design bench coverage mutants (18 of 18; 100% / 99.39%; 28 of 30 and 18 of 20),,,,,,,runs/repairs-1.2.rst
+full-16,d139c37,make signoff (SIGNOFF FAIL: clocks slew 280 ps and the stale pending row; own clock report skew 0.709 ns; power 23.231 mW),+0.196,,+0.063,0,0,830406,runs/full-13.rst
+tree-1,5b58269 hooks on full-16's placement,tree trials t0 to t16 (clk_core 0.716 / 2.778 to 0.342 / 2.437 ns at placement RC),,,,,,,runs/tree-1.rst
+full-17,5b58269 then 2ac65f3,make signoff from the tree step on full-16's placement (SIGNOFF PASS 28; own scan_clk skew 0.759 ns in shift),+0.152,,+0.065,0,0,829903,runs/full-17.rst
+full-18,27fb06f,ECO stage with the scan delay; sign-off and own checks on full-17's routed database (SIGNOFF PASS 28; every own check passes; power 23.258 mW),+0.152,,+0.065,0,0,829905,runs/full-17.rst
+views-6,27fb06f,make views on full-18's database (views check PASS; LEF PINS PASS 100 pins equal to release 1.1's),,,,,,,runs/full-17.rst
+faults-1.2,27fb06f checks on full-18,tests/faults/run.sh twice (nine of ten faults caught; ram_clock plant stops the clock report with an error; FAULTS FAIL),,,,,,,runs/own-faults.rst

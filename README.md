@@ -15,13 +15,13 @@ Three functional clocks are asynchronous to each other (`clk_core` 120 MHz,
 `clk_smp` 40 MHz, `clk_mom` 100 MHz), and `scan_clk` drives every flop in
 shift. The outline is an L around the DDC's notch.
 
-![Routed layout](runs/routed_layout.png)
+![Routed layout of release 1.2](runs/routed_layout_1.2.png)
 
-The routed block of release 1.0 (run full-11, the same database as run
-full-9, whose picture this is): the four line RAMs in two facing rows along
-the bottom with their channel between them, the burst and tap RAMs on the top
-edge, the logic in the upper arm and the column under the notch, and the
-notch at the upper right kept free for the DDC.
+The routed block of release 1.2 (run full-18's database): the four line
+RAMs in two facing rows along the bottom with their channel between them,
+the burst and tap RAMs on the top edge, the logic in the upper arm and the
+column under the notch, and the notch at the upper right kept free for the
+DDC. Release 1.0's picture is runs/routed_layout.png.
 
 Status
 ------
@@ -30,38 +30,53 @@ Status
 |---|---|---|---|
 | 1.0 | `e54edbb` | run full-11: `make signoff` from a clean checkout, SIGNOFF PASS (29 passed), `--release` PASS, views-3 checked | first release |
 | 1.1 | `cf62e27` | run full-12: `make eco-signoff` from a clean checkout, SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-5 checked; extra DRC groups without a marker (drc-extra-3) | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
-| 1.2 | in work | not signed off: no routed layout yet | power recovery with release 1.1's function, pins and outline: 16 clock gates, a tree of smaller cells, spare cells |
+| 1.2 | `27fb06f` | run full-18: `make signoff`, SIGNOFF PASS (28 passed) and every own check passed; `signoff run --release` SIGNOFF PASS (30 passed); views-6 checked, LEF pins equal release 1.1's | power recovery (23 clock gates, a tree of smaller cells, spare cells) and three repairs: the events of headers that `rst_mom_n` clears, resynchronization inside a cut burst, FIFO writes split by a reset assertion |
 
-Release 1.0 is signed off at `e54edbb` and release 1.1 at `cf62e27`. The
-repository carries no tag. Release 1.2, the power recovery, is in work and
-not signed off. The tree holds release 1.1's function (RTL, bench, model,
-cases and interface note with the ECO's patches applied) with 16 clock
-gates in place of release 1.1's four, and `signoff/palermo_peq.toml`
-configures the new layout with the power goal of at most 40.0 mW at the
-sign-off workload (release 1.1: 53.9 mW, run full-12). So far:
+Release 1.0 is signed off at `e54edbb`, release 1.1 at `cf62e27` and
+release 1.2 at `27fb06f`. The repository carries no tag. Later commits
+change documents, records and the release list only.
 
-- the gated RTL is proved equal to release 1.1's synthesized netlist by
-  `make equiv` (6 of 6), and the locked bench, coverage and mutants pass on
-  it (runs/gating.rst)
-- the power of release 1.1 is analysed by kind, unit, tree level and
-  register bank with tools of our own that match sign-off within 0.06%
-  (runs/power-1.1.rst), and a tree of smaller cells drew 58% less clock
-  power on release 1.0's placement (runs/clock-3.rst)
-- no layout of release 1.2 has been routed: the flow's tree of the gated
-  netlist (trial-27, gates fed from the trunk and padded) has `clk_core`
-  skew and insertion of 0.651 / 2.756 ns and `scan_clk` 0.733 / 2.879 ns at
-  placement parasitics, against 0.6 / 2.7 ns (runs/gating.rst)
-- that tree's power, estimated by `make power-estimate` with the
-  workload's activity before routing, is 22.5 mW (trial-27; trial-18's
-  tree read 22.7 mW) against release 1.1's 53.9 mW: an estimate at the
-  typical corner on placement parasitics, not a sign-off figure
+Release 1.2 is a new layout of release 1.1's function, pins and outline,
+with two kinds of change:
 
-The figures below are those of the released layouts.
+- power recovery: 23 clock gates in place of release 1.1's four, a tree of
+  sg13g2_buf_4 leaves and sg13g2_buf_8 levels with a buffered trunk, and
+  399 spare cells. Sign-off power at the workload is 23.258 mW against the
+  goal of at most 40.0 mW (release 1.1: 53.9 mW, run full-12)
+- three repairs of release 1.1's RTL, each with a bench case that fails on
+  the RTL before it (runs/repairs-1.2.rst): a `clk_mom` reset that clears
+  waiting output now hands the cleared headers' events and dropped counts
+  to the next header with `OUTPUT_LOST` (cases mom_waiting, mom_dropped,
+  mom_full); a configuration or reserved word no longer ends
+  resynchronization inside a cut burst (case resync_cut); and a FIFO's
+  pointer step and word write now follow one flop, so that a reset
+  asserted near a write cannot split them (shown by structure and the
+  crossings listing, since no simulation can split a sampled signal)
+
+Release 1.2 changes the gate stream's flags after a `clk_mom` reset and
+the framing after a loss inside a burst, as the interface note now states,
+and adds four `clk_smp` cycles of latency in the sample FIFO and four
+`clk_core` cycles in the gate FIFO. The equivalence of the gated RTL with
+release 1.1 (`make equiv`, runs/gating.rst) held before the repairs; it
+runs at `579216f` and no longer applies, so 1.2's final netlist is compared
+with its own RTL by the sign-off command's `equiv` and `rtl` checks.
+
+Run full-18 is the ECO stage, the sign-off and the own checks of `make
+signoff` at `27fb06f` on the routed database of run full-17. Full-17 ran
+`make signoff` from the tree step on full-16's placement at `5b58269`
+(moved to `2ac65f3`, which removed the pending row and changed documents,
+before its sign-off), with the same RTL and the same flow up to routing. So release 1.2 was not built
+in one run from an empty folder; `make release RELEASE=1.2` does that
+(about two hours at 8 threads, not run). Runs full-13 to full-18 are in
+runs/full-13.rst and runs/full-17.rst.
+
+The figures below are release 1.2's unless they name another run.
 
 Each release is rebuilt from its own commit by
 
     make release RELEASE=1.0     # make signoff of e54edbb
     make release RELEASE=1.1     # make eco-signoff of cf62e27
+    make release RELEASE=1.2     # make signoff of 27fb06f
 
 which unpacks the commit with `git archive` into `build/release_N/tree` and
 runs that commit's command there (`RELEASE_TARGET` names another of its
@@ -106,79 +121,88 @@ database. Its setup is +0.143 ns, fast hold +0.067 ns, slow `clk_core`
 skew and insertion 0.471 / 2.548 ns, and every `clk_core` chain holds 1,008
 flops.
 
-Closed:
+Closed, for release 1.2 unless another run is named:
 
-- setup, hold, recovery and removal in both modes at every corner (1.0:
-  worst setup +0.150 ns, worst hold +0.068 ns; eco-3: +0.143, +0.067 ns)
-- skew and insertion per clock with shift and the RAM clock pins included
-  (1.0 slow: 0.469 / 2.534 ns clk_core, 0.492 / 2.511 ns scan_clk)
-- clock-pin slew, fanout, capacitance, port buffers, IR drop (0.052% VDD,
-  0.045% VSS)
-- hold-fixing cells 2.13% of standard-cell area, typical-corner hold
-  0.123 / 0.145 ns
+- `make signoff` of run full-18: `SIGNOFF PASS palermo_peq: 28 passed; not
+  applicable: lock, frozen, rebuilt, levels, faults, record` (its checkout
+  lay outside the project's folder, so the lock was not compared there),
+  and `signoff run signoff/palermo_peq.toml --release` in the project's
+  folder on the same database: `SIGNOFF PASS palermo_peq: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults`
+- setup, hold, recovery and removal in both modes at every corner: worst
+  setup +0.152 ns (slow, func), worst hold +0.065 ns (fast, func)
+- skew and insertion per clock with shift and the RAM clock pins included,
+  slow corner: `clk_core` 0.576 / 2.468 ns, `scan_clk` 0.576 / 2.507 ns,
+  `clk_smp` 0.260 / 1.168 ns, `clk_mom` 0.065 / 0.843 ns
+  (scripts/clock_report.tcl; runs/tree-1.rst, runs/full-17.rst)
+- clock-pin slew (83.8 ps at typical), fanout, capacitance, port buffers,
+  IR drop (0.048%)
+- power at the sign-off workload 23.258 mW against 40.0 mW (clock tree 7.0,
+  flops 11.1, logic 4.5, RAMs 0.7; release 1.1: 53.9 mW)
+- hold-fixing cells 3.61% of standard-cell area, typical-corner hold
+  0.090 / 0.191 ns (func / shift)
 - DRC (the kit's main rules) and LVS clean, routing and antennas clean
-- the kit's extra DRC rule groups on release 1.0's GDS: no marker, 2 h 57
-  min, the latch-up group alone 2 h 48 min (run drc-extra-1,
-  runs/drc-extra.rst)
-- throughput at the rated PRT: `bench_pulse_cycles` 58,389 against 60,000
-- die area 3,293,775 um² against 3,300,000, starting utilization 51.77%
-- scan shift and four-state simulations, floorplan rules
-- every own check fails on a planted fault (runs/own-faults.rst)
-- hand-off views built by `make views` and checked (run views-3 on
-  full-11's database; doc/integration.rst)
-- release 1.0: `e54edbb`; `signoff run --release` passes
-- release 1.1: `cf62e27`; `make eco-signoff` from a clean checkout (run
-  full-12) and `signoff run --release` pass, the views are checked and the
-  LEF's pins equal release 1.0's (views-5)
-- the kit's extra DRC rule groups on release 1.1's GDS: no marker, 2 h 58
-  min (run drc-extra-3)
-- the routed slew that full-9's global route missed is explained in
-  runs/routed-slew.rst (a fanout repair after the stage's last timing, and
-  Metal5 capacitance at half of extraction's)
+- throughput at the rated PRT: `bench_pulse_cycles` 58,404 against 60,000
+- die area 3,293,775 um² against 3,300,000 (release 1.1's outline and
+  pins), starting utilization 52.36%
+- bench 18 of 18, coverage 100% of lines and 99.39% of branches, mutants
+  28 of 30 and 18 of 20, gate-level runs, `equiv`, `rtl`, crossings
+- scan shift and four-state simulations, floorplan rules, 399 spare cells
+- hand-off views built by `make views` and checked, LEF pins equal to
+  release 1.1's (run views-6)
+- releases 1.0 (`e54edbb`, run full-11) and 1.1 (`cf62e27`, run full-12),
+  with the kit's extra DRC rule groups on both GDS without a marker (runs
+  drc-extra-1 and drc-extra-3)
 
 Open:
 
-- release 1.2: power at most 40.0 mW at the sign-off workload, a new layout
-  with release 1.1's function, pins and outline. The gated RTL and the
-  power tools have landed, the tree of the gated netlist misses skew and
-  insertion by 0.05 to 0.18 ns on placement parasitics, and nothing is
-  routed (signoff/pending)
-- release 1.2's RTL draws new mutants, and survivor 97 (the staged
-  target's load condition stuck at 1) is not caught by the locked bench. It
-  is argued to be hidden because the burst RAM's read data holds the target
-  word until the next read, which has not been proved
-- the `rtl` check proves all but one of 21,003 compare points of each
-  release's netlist; `u_scheduler.record_pulse[0][0]` rests on 20,000
-  random cycles
-- release 1.1's draw left three surviving mutants (15, 16 and 109), argued
-  equivalent in the plan's verification notes; no test claims them. The
-  gated RTL's draw leaves 16, 109 and 97 (above). A review draw with
-  `--seed 7` caught 24 of 30 and 14 of 20, below the 85% bar, with all 12
-  survivors in release 1.0 logic. A second refused commit in the 1.1 solver
-  case now catches one of them (25 of 30, still below the bar), and the
-  other eleven are argued from the RTL, not proved (doc/plan.rst)
+- the kit's extra DRC rule groups were not run on release 1.2's GDS (they
+  took about three hours on releases 1.0 and 1.1)
+- release 1.2 was signed off on full-17's routed database with full-18's
+  ECO stage, not in one `make signoff` from an empty folder, and CI's
+  clean-clone run covers only the flow through placement
+- `tests/faults/run.sh` on release 1.2's database: nine of ten planted
+  faults are caught, and the RAM clock plant, a new delay cell without
+  parasitics, stops the clock report with an error rather than a fail
+  verdict, so the run ends with FAULTS FAIL (runs/own-faults.rst)
+- margins are thin: `clk_core` and `scan_clk` skew 0.576 ns against 0.6,
+  fast hold +0.065 ns, typical hold 0.090 ns
+- surviving mutants in the draw of the final RTL: 16 (the `clk_smp` mux's
+  scan clock input stuck at 1, which no functional run reaches), 17
+  (`u_tap_ram.enable_q` never reset), 97 (the staged target's load
+  condition stuck at 1, argued hidden because the burst RAM's read data
+  holds the target word until the next read, not proved) and 108
+  (`u_line_buffer.ram0_enable` stuck at 1). A review draw with `--seed 7`
+  on release 1.1 caught 24 of 30 and 14 of 20, below the 85% bar, and its
+  survivors are argued from the RTL, not proved (doc/plan.rst)
+- no case reaches an info word waiting in the gate port's register at a
+  `clk_mom` reset (the read-back's shadow count) or a restored dropped
+  count that saturates at 255, and LANES 2 and 3 were run on the RTL only
+  for the new cases
+- the `rtl` check proves all but one compare point of each release's
+  netlist; `u_scheduler.record_pulse[0][0]` rests on 20,000 random cycles
 - a functional clock that stops during its FIFO's reset exchange leaves the
-  far side discarding until it runs again, so output is lost. A scratch
-  bench showed it for `clk_mom` in both releases. The interface and the
-  integration notes now state the limit, and no bench run tests it
+  far side discarding until it runs again, so output is lost. The
+  interface and the integration notes state the limit, and no bench run
+  tests it
 - the fast timing models rest on the kit's -55 C RAM views and are
   estimates
-- hold margins are thin (fast 0.067 ns, typical 0.121 ns in eco-3 and full-12), slow
-  `clk_core` insertion is 2.548 ns against 2.7 ns, and the `gate_data`
-  outputs hold by 0.009 ns in shift at the fast corner by the ECO's own
-  check (runs/eco-saturated.rst)
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit `3d50481`. Later RTL changes need a reason from
-a report, a review or a failing test. Three have been made since:
+a report, a review or a failing test. These have been made since:
 
 | commit | change | reason |
 |---|---|---|
 | `0629fb7` | one-hot copy of the solver's slot count for the operand select | full-2 setup, -0.881 ns from `slot_group` to `mac_operand_a` |
 | `4009a38` | one-hot copy of `pipe_group[2]` for the solver's tap fetch | full-3 setup, -0.028 ns from `pipe_group` to `weight_current` |
 | `f89e0b7` | one-hot copy of `word_count` for the solver's tap word select | full-4 and full-5 setup, -0.105 ns from `word_count` to `seed_held` |
+| `65e433f` | release 1.1's ECO patches (`SATURATED`) applied to the tree | release 1.2 is a new layout of 1.1's function |
+| `ef3efe7` | 16 clock gates shared by each unit's rarely loaded banks | release 1.2's power goal of 40 mW (runs/power-1.1.rst, runs/gating.rst) |
+| `15febbe` | gate FIFO read-back, decoder resynchronization rule, FIFO write commit | three defects with failing bench cases (runs/repairs-1.2.rst) |
+| `7c8bbd0`, `d139c37` | read-back in place of the header ledger, a clock gate for each sample FIFO word | full-14 at 53.22% of the frozen L core (FLW-0998), full-15's tree |
 
 The first raised the synthesized count to 46,013 cells. At the freeze commit
 and `LANES` = 1:
@@ -209,35 +233,34 @@ kept as an overload run, in which one pulse in eight is dropped and flagged.
 Targets and results
 -------------------
 
-Figures are from run full-11 (one `make signoff` at commit `e54edbb`,
-release 1.0), which equal those of run full-9 on the same database.
-Sign-off figures come from the `signoff` command, own figures from the
-scripts named, which read the ECO database with SPEF at 1.11 (slow), 1.0
-(typical) and 0.89 (fast) times nominal RC.
+Figures are from run full-18 (release 1.2, `27fb06f`). Sign-off figures
+come from the `signoff` command, own figures from the scripts named, which
+read the ECO database with SPEF at 1.11 (slow), 1.0 (typical) and 0.89
+(fast) times nominal RC.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | clk_core period | 8.333 ns | 8.333 ns | constraints |
-| setup, slow corner, func | >= 0 | +0.150 ns | sign-off slack |
-| recovery, removal | >= 0 | 2.686 ns, 0.237 ns | sign-off slack |
-| hold, slow, typical, fast, both modes | >= 0 | met, worst 0.068 ns (fast, func and shift) | sign-off slack |
-| typical-corner hold | >= 0 | 0.123 ns func, 0.145 ns shift | scripts/typical_hold.tcl |
+| setup, slow corner, func | >= 0 | +0.152 ns | sign-off slack |
+| recovery, removal | >= 0 | met | sign-off slack (36 of 36 items) |
+| hold, slow, typical, fast, both modes | >= 0 | met, worst +0.065 ns (fast, func) | sign-off slack |
+| typical-corner hold | >= 0 | 0.090 ns func, 0.191 ns shift | scripts/typical_hold.tcl |
 | setup uncertainty, hold uncertainty | 3% of period, 50 ps | as constrained | sign-off sdc (pass) |
-| skew per clock, shift and RAM pins included | < 0.6 ns | 0.469 ns clk_core, 0.492 ns scan_clk (slow); 0.305 / 0.316 (typical); 0.219 / 0.219 (fast) | scripts/clock_report.tcl |
-| insertion per clock | < 2.7 ns | 2.534 ns clk_core, 2.511 ns scan_clk (slow) | scripts/clock_report.tcl |
-| clock-pin slew | <= 150 ps | 58.0 ps | sign-off clocks |
-| hold-fixing cells, all corners and modes | < 10% of cell area | 2.13% (1,088 cells, 17,767 um²) | scripts/hold_area.tcl |
-| starting utilization | 52% | 51.77% of the L core | scripts/utilization.tcl, scripts/check_floorplan.tcl |
+| skew per clock, shift and RAM pins included | < 0.6 ns | 0.576 ns clk_core, 0.576 ns scan_clk (slow); 0.350 / 0.350 (typical); 0.228 / 0.228 (fast) | scripts/clock_report.tcl |
+| insertion per clock | < 2.7 ns | 2.468 ns clk_core, 2.507 ns scan_clk (slow) | scripts/clock_report.tcl |
+| clock-pin slew | <= 150 ps | 83.8 ps | sign-off clocks |
+| hold-fixing cells, all corners and modes | < 10% of cell area | 3.61% (1,824 cells, 29,785 um²) | scripts/hold_area.tcl |
+| starting utilization | 52% | 52.36% of the L core | scripts/utilization.tcl, scripts/check_floorplan.tcl |
 | die area | <= 3,300,000 um² | 3,293,775 um² | sign-off goals |
-| static IR drop per rail | < 3% | 0.052% VDD, 0.045% VSS | sign-off ir |
-| cells after synthesis | about 31,000 (ceiling 62,000) | 46,406 at LANES = 1 | sign-off size |
-| bench_pulse_cycles | <= 60,000 | 58,389 (one lane, 500 us PRT) | sign-off bench, goals |
-| coverage, lines and branches | >= 90% | 100%, 99.66% | sign-off coverage |
-| mutants | 85%, 70% | 28 of 30, 19 of 20 | sign-off mutants |
+| static IR drop per rail | < 3% | 0.048% | sign-off ir |
+| cells after synthesis | about 31,000 (ceiling 62,000) | 46,918 at LANES = 1 | sign-off size |
+| bench_pulse_cycles | <= 60,000 | 58,404 (one lane, 500 us PRT) | sign-off bench, goals |
+| coverage, lines and branches | >= 90% | 100%, 99.39% | sign-off coverage |
+| mutants | 85%, 70% | 28 of 30, 18 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (DRC: the kit's main rules) | sign-off drc, lvs |
 | routing and antennas | clean | clean | sign-off routing, antenna |
-| power at the sign-off workload | <= 40.0 mW (release 1.2 goal) | 53.7 mW (1.0, full-11), 53.9 mW (1.1, full-12); 1.2 not routed (estimate after the tree 22.5 mW, trial-27) | sign-off power, goals; make power-estimate |
-| scan chains | 8, domain-pure | 342, 66, 1,006 x 2, 1,005 x 4, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
+| power at the sign-off workload | <= 40.0 mW | 23.258 mW (release 1.1: 53.9 mW, full-12) | sign-off power, goals |
+| scan chains | 8, domain-pure | 390, 71, 1,025 x 2, 1,024 x 4, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
 
 Building and testing
 --------------------
@@ -256,21 +279,12 @@ with an empty `HOME` passed here in 11 minutes (658 s), beside a power
 estimate and a tree trial on the same machine.
 
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage
-(repair rounds on the routed database), the full sign-off, the equivalence
-with release 1.1 (`make equiv`, below) and the project's own checks
-(floorplan rules, utilization, hold-fixing area, typical hold, skew and
-insertion, scan shift and four-state simulations). In run full-11 (release
-1.0) at 8 threads the command took 200 minutes: the flow 101 (detailed
-routing 64), the ECO stage 45, the sign-off command 26 and the own checks 28
-(from file times).
-
-`make equiv` proves a netlist of the new layout against release 1.1's
-synthesized netlist register by register, with the sign-off command's
-`equiv` and signoff/palermo_peq_equiv.toml. It builds that netlist first
-with `make release RELEASE=1.1 RELEASE_TARGET=eco-synth` (about a minute),
-and `EQUIV_ODB` names the database under test (by default the ECO stage's
-final database). On release 1.1's own final database it passed in 28 s
-(6 of 6 items).
+(repair rounds and the scan delay on the routed database), the full
+sign-off and the project's own checks (floorplan rules, utilization,
+hold-fixing area, typical hold, skew and insertion, scan shift and
+four-state simulations). In run full-16 (release 1.2's RTL) at 8 threads
+it took 95 minutes: the flow 52 to the final database, the ECO stage 19,
+the sign-off command 12 and the own checks 11 (from file times).
 
 `make power-estimate` simulates the workload on a database's netlist and
 reports its power at the typical corner by kind, unit and tree level
