@@ -773,7 +773,8 @@ tree (trial-18, placement parasitics, runs/gating.rst) read 22.7 mW: 6.9 in
 the clock tree, 10.7 in the flops, 4.4 in logic and 0.7 in the RAMs. So
 operand isolation and sizing are not needed for the goal, and they wait
 until a routed tree has been measured. The committed tree (trial-27) read
-22.5 mW. Each trial is judged after the tree and
+22.5 mW, and release 1.2's routed layout drew 23.258 mW at sign-off (run
+full-18: clock tree 7.0, flops 11.1, logic 4.5, RAMs 0.7). Each trial is judged after the tree and
 its repair (``4_cts.odb``) with the workload's activity (``make
 power-estimate``), because the placed database clocks every flop from one
 ideal net and shows no clock tree at all.

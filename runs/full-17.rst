@@ -53,6 +53,12 @@ hold cells                      3.78%             3.61%             3.61%
 typical hold, func / shift      0.114 / 0.150 ns  0.090 / 0.191 ns  0.090 / 0.191 ns
 =============================== ================= ================= =================
 
+Power at the workload in full-18 (the default workload run, the whole run,
+3,029,962.63 ns, the typical corner): 23.258 mW, 70,470.5 nJ. By kind:
+clock tree 6.999 mW, flops 11.105 mW, combinational logic 4.477 mW, RAMs
+0.677 mW; internal 16.193 mW, switching 7.052 mW, leakage 0.013 mW.
+Release 1.1 drew 53.9 mW at the same workload (run full-12).
+
 The lock is not applicable in the second checkout, because it has no
 locked copy beside it. ``signoff lock`` passes in the project's folder, and
 the ``--release`` run there on full-18's database compares it. ``make

@@ -55,3 +55,4 @@ full-17,5b58269 then 2ac65f3,make signoff from the tree step on full-16's placem
 full-18,27fb06f,ECO stage with the scan delay; sign-off and own checks on full-17's routed database (SIGNOFF PASS 28; every own check passes; power 23.258 mW),+0.152,,+0.065,0,0,829905,runs/full-17.rst
 views-6,27fb06f,make views on full-18's database (views check PASS; LEF PINS PASS 100 pins equal to release 1.1's),,,,,,,runs/full-17.rst
 faults-1.2,27fb06f checks on full-18,tests/faults/run.sh twice (nine of ten faults caught; ram_clock plant stops the clock report with an error; FAULTS FAIL),,,,,,,runs/own-faults.rst
+ci-7f86ec1,7f86ec1,.ci/run from a clean clone with an empty HOME (passed in 399 s; lock N/A outside the project folder),,,,,,,README.md

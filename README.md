@@ -274,9 +274,9 @@ then two jobs side by side: `signoff run signoff/palermo_peq.toml --only
 lock,design,bench,coverage,mutants`, and the flow through detailed
 placement with `signoff run --early` on the placed database and the
 floorplan rule script (`scripts/check_floorplan.tcl`). The flow runs in a
-make of its own beside the bench. `.ci/run` from a clean clone of `d75be40`
-with an empty `HOME` passed here in 11 minutes (658 s), beside a power
-estimate and a tree trial on the same machine.
+make of its own beside the bench. `.ci/run` from a clean clone of `7f86ec1`
+with an empty `HOME` passed here in 6 minutes 39 seconds (run ci-7f86ec1;
+the clone lay outside the project's folder, so its lock check read N/A).
 
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage
 (repair rounds and the scan delay on the routed database), the full
