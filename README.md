@@ -34,7 +34,8 @@ Status
 
 Release 1.0 is signed off at `e54edbb`, release 1.1 at `cf62e27` and
 release 1.2 at `27fb06f`. The repository carries no tag. Later commits
-change documents, records and the release list only.
+change documents, records, the own checks' fault plants and the release
+list only.
 
 Release 1.2 is a new layout of release 1.1's function, pins and outline,
 with two kinds of change:
