@@ -95,7 +95,7 @@ bursts. The framing rules are:
   with a shorter burst and the phase of its own word ``REF_INDEX``, and that
   pulse is lost when the rest has no more than ``REF_INDEX`` words.
 - Dropped words set ``DROPPED_WORDS`` in the next header, and each dropped
-  word sets one flag. Every word dropped during resynchronization, including
+  word sets at most one flag. Every word dropped during resynchronization, including
   the echo or reserved word that ends it, sets ``RESYNC`` and no other flag.
   A dropped pulse sets ``PULSE_DROPPED`` once, when it is dropped. Its later
   burst and echo words set no flag, and a reserved word among them sets
