@@ -80,7 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +prt_us=400",
-      "+test=resets,mom_waiting,mom_dropped,mom_full",
+      "+test=resets,mom_waiting,mom_dropped,mom_full,mom_info_queued,mom_second_reset,mom_header_taken",
       "+test=resets_step,clock_stop",
       "+test=seeds",
       "+test=malformed,resync_cut",

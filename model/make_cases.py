@@ -328,6 +328,15 @@ class Case:
     def ready(self, mode, percent=0):
         self._command(("ready", mode, percent))
 
+    def take(self, pairs=1):
+        """gate_ready high for 2 * pairs clk_smp cycles, which hold exactly 5 * pairs rising clk_mom edges.
+
+        Two clk_smp periods are 5.0005 clk_mom periods, so about one window in 2,000 holds a sixth
+        edge. The bench's log shows every word taken.
+        """
+        self._command(("take", 2 * pairs, 5 * pairs))
+        self.clock += 2 * pairs
+
     def drain(self):
         self._command(("drain",))
         self.clock = 0
@@ -478,6 +487,11 @@ class Playback:
             elif kind == "ready":
                 ready_changes[segment].append((time, entry[1], entry[2]))
                 timed.append((entry, segment, time, False, False))
+            elif kind == "take":
+                ready_changes[segment].append((time, 0, 0))
+                timed.append((entry, segment, time, False, False))
+                time += entry[1]
+                ready_changes[segment].append((time, 1, 0))
             elif kind == "momcut":
                 timed.append((entry, segment, time, False, False))
             elif kind == "core":
@@ -605,6 +619,13 @@ class Playback:
                     model.hold_output()
                 else:
                     model.release_output()
+            elif kind == "take":
+                _, cycles, words = entry
+                self.stim.append((0, OP_READY << 30))
+                self.stim.append((0, (OP_IDLE << 30) | cycles))
+                self.stim.append((0, (OP_READY << 30) | 1))
+                model.take_output(words)
+                self._record_item(core_time)
             elif kind == "drain":
                 self._drain(segment)
                 self.segment += 1
@@ -662,7 +683,8 @@ class Playback:
             estimate.advance(math.inf)
         if model.queue or model.running is not None:
             raise CaseError(f"{self.case.name}: jobs left at DRAIN")
-        count = len(model.lines())
+        # the bench counts a line when its last gate is taken
+        count = sum(1 for packet in model.lines() if packet.taken is None)
         if count > 0xFFF:
             raise CaseError(f"{self.case.name}: DRAIN count too large")
         self.stim.append((0, (OP_DRAIN << 30) | count))
@@ -717,7 +739,7 @@ class Playback:
                     yield job, "end"
             elif kind == "status":
                 yield job, "end"
-            elif kind in ("flag", "momclear"):
+            elif kind in ("flag", "momclear", "take"):
                 if job.kind == "line":
                     yield job, "start"
             elif kind in ("read", "momcut", "saturated"):
@@ -832,6 +854,9 @@ class Playback:
                         f" phase {info['phase']} dropped {info['dropped']} flags {flags}")
                 if packet.cut_at is not None:
                     text += f" (clk_mom reset at gate {packet.cut_at})"
+                if packet.taken is not None:
+                    words = "word" if packet.taken == 1 else "words"
+                    text += f" (clk_mom reset after {packet.taken} {words} taken)"
             elif packet.bounds is not None:
                 text = (f"  reply address 0x{(first >> 24) & 0xFF:02X} data 0x{packet.bounds[0]:04X} to "
                         f"0x{packet.bounds[1]:04X}")
@@ -1612,6 +1637,125 @@ def case_mom_full():
     return case
 
 
+def solve_and_drop(case):
+    """A pulse that solves for 6 epochs, a lost pulse, and a burst dropped during the solve."""
+    case.pulse(echoes=4, length=64)
+    case.write(peq.REG_REF_INDEX, 20)
+    case.pulse(echoes=4, length=8)
+    case.write(peq.REG_REF_INDEX, 0)
+    case.pulse(echoes=4, length=8)
+
+
+def case_mom_info_queued():
+    case = Case("mom_info_queued", "A clk_mom reset clears a line header from the gate FIFO while its info "
+                "word still waits in the formatter's output queue.")
+    case.idle(40)
+    case.load_target(0)
+    case.write(peq.REG_EPOCHS, 6)
+    case.write(peq.REG_GATES, 4)
+    case.ready(1)
+    for _ in range(16):
+        case.read(peq.REG_ID)
+    solve_and_drop(case)
+    case.idle(8000)
+    case.reset(RESET_MOM, held=True, delay=8, length=8)
+    case.ready(0)
+    case.note("gate_ready goes low, and 16 ID replies fill the gate port's register and 15 slots of the gate "
+              "FIFO. Pulse 0 solves for 6 epochs. Pulse 1 has 8 burst words with REF_INDEX 20 and is lost, "
+              "and the next burst finds window 0 owned by the solve of pulse 0 and is dropped. The header of "
+              "line 0 (RESTART, PULSE_DROPPED, PULSE_LOST) then takes the last slot, and its info word, with a "
+              "dropped count of 1, waits in the output queue until rst_mom_n clears it 200 us after the last "
+              "echo word.")
+
+    case.idle(1600)
+    case.pulse(echoes=4, length=8)
+    case.drain()
+    case.read(peq.REG_DROPPED)
+    case.read(peq.REG_LOST)
+    case.check(expect_carried(0, 1, peq.OUTPUT_LOST | peq.RESTART | peq.PULSE_DROPPED | peq.PULSE_LOST))
+    case.note("Line 2 is the first header after the clear. It has OUTPUT_LOST and the events of line 0, and "
+              "its info word counts the one pulse that the info word of line 0 counted. DROPPED reads 1 and "
+              "LOST 1.")
+    return case
+
+
+def case_mom_second_reset():
+    case = Case("mom_second_reset", "Two clk_mom resets, the first while the gate FIFO holds 16 words behind "
+                "the gate port's word, the second while a line packet written after the first waits.")
+    case.idle(40)
+    case.load_target(0)
+    case.write(peq.REG_EPOCHS, 6)
+    case.write(peq.REG_GATES, 4)
+    case.ready(1)
+    for _ in range(17):
+        case.read(peq.REG_ID)
+    case.idle(400)
+    case.reset(RESET_MOM, held=True, delay=8, length=8)
+    case.note("gate_ready goes low, and 17 ID replies fill the gate port's register and the gate FIFO, so the "
+              "last one is written into the slot of the word that waits at gate_data. rst_mom_n clears them "
+              "all.")
+
+    solve_and_drop(case)
+    case.idle(8000)
+    case.reset(RESET_MOM, held=True, delay=8, length=8)
+    case.ready(0)
+    case.note("With gate_ready still low, pulse 0 solves for 6 epochs, pulse 1 is lost and the next burst is "
+              "dropped. Line 0 is written into the cleared gate FIFO with OUTPUT_LOST, RESTART, PULSE_DROPPED "
+              "and PULSE_LOST, and its info word, with a dropped count of 1, lands in the slot of the port's "
+              "word at the first clear. A second rst_mom_n clears line 0 200 us after the last echo word.")
+
+    case.idle(1600)
+    case.pulse(echoes=4, length=8)
+    case.drain()
+    case.read(peq.REG_DROPPED)
+    case.read(peq.REG_LOST)
+    case.check(expect_carried(0, 1, peq.OUTPUT_LOST | peq.RESTART | peq.PULSE_DROPPED | peq.PULSE_LOST))
+    case.note("Line 2 is the first header after the second clear. It has OUTPUT_LOST and the events of line "
+              "0, and its info word counts 1. DROPPED reads 1 and LOST 1.")
+    return case
+
+
+def expect_dropped(line, dropped):
+    def test(model):
+        count = peq.info_fields(model.lines()[line].words[1])["dropped"]
+        if count != dropped:
+            raise CaseError(f"line {line} counts {count} dropped pulses")
+    return test
+
+
+def case_mom_header_taken():
+    case = Case("mom_header_taken", "A clk_mom reset clears the info word at gate_data, whose line header was "
+                "taken.")
+    case.idle(40)
+    case.load_target(0)
+    case.write(peq.REG_EPOCHS, 6)
+    case.write(peq.REG_GATES, 4)
+    case.ready(1)
+    for _ in range(4):
+        case.read(peq.REG_ID)
+    solve_and_drop(case)
+    case.idle(8000)
+    case.take()
+    case.idle(400)
+    case.reset(RESET_MOM, held=True, delay=8, length=8)
+    case.ready(0)
+    case.note("gate_ready goes low, and 4 ID replies wait in the gate FIFO. Pulse 0 solves for 6 epochs, pulse "
+              "1 is lost and the next burst is dropped, so line 0 is written behind the replies with "
+              "PULSE_DROPPED and a dropped count of 1. gate_ready is then high for two clk_smp cycles, in "
+              "which the replies and the header of line 0 are taken, and the info word waits at gate_data "
+              "until rst_mom_n clears it with the gates.")
+
+    case.idle(1600)
+    case.pulse(echoes=4, length=8)
+    case.drain()
+    case.read(peq.REG_DROPPED)
+    case.read(peq.REG_LOST)
+    case.check(expect_carried(1, 0, peq.OUTPUT_LOST))
+    case.note("Line 2 is the first header after the clear. It has OUTPUT_LOST alone and a dropped count of 0, "
+              "because the dropped pulse was reported with the header of line 0. DROPPED reads 1 and LOST 1.")
+    return case
+
+
 # FULL-SCALE GATES
 
 FULL_I = (32767, 0)
@@ -1816,7 +1960,7 @@ CASES = [case_workload_one_lane, case_overload_one_lane, case_workload_more_lane
          case_seeds, case_seeds_after, case_malformed, lambda: overrun(1), lambda: overrun(2),
          lambda: overrun(3), case_solver, case_registers, case_backpressure, case_short,
          case_clock_stop, case_saturated, case_saturated_after, case_resync_cut, case_mom_waiting,
-         case_mom_dropped, case_mom_full]
+         case_mom_dropped, case_mom_full, case_mom_info_queued, case_mom_second_reset, case_mom_header_taken]
 
 
 def lane_neutral(packets):

@@ -300,6 +300,7 @@ class Packet:
         self.item = None
         self.bounds = None  # (low, high) of a SATURATED reply read while a line is handed over
         self.cut_at = None  # gate index at which a clk_mom reset cuts the line
+        self.taken = None  # words taken before a clk_mom reset cleared the rest
 
 
 class Pulse:
@@ -360,6 +361,7 @@ class PeqModel:
         self.pulses = []
         self.target = [[(0, 0)] * WINDOW for _ in range(2)]
         self.held_from = None  # first packet written since gate_ready went low
+        self.held_taken = 0  # words of that packet taken since
         self._clear_core()
 
     def _clear_core(self):
@@ -433,20 +435,44 @@ class PeqModel:
     def hold_output(self):
         """gate_ready goes low, so every packet written from here on waits ahead of gate_data."""
         self.held_from = len(self.packets)
+        self.held_taken = 0
 
     def release_output(self):
         self.held_from = None
 
-    def reset_mom(self):
-        """The clk_mom reset with gate_ready still low since hold_output().
+    def take_output(self, words):
+        """gate_ready is high for exactly this many transfers, and the words wait ahead of gate_data."""
+        self._begin_item()
+        self._mark("take")
+        if self.held_from is None:
+            raise RuntimeError("gate_ready is not held low")
+        left = words
+        while left:
+            if self.held_from >= len(self.packets):
+                raise RuntimeError(f"{words} words taken where fewer wait")
+            step = min(left, len(self.packets[self.held_from].words) - self.held_taken)
+            left -= step
+            self.held_taken += step
+            if self.held_taken == len(self.packets[self.held_from].words):
+                self.held_from += 1
+                self.held_taken = 0
+        self._end_item()
 
-        Every packet written since then waits untaken and is cleared. The next line header sets
+    def reset_mom(self):
+        """The clk_mom reset with gate_ready low since hold_output() or take_output().
+
+        Every word written since then and not taken is cleared. The next line header sets
         OUTPUT_LOST and takes over the events of the cleared headers, and the next line info word
-        their dropped counts.
+        the dropped counts of their info words. A packet whose header was taken passes on nothing.
         """
         self._begin_item()
         self._mark("momclear")
         if self.held_from is not None:
+            if self.held_taken:
+                self.events |= OUTPUT_LOST
+                self.packets[self.held_from].taken = self.held_taken
+                self.held_from += 1
+                self.held_taken = 0
             for packet in self.packets[self.held_from:]:
                 self.events |= OUTPUT_LOST
                 if packet.kind == "line":
@@ -783,8 +809,8 @@ class PeqModel:
 
         An item is a 34-bit smp_data word, ("loss", data) for a word that the
         sample port marks as following a loss, ("reset_core",), ("reset_smp",),
-        ("momcut", gate), ("hold_output",), ("release_output",), ("reset_mom",)
-        or, with explicit_jobs, ("finish",).
+        ("momcut", gate), ("hold_output",), ("release_output",), ("take_output", words),
+        ("reset_mom",) or, with explicit_jobs, ("finish",).
         """
         for item in items:
             if isinstance(item, int):

@@ -115,8 +115,15 @@ module peq_output_formatter (
   logic [11:0] word_events;
   logic [7:0]  word_dropped;
   logic        use_shadow;
+  logic        scan_last;
+  logic        scan_done;
+  logic        scanned_header;
+  logic [11:0] scanned_events;
+  logic [7:0]  scanned_dropped;
+  logic        after_header;     // the word read back before was a header
   logic        shadow_valid;     // the port's word, kept because its slot was written again
   logic [4:0]  shadow_position;
+  logic        shadow_header;
   logic [11:0] shadow_events;
   logic [7:0]  shadow_dropped;
   logic [4:0]  waiting;          // words written and not yet taken
@@ -315,19 +322,24 @@ module peq_output_formatter (
   // read-back.
   assign clear_start = mom_reset_request & ~far_reset_seen & ~own_exchange & ~scanning;
 
+  assign scan_last = scanning & (scan_position + 5'd1 == written_snapshot);
+  assign scan_done = (clear_settle[1] & (written_snapshot == fifo_taken)) | scan_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       far_reset_seen <= 1'b1;
       clear_settle <= 2'b00;
       scanning <= 1'b0;
+      after_header <= 1'b0;
     end else begin
       far_reset_seen <= mom_reset_request;
       clear_settle <= {clear_settle[0], clear_start};
       if (clear_settle[1]) begin
         scanning <= written_snapshot != fifo_taken;
-      end else if (scanning && scan_position + 5'd1 == written_snapshot) begin
+      end else if (scan_last) begin
         scanning <= 1'b0;
       end
+      after_header <= scanning & scanned_header;
     end
   end
 
@@ -348,7 +360,14 @@ module peq_output_formatter (
   assign word_events = word_header ? (fifo_inspect_data[23:12] & EVENT_FLAGS) : 12'd0;
   assign word_dropped = word_info ? fifo_inspect_data[31:24] : 8'd0;
   assign use_shadow = shadow_valid & (scan_position == shadow_position);
+  assign scanned_header = use_shadow ? shadow_header : word_header;
+  assign scanned_events = use_shadow ? shadow_events : word_events;
+  assign scanned_dropped = use_shadow ? shadow_dropped : word_dropped;
 
+  // An info word counts only behind a header read back with it, because an
+  // info word first in line belongs to a header that was taken. A header read
+  // back last had its info word still in the output queue or not yet made, so
+  // that word's count is the snapshot taken when the header was written.
   always_comb begin
     restored_events = 12'd0;
     restored_dropped = 8'd0;
@@ -356,8 +375,12 @@ module peq_output_formatter (
       restored_events[8] = 1'b1;
     end
     if (scanning) begin
-      restored_events = restored_events | (use_shadow ? shadow_events : word_events);
-      restored_dropped = use_shadow ? shadow_dropped : word_dropped;
+      restored_events = restored_events | scanned_events;
+      if (after_header) begin
+        restored_dropped = scanned_dropped;
+      end else if (scanned_header && scan_last) begin
+        restored_dropped = dropped_snapshot;
+      end
     end
   end
 
@@ -368,11 +391,15 @@ module peq_output_formatter (
   assign shadow_capture = fifo_write & waiting[4];
   assign shadow_lead = fifo_taken - shadow_position;
 
+  // The read-back ends with both counts on their way back to zero, so the
+  // shadow ends with it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_valid <= 1'b0;
     end else if (shadow_capture) begin
       shadow_valid <= 1'b1;
+    end else if (scan_done) begin
+      shadow_valid <= 1'b0;
     end else if (!mom_side_reset && !scanning && shadow_lead != 5'd0 && !shadow_lead[4]) begin
       shadow_valid <= 1'b0;
     end
@@ -381,6 +408,7 @@ module peq_output_formatter (
   always_ff @(posedge hold_clock) begin
     if (shadow_capture) begin
       shadow_position <= fifo_written ^ 5'd16;
+      shadow_header <= word_header;
       shadow_events <= word_events;
       shadow_dropped <= word_dropped;
     end
