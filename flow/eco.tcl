@@ -41,7 +41,44 @@ if { $scan_delay eq "NULL" } {
 set scan_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set scan_delay_swap [expr { [$scan_delay getMaster] ne $scan_delay_master }]
 
-if { $electrical == 0 && $setup >= 0.0 && !$timing && !$scan_delay_swap } {
+# TREE BUFFERS WITHOUT LOADS
+# The tree step's regrouping removes buffers that it empties at one level,
+# but not a parent above them that had no other load. In run full-19 that
+# left clkbuf_2_2_0_u_stream_decoder.hold_clock driving nothing, and its
+# output net had no wire and no parasitics.
+proc eco_unloaded_tree_buffers { block } {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set loads 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      incr loads [llength [$net getBTerms]]
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] } {
+          incr loads
+        }
+      }
+    }
+    if { $outputs > 0 && $loads == 0 } {
+      lappend unloaded $inst
+    }
+  }
+  return $unloaded
+}
+set unloaded [eco_unloaded_tree_buffers $block]
+
+if { $electrical == 0 && $setup >= 0.0 && !$timing && !$scan_delay_swap && [llength $unloaded] == 0 } {
   utl::info FLW 961 "ECO: nothing to repair, the database keeps its cells and wires"
   write_db $::env(ECO_OUTPUT)
   return
@@ -59,6 +96,31 @@ if { $scan_delay_swap } {
   $scan_delay swapMaster $scan_delay_master
   utl::info FLW 937 "ECO: scan delay of the clk_smp mux now [$scan_delay_master getName]"
 }
+
+# Removing a buffer can leave its own driver without loads, so the search
+# repeats. The nets that fed them are routed again.
+set feeding [dict create]
+set removed {}
+while { [llength $unloaded] > 0 } {
+  foreach inst $unloaded {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      if { [$iterm isOutputSignal] } {
+        dict unset feeding [$net getName]
+        odb::dbNet_destroy $net
+      } else {
+        dict set feeding [$net getName] $net
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  set unloaded [eco_unloaded_tree_buffers $block]
+}
+utl::info FLW 932 "ECO: [llength $removed] tree buffers without loads removed: [join $removed { }]"
 
 # DRIVERS ON MISSED PATHS
 # Run full-4 missed setup by 0.229 ns through the flow's sg13g2_buf_1 fanout
@@ -247,7 +309,7 @@ utl::info FLW 966 "ECO: [llength $changed] cells added or resized"
 # ROUTING
 # The changed cells' nets lose their wires, so that the detailed router
 # routes them again from the new guides.
-set touched [dict create]
+set touched $feeding
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
