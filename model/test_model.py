@@ -364,6 +364,24 @@ class OutputCleared(unittest.TestCase):
         self.assertEqual(headers(model)[1]["flags"], peq.PULSE_DROPPED | peq.STATUS_LOST | peq.OUTPUT_LOST)
         self.assertEqual(peq.info_fields(model.lines()[1].words[1])["dropped"], 255)
 
+    def test_taken_header_passes_nothing_on(self):
+        model = peq.PeqModel()
+        model.run(self.setup_words() + self.pulse() + [("hold_output",)])
+        flags = peq.PULSE_DROPPED | peq.STATUS_LOST
+        model.packets.append(peq.Packet("line", [peq.gate_word(peq.TAG_HEADER, flags << 12),
+                                                 peq.gate_word(peq.TAG_INFO, 7 << 24)]))
+        model.run([("take_output", 1), ("reset_mom",), ("release_output",)] + self.pulse())
+        self.assertEqual(len(model.lines()), 3)
+        self.assertEqual(model.lines()[1].taken, 1)
+        self.assertEqual(headers(model)[2]["flags"], peq.OUTPUT_LOST)
+        self.assertEqual(peq.info_fields(model.lines()[2].words[1])["dropped"], 0)
+
+    def test_take_beyond_waiting_words(self):
+        model = peq.PeqModel()
+        model.run(self.setup_words() + [("hold_output",), read(peq.REG_ID)])
+        with self.assertRaises(RuntimeError):
+            model.run([("take_output", 2)])
+
     def test_reset_with_nothing_waiting(self):
         model = peq.PeqModel()
         model.run(self.setup_words() + self.pulse() + [("reset_mom",)] + self.pulse())
