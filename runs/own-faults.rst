@@ -242,3 +242,39 @@ parasitics, such as fault_ram_clock_delay/X``) instead of printing a verdict,
 so the runner counts the fault as not caught and the second run ended with
 ``FAULTS FAIL``. That case is a listed miss until the plant carries its own
 parasitics.
+
+Release 1.3 (faults-1.3)
+------------------------
+
+A first run on run eco-19b's database, whose final database and netlist
+have the SHA-1 of full-20's, planted the faults as committed for release
+1.2. Four were caught, three named cells of full-18 and could not be
+planted (``hold9941`` and the two scan flops), the ``buf_1`` leaf of
+clock_leaf moved the latest ``clk_core`` sink by only 0.033 ns, and
+ram_clock stopped the clock report as in release 1.2. The four
+plants were written again for the new database: ``hold10185`` on the worst
+typical hold path in func, ``clkbuf_leaf_46_u_lms_solver.staging_clock``
+as ``sg13g2_dlygate4sd1_1`` on the latest ``clk_core`` sink, and flop 500
+of chains 2, 3 and 4 (traced from ``scan_in`` through the netlist). Run
+faults-1.3 then ran ``tests/faults/run.sh`` with every plant on full-20's
+own databases (in its clone, with the new plants copied in).
+
+================= ================ ============================================
+fault             check            result on full-20's database
+================= ================ ============================================
+notch_cell        check-floorplan  fails, caught
+floorplan_cells   check-floorplan  fails, caught
+floorplan_cells   utilization      fails, caught
+hold_cells        hold-area        fails, caught (11.81%)
+hold_buffer       typical-hold     fails, caught (-0.151 ns)
+clock_leaf        clock-report     fails, caught (skew 0.613 ns)
+ram_clock         clock-report     stops with an error, not a fail verdict
+scan_swap         scan-shift       fails, caught
+scan_enable       scan-shift       fails, caught
+gate_valid_reset  four-state       fails, caught
+================= ================ ============================================
+
+Every clean run passed, and every other check on each damaged database
+still passed. The clock_leaf fault passes the limit by 0.013 ns only. The
+ram_clock plant still stops the clock report, so the run ends with
+``FAULTS FAIL``, and that case stays a listed miss.
