@@ -280,23 +280,25 @@ signoff:
 
 # RELEASES
 # A released design is rebuilt from its commit in a folder of its own, by
-# that commit's own command: make signoff for 1.0 and 1.2, make eco-signoff
-# for 1.1.
+# that commit's own command: make signoff for 1.0, 1.2 and 1.3, make
+# eco-signoff for 1.1.
 # RELEASE_TARGET names another target of the commit (eco-synth gives 1.1's
 # synthesized netlist in a minute).
 RELEASE_COMMIT_1.0  = e54edbb2f6c24139402b42c36bdcf0353074505f
 RELEASE_COMMIT_1.1  = cf62e279e8395a37047a2ad9d7c58fd911ae7e07
 RELEASE_COMMIT_1.2  = 27fb06fe1e46b38478e183df7dd9d506d24e869e
+RELEASE_COMMIT_1.3  = 5c2d3fdb7cd705caf791a7cde3ab24540808a4b8
 RELEASE_DEFAULT_1.0 = signoff
 RELEASE_DEFAULT_1.1 = eco-signoff
 RELEASE_DEFAULT_1.2 = signoff
-RELEASE            ?= 1.2
+RELEASE_DEFAULT_1.3 = signoff
+RELEASE            ?= 1.3
 RELEASE_TARGET     ?= $(RELEASE_DEFAULT_$(RELEASE))
 RELEASE_TREE        = $(BUILD)/release_$(RELEASE)/tree
 
 .PHONY: release
 release:
-	@[ -n "$(RELEASE_COMMIT_$(RELEASE))" ] || { echo "release: no release $(RELEASE) (1.0, 1.1 or 1.2)"; exit 1; }
+	@[ -n "$(RELEASE_COMMIT_$(RELEASE))" ] || { echo "release: no release $(RELEASE) (1.0, 1.1, 1.2 or 1.3)"; exit 1; }
 	rm -rf $(RELEASE_TREE)
 	mkdir -p $(RELEASE_TREE)
 	git archive $(RELEASE_COMMIT_$(RELEASE)) | tar -x -C $(RELEASE_TREE)

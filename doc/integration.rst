@@ -17,6 +17,32 @@ views-3's models, LEF, SDC and netlists are byte for byte those that
 named full-9 or views-2 below therefore hold for the release as well. Every
 figure in this note names the run that made it.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's RTL with three repairs of the
+gate stream's dropped counts, signed off at commit ``5c2d3fd`` by run
+full-20 (runs/full-19.rst). The outline, the notch and every pin are
+release 1.1's: ``make views`` of that database holds the LEF's pins to
+release 1.1's list (run views-7). Every cell inside is placed anew, so
+release 1.2's timing models, netlists and SPEF do not apply to it.
+
+- Ports. After ``rst_mom_n`` clears output that was not yet taken, the next
+  line info word counts exactly the pulses dropped since the last header
+  that the moment processor took. Release 1.2 could count too few (an info
+  word cleared from the formatter's queue, or a second reset soon after a
+  first) or too many (the info word of a header that was taken). Nothing
+  else changes at the ports.
+- Power at the sign-off workload: 23.238 mW.
+- Clocks at the slow corner: ``clk_core`` skew 0.467 ns and insertion
+  2.395 ns, ``scan_clk`` 0.484 and 2.435 ns, ``clk_smp`` 0.249 and
+  1.130 ns, ``clk_mom`` 0.069 and 0.847 ns, by ``make clock-report`` on
+  full-20's database.
+- Scan: the six ``clk_core`` chains hold 1,025, 1,025, 1,025, 1,025, 1,024
+  and 1,024 flops, so a full load still takes 1,025 ``scan_clk`` cycles.
+  Chain 0 (``clk_smp``) holds 390 flops and chain 1 (``clk_mom``) 71.
+- Spare cells: as in release 1.2.
+
 Release 1.2
 -----------
 

@@ -205,13 +205,20 @@ reset clears the FIFO's pointers and the port's register, but the words stay
 in the FIFO's memory, which is on ``clk_core``. Two cycles after the request
 of such a reset arrives, the formatter takes the taken count as final and
 reads back every word from there to the write count, one a cycle through a
-read port of its own. It hands the event bits of each line header and the
-dropped count of each info word to the next header, and sets
-``OUTPUT_LOST`` if any word was not taken. FIFO writes wait until the
-read-back is done, at most 17 cycles. At most 17 words wait between the
-formatter and ``gate_data``, so a write 16 words ahead of the taken count can
-reuse the slot of the word in the port's register. That word's event bits or
-count are then kept in one shadow register until the taken count passes it.
+read port of its own. It hands the event bits of each line header to the
+next header, and sets ``OUTPUT_LOST`` if any word was not taken. An info
+word's dropped count goes with them only when its header was read back just
+before it. An info word read back first belongs to a header that was taken,
+which reported its events. When a header is the last word read back, its
+info word is still in the output queue or not yet made, and its count is
+the one that the formatter kept when the header was written
+(``dropped_snapshot``). FIFO writes wait until the read-back is done, at
+most 17 cycles. At most 17 words wait between the formatter and
+``gate_data``, so a write 16 words ahead of the taken count can reuse the
+slot of the word in the port's register. That word's kind, event bits and
+count are then kept in one shadow register until the taken count passes it
+or the read-back ends, since the reset exchange returns both counts to
+zero.
 The count changes one bit per word, so a reset near a take counts that word
 or not, and it is cleared only after the core side has acknowledged, at
 least five ``clk_core`` cycles after it is read.
@@ -374,33 +381,35 @@ measured (full bursts and 2,048-gate lines, 12 epochs, ``gate_ready`` high):
      - 2 kHz
      - 500 us
      - 60,000
-     - 58,389
+     - 58,404
      - 0 of 6
    * - 2
      - 2.5 kHz
      - 400 us
      - 48,000
-     - 41,769
+     - 41,785
      - 0 of 7
    * - 3
      - 2.5 kHz
      - 400 us
      - 48,000
-     - 37,673
+     - 37,689
      - 0 of 7
    * - 1, overload
      - (2.5 kHz)
      - 400 us
      - none
-     - 111,921
+     - 111,937
      - 1 of 8
 
 The one-lane rows are the bench's runs ``+test=workload`` and
-``+test=workload +prt_us=400`` in ``signoff run signoff/palermo_peq.toml -j 4
---only lock,design,bench`` on the tree of commit baa63bc (bench passed,
-``bench_pulse_cycles`` = 58,389). The two- and three-lane rows are ``bash
-tb/run_lanes.sh`` on the same tree, which runs every bench run with
-``+prt_us=400``; both passed. The overload run must drop: its one dropped
+``+test=workload +prt_us=400`` on the RTL of commit f7a417b (run
+regression-29; the sign-off bench of run full-20 gives the same
+``bench_pulse_cycles`` of 58,404). The two- and three-lane rows are ``bash
+tb/run_lanes.sh`` on the same RTL, which runs every bench run with
+``+prt_us=400``. Both workload runs passed there. At three lanes the
+regression fails one case, mom_full, whose timing estimate does not hold at
+that lane count (runs/repairs-1.3.rst). The overload run must drop: its one dropped
 pulse sets ``PULSE_DROPPED`` on the next header with a count of 1 in the line
 info word, and ``DROPPED`` reads 1. Its latency is measured but is no figure,
 since one lane is not rated for 400 us.

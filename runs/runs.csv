@@ -56,3 +56,13 @@ full-18,27fb06f,ECO stage with the scan delay; sign-off and own checks on full-1
 views-6,27fb06f,make views on full-18's database (views check PASS; LEF PINS PASS 100 pins equal to release 1.1's),,,,,,,runs/full-17.rst
 faults-1.2,27fb06f checks on full-18,tests/faults/run.sh twice (nine of ten faults caught; ram_clock plant stops the clock report with an error; FAULTS FAIL),,,,,,,runs/own-faults.rst
 ci-7f86ec1,7f86ec1,.ci/run from a clean clone with an empty HOME (passed in 399 s; lock N/A outside the project folder),,,,,,,README.md
+tests-29-before,134c56e RTL with f7a417b's cases,Verilator bench at LANES 1 (mom_info_queued mom_second_reset mom_header_taken each fail),,,,,,,runs/repairs-1.3.rst
+tests-29-after,f7a417b,Verilator bench at LANES 1 2 3 (the three new cases pass),,,,,,,runs/repairs-1.3.rst
+tests-29-isolate,f7a417b with one repair taken out,Verilator bench at LANES 1 (each case fails only without its own repair),,,,,,,runs/repairs-1.3.rst
+regression-29,f7a417b,every design.json bench run at LANES 1 (pass) and tb/run_lanes.sh (LANES 2 pass; LANES 3 mom_full fails as on 134c56e),,,,,,,runs/repairs-1.3.rst
+bench-29,f7a417b,signoff run --only lock design bench coverage mutants (5 passed; bench 18 of 18; mutants 28 of 30 and 18 of 20),,,,,,,runs/repairs-1.3.rst
+full-19,f7a417b,make signoff from a clean clone (SIGNOFF PASS 29; hold-area typical-hold clock-report stop on a tree buffer without loads),+0.078,,+0.093,0,0,830716,runs/full-19.rst
+eco-19b,5c2d3fd ECO stage on full-19's routed database,ECO stage and three own timing checks (one tree buffer removed; all pass),,,,,,,runs/full-19.rst
+full-20,5c2d3fd,make signoff from a clean clone with an empty build folder (SIGNOFF PASS 29 with the lock compared; every own check passes; power 23.238 mW),+0.078,,+0.093,0,0,830692,runs/full-19.rst
+views-7,5c2d3fd,make views on full-20's database (views check PASS; LEF PINS PASS 100 pins equal to release 1.1's),,,,,,,runs/full-19.rst
+faults-1.3,5c2d3fd checks with the plants written again,tests/faults/run.sh on full-20's databases (nine of ten faults caught; ram_clock plant stops the clock report with an error; FAULTS FAIL),,,,,,,runs/own-faults.rst

@@ -15,13 +15,14 @@ Three functional clocks are asynchronous to each other (`clk_core` 120 MHz,
 `clk_smp` 40 MHz, `clk_mom` 100 MHz), and `scan_clk` drives every flop in
 shift. The outline is an L around the DDC's notch.
 
-![Routed layout of release 1.2](runs/routed_layout_1.2.png)
+![Routed layout of release 1.3](runs/routed_layout_1.3.png)
 
-The routed block of release 1.2 (run full-18's database): the four line
+The routed block of release 1.3 (run full-20's database): the four line
 RAMs in two facing rows along the bottom with their channel between them,
 the burst and tap RAMs on the top edge, the logic in the upper arm and the
 column under the notch, and the notch at the upper right kept free for the
-DDC. Release 1.0's picture is runs/routed_layout.png.
+DDC. Release 1.2's picture is runs/routed_layout_1.2.png and release 1.0's
+runs/routed_layout.png.
 
 Status
 ------
@@ -31,11 +32,31 @@ Status
 | 1.0 | `e54edbb` | run full-11: `make signoff` from a clean checkout, SIGNOFF PASS (29 passed), `--release` PASS, views-3 checked | first release |
 | 1.1 | `cf62e27` | run full-12: `make eco-signoff` from a clean checkout, SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-5 checked; extra DRC groups without a marker (drc-extra-3) | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
 | 1.2 | `27fb06f` | run full-18: `make signoff`, SIGNOFF PASS (28 passed) and every own check passed; `signoff run --release` SIGNOFF PASS (30 passed); views-6 checked, LEF pins equal release 1.1's | power recovery (23 clock gates, a tree of smaller cells, spare cells) and three repairs: the events of headers that `rst_mom_n` clears, resynchronization inside a cut burst, FIFO writes split by a reset assertion |
+| 1.3 | `5c2d3fd` | run full-20: `make signoff` from a clean checkout with an empty build folder, SIGNOFF PASS (29 passed) and every own check passed; views-7 checked, LEF pins equal release 1.1's | three repairs of the dropped counts that the gate FIFO's read-back hands on after a `clk_mom` reset, in a new layout; the ECO stage removes tree buffers that drive nothing |
 
-Release 1.0 is signed off at `e54edbb`, release 1.1 at `cf62e27` and
-release 1.2 at `27fb06f`. The repository carries no tag. Later commits
-change documents, records, the own checks' fault plants and the release
-list only.
+Release 1.0 is signed off at `e54edbb`, release 1.1 at `cf62e27`,
+release 1.2 at `27fb06f` and release 1.3 at `5c2d3fd`. The repository
+carries no tag. Later commits change documents, records, the model's unit
+tests, the own checks' fault plants and the release list only.
+
+Release 1.3 is a new layout of release 1.2's RTL with three repairs in
+`peq_output_formatter` (`f7a417b`), with release 1.2's floorplan, outline
+and pins and its flow with one more ECO step. After a `clk_mom` reset the
+next info word now counts exactly the pulses dropped since the last
+header that was taken: an info word that
+waited in the output queue behind its written header now passes its count
+on (case mom_info_queued), the shadow of the port's word ends with the
+read-back, so a second reset no longer reads a stale word (case
+mom_second_reset), and an info word whose header was taken passes nothing
+on (case mom_header_taken). Each case fails on release 1.2's RTL and passes
+now at one, two and three lanes (runs/repairs-1.3.rst). The ECO stage also
+removes tree buffers that drive nothing (`5c2d3fd`): run full-19, the same
+flow at `f7a417b`, left one, whose net had no parasitics, so three own
+checks stopped (runs/full-19.rst).
+
+Run full-20 is one `make signoff` of `5c2d3fd` from a clean clone beside
+the project's folder, at 8 threads with an empty build folder, and the lock
+was compared there. It took 82 minutes.
 
 Release 1.2 is a new layout of release 1.1's function, pins and outline,
 with two kinds of change:
@@ -71,13 +92,14 @@ in one run from an empty folder; `make release RELEASE=1.2` does that
 (about two hours at 8 threads, not run). Runs full-13 to full-18 are in
 runs/full-13.rst and runs/full-17.rst.
 
-The figures below are release 1.2's unless they name another run.
+The figures below are release 1.3's unless they name another run.
 
 Each release is rebuilt from its own commit by
 
     make release RELEASE=1.0     # make signoff of e54edbb
     make release RELEASE=1.1     # make eco-signoff of cf62e27
     make release RELEASE=1.2     # make signoff of 27fb06f
+    make release RELEASE=1.3     # make signoff of 5c2d3fd
 
 which unpacks the commit with `git archive` into `build/release_N/tree` and
 runs that commit's command there (`RELEASE_TARGET` names another of its
@@ -122,52 +144,57 @@ database. Its setup is +0.143 ns, fast hold +0.067 ns, slow `clk_core`
 skew and insertion 0.471 / 2.548 ns, and every `clk_core` chain holds 1,008
 flops.
 
-Closed, for release 1.2 unless another run is named:
+Closed, for release 1.3 (run full-20) unless another run is named:
 
-- `make signoff` of run full-18: `SIGNOFF PASS palermo_peq: 28 passed; not
-  applicable: lock, frozen, rebuilt, levels, faults, record` (its checkout
-  lay outside the project's folder, so the lock was not compared there),
-  and `signoff run signoff/palermo_peq.toml --release` in the project's
-  folder on the same database: `SIGNOFF PASS palermo_peq: 30 passed; not
-  applicable: frozen, rebuilt, levels, faults`
+- `make signoff` of run full-20: `SIGNOFF PASS palermo_peq: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record`, with the lock
+  compared (59 locked files unchanged), and every own check passed
 - setup, hold, recovery and removal in both modes at every corner: worst
-  setup +0.152 ns (slow, func), worst hold +0.065 ns (fast, func)
+  setup +0.078 ns (slow, func), worst hold +0.093 ns (fast, func)
 - skew and insertion per clock with shift and the RAM clock pins included,
-  slow corner: `clk_core` 0.576 / 2.468 ns, `scan_clk` 0.576 / 2.507 ns,
-  `clk_smp` 0.260 / 1.168 ns, `clk_mom` 0.065 / 0.843 ns
-  (scripts/clock_report.tcl; runs/tree-1.rst, runs/full-17.rst)
-- clock-pin slew (83.8 ps at typical), fanout, capacitance, port buffers,
-  IR drop (0.048%)
-- power at the sign-off workload 23.258 mW against 40.0 mW (clock tree 7.0,
+  slow corner: `clk_core` 0.467 / 2.395 ns, `scan_clk` 0.484 / 2.435 ns,
+  `clk_smp` 0.249 / 1.130 ns, `clk_mom` 0.069 / 0.847 ns
+  (scripts/clock_report.tcl)
+- clock-pin slew (98.9 ps at typical), fanout, capacitance, port buffers,
+  IR drop (0.039%)
+- power at the sign-off workload 23.238 mW against 40.0 mW (clock tree 7.0,
   flops 11.1, logic 4.5, RAMs 0.7; release 1.1: 53.9 mW)
-- hold-fixing cells 3.61% of standard-cell area, typical-corner hold
-  0.090 / 0.191 ns (func / shift)
+- hold-fixing cells 3.62% of standard-cell area, typical-corner hold
+  0.161 / 0.196 ns (func / shift)
 - DRC (the kit's main rules) and LVS clean, routing and antennas clean
 - throughput at the rated PRT: `bench_pulse_cycles` 58,404 against 60,000
 - die area 3,293,775 um² against 3,300,000 (release 1.1's outline and
-  pins), starting utilization 52.36%
-- bench 18 of 18, coverage 100% of lines and 99.39% of branches, mutants
+  pins), starting utilization 52.41%
+- bench 18 of 18, coverage 100% of lines and 99.40% of branches, mutants
   28 of 30 and 18 of 20, gate-level runs, `equiv`, `rtl`, crossings
 - scan shift and four-state simulations, floorplan rules, 399 spare cells
+- the three dropped-count repairs, each with a bench case that fails on
+  release 1.2's RTL (runs/repairs-1.3.rst)
 - hand-off views built by `make views` and checked, LEF pins equal to
-  release 1.1's (run views-6)
+  release 1.1's (run views-7)
 - releases 1.0 (`e54edbb`, run full-11) and 1.1 (`cf62e27`, run full-12),
   with the kit's extra DRC rule groups on both GDS without a marker (runs
-  drc-extra-1 and drc-extra-3)
+  drc-extra-1 and drc-extra-3), and 1.2 (`27fb06f`, run full-18)
 
 Open:
 
-- the kit's extra DRC rule groups were not run on release 1.2's GDS (they
-  took about three hours on releases 1.0 and 1.1)
+- the kit's extra DRC rule groups were not run on the GDS of release 1.2
+  or 1.3 (they took about three hours on releases 1.0 and 1.1)
 - release 1.2 was signed off on full-17's routed database with full-18's
-  ECO stage, not in one `make signoff` from an empty folder, and CI's
-  clean-clone run covers only the flow through placement
-- `tests/faults/run.sh` on release 1.2's database: nine of ten planted
-  faults are caught, and the RAM clock plant, a new delay cell without
-  parasitics, stops the clock report with an error rather than a fail
-  verdict, so the run ends with FAULTS FAIL (runs/own-faults.rst)
-- margins are thin: `clk_core` and `scan_clk` skew 0.576 ns against 0.6,
-  fast hold +0.065 ns, typical hold 0.090 ns
+  ECO stage, not in one `make signoff` from an empty folder (`make release
+  RELEASE=1.2` does that, not run). Release 1.3 was built in one run
+- CI's clean-clone run covers only the flow through placement
+- `tests/faults/run.sh` on full-20's database (run faults-1.3): nine of
+  ten planted faults are caught, four of them after their plants were
+  written again for the new database. The RAM clock plant, a new delay
+  cell without parasitics, stops the clock report with an error rather
+  than a fail verdict, so the run ends with FAULTS FAIL
+  (runs/own-faults.rst)
+- the tree step's regrouping can leave a buffer without loads above the
+  buffers that it empties. The ECO stage removes such buffers, so the
+  database before the ECO stage still holds them (one in full-20)
+- margins: setup +0.078 ns at slow, fast hold +0.093 ns, `scan_clk` skew
+  0.484 ns against 0.6
 - surviving mutants in the draw of the final RTL: 16 (the `clk_smp` mux's
   scan clock input stuck at 1, which no functional run reaches), 17
   (`u_tap_ram.enable_q` never reset), 97 (the staged target's load
@@ -176,10 +203,13 @@ Open:
   (`u_line_buffer.ram0_enable` stuck at 1). A review draw with `--seed 7`
   on release 1.1 caught 24 of 30 and 14 of 20, below the 85% bar, and its
   survivors are argued from the RTL, not proved (doc/plan.rst)
-- no case reaches an info word waiting in the gate port's register at a
-  `clk_mom` reset (the read-back's shadow count) or a restored dropped
-  count that saturates at 255, and LANES 2 and 3 were run on the RTL only
-  for the new cases
+- at three lanes the lane regression fails case mom_full, on release 1.2's
+  RTL as well: its timing estimate takes every solve as a 64-word one,
+  which at that lane count does not hold for its 8-word burst (listed
+  miss, runs/repairs-1.3.rst)
+- no case reaches a shadow word that is an info word, a stale shadow at a
+  header's position (before the repair), or a restored dropped count that
+  saturates at 255 (the one uncovered branch in the formatter's counts)
 - the `rtl` check proves all but one compare point of each release's
   netlist; `u_scheduler.record_pulse[0][0]` rests on 20,000 random cycles
 - a functional clock that stops during its FIFO's reset exchange leaves the
@@ -204,6 +234,7 @@ a report, a review or a failing test. These have been made since:
 | `ef3efe7` | 16 clock gates shared by each unit's rarely loaded banks | release 1.2's power goal of 40 mW (runs/power-1.1.rst, runs/gating.rst) |
 | `15febbe` | gate FIFO read-back, decoder resynchronization rule, FIFO write commit | three defects with failing bench cases (runs/repairs-1.2.rst) |
 | `7c8bbd0`, `d139c37` | read-back in place of the header ledger, a clock gate for each sample FIFO word | full-14 at 53.22% of the frozen L core (FLW-0998), full-15's tree |
+| `f7a417b` | the read-back counts an info word only behind a header read back with it, a header read back last adds the kept count, the shadow ends with the read-back | three wrong dropped counts after a `clk_mom` reset, with failing bench cases (runs/repairs-1.3.rst) |
 
 The first raised the synthesized count to 46,013 cells. At the freeze commit
 and `LANES` = 1:
@@ -226,15 +257,18 @@ core to 51.77% at the floorplan.
 
 The lane count is 1 because it comes nearest the estimate of 31,000 cells
 (runs/lanes.rst). One lane is rated for a PRF of 2 kHz, and at its 500 us
-PRT the latency is 58,389 cycles against 60,000. Two and three lanes are
-rated for 2.5 kHz; at a 400 us PRT the lane regression (`tb/run_lanes.sh`)
-gives 41,769 and 37,673 cycles against 48,000. The one-lane run at 400 us is
-kept as an overload run, in which one pulse in eight is dropped and flagged.
+PRT the latency is 58,404 cycles against 60,000 (sign-off bench of run
+full-20). Two and three lanes are rated for 2.5 kHz. At a 400 us PRT the
+lane regression (`tb/run_lanes.sh`, run regression-29 on the RTL of
+`f7a417b`) gives 41,785 and 37,689 cycles against 48,000. The same
+regression fails case mom_full at three lanes, as listed under Open. The
+one-lane run at 400 us is kept as an overload run, in which one pulse in
+eight is dropped and flagged.
 
 Targets and results
 -------------------
 
-Figures are from run full-18 (release 1.2, `27fb06f`). Sign-off figures
+Figures are from run full-20 (release 1.3, `5c2d3fd`). Sign-off figures
 come from the `signoff` command, own figures from the scripts named, which
 read the ECO database with SPEF at 1.11 (slow), 1.0 (typical) and 0.89
 (fast) times nominal RC.
@@ -242,26 +276,26 @@ read the ECO database with SPEF at 1.11 (slow), 1.0 (typical) and 0.89
 | target | limit | measured | source |
 |---|---|---|---|
 | clk_core period | 8.333 ns | 8.333 ns | constraints |
-| setup, slow corner, func | >= 0 | +0.152 ns | sign-off slack |
+| setup, slow corner, func | >= 0 | +0.078 ns | sign-off slack |
 | recovery, removal | >= 0 | met | sign-off slack (36 of 36 items) |
-| hold, slow, typical, fast, both modes | >= 0 | met, worst +0.065 ns (fast, func) | sign-off slack |
-| typical-corner hold | >= 0 | 0.090 ns func, 0.191 ns shift | scripts/typical_hold.tcl |
+| hold, slow, typical, fast, both modes | >= 0 | met, worst +0.093 ns (fast, func) | sign-off slack |
+| typical-corner hold | >= 0 | 0.161 ns func, 0.196 ns shift | scripts/typical_hold.tcl |
 | setup uncertainty, hold uncertainty | 3% of period, 50 ps | as constrained | sign-off sdc (pass) |
-| skew per clock, shift and RAM pins included | < 0.6 ns | 0.576 ns clk_core, 0.576 ns scan_clk (slow); 0.350 / 0.350 (typical); 0.228 / 0.228 (fast) | scripts/clock_report.tcl |
-| insertion per clock | < 2.7 ns | 2.468 ns clk_core, 2.507 ns scan_clk (slow) | scripts/clock_report.tcl |
-| clock-pin slew | <= 150 ps | 83.8 ps | sign-off clocks |
-| hold-fixing cells, all corners and modes | < 10% of cell area | 3.61% (1,824 cells, 29,785 um²) | scripts/hold_area.tcl |
-| starting utilization | 52% | 52.36% of the L core | scripts/utilization.tcl, scripts/check_floorplan.tcl |
+| skew per clock, shift and RAM pins included | < 0.6 ns | 0.467 ns clk_core, 0.484 ns scan_clk (slow); 0.305 / 0.305 (typical); 0.199 / 0.199 (fast) | scripts/clock_report.tcl |
+| insertion per clock | < 2.7 ns | 2.395 ns clk_core, 2.435 ns scan_clk (slow) | scripts/clock_report.tcl |
+| clock-pin slew | <= 150 ps | 98.9 ps | sign-off clocks |
+| hold-fixing cells, all corners and modes | < 10% of cell area | 3.62% (1,828 cells, 29,851 um²) | scripts/hold_area.tcl |
+| starting utilization | 52% | 52.41% of the L core | scripts/utilization.tcl, scripts/check_floorplan.tcl |
 | die area | <= 3,300,000 um² | 3,293,775 um² | sign-off goals |
-| static IR drop per rail | < 3% | 0.048% | sign-off ir |
-| cells after synthesis | about 31,000 (ceiling 62,000) | 46,918 at LANES = 1 | sign-off size |
+| static IR drop per rail | < 3% | 0.039% | sign-off ir |
+| cells after synthesis | about 31,000 (ceiling 62,000) | 47,046 at LANES = 1 | sign-off size |
 | bench_pulse_cycles | <= 60,000 | 58,404 (one lane, 500 us PRT) | sign-off bench, goals |
-| coverage, lines and branches | >= 90% | 100%, 99.39% | sign-off coverage |
+| coverage, lines and branches | >= 90% | 100%, 99.40% | sign-off coverage |
 | mutants | 85%, 70% | 28 of 30, 18 of 20 | sign-off mutants |
 | DRC, LVS | clean | clean (DRC: the kit's main rules) | sign-off drc, lvs |
 | routing and antennas | clean | clean | sign-off routing, antenna |
-| power at the sign-off workload | <= 40.0 mW | 23.258 mW (release 1.1: 53.9 mW, full-12) | sign-off power, goals |
-| scan chains | 8, domain-pure | 390, 71, 1,025 x 2, 1,024 x 4, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
+| power at the sign-off workload | <= 40.0 mW | 23.238 mW (release 1.1: 53.9 mW, full-12) | sign-off power, goals |
+| scan chains | 8, domain-pure | 390, 71, 1,025 x 4, 1,024 x 2, shift simulation pass | tests/scan_shift, scripts/check_floorplan.tcl |
 
 Building and testing
 --------------------
@@ -283,9 +317,9 @@ the clone lay outside the project's folder, so its lock check read N/A).
 (repair rounds and the scan delay on the routed database), the full
 sign-off and the project's own checks (floorplan rules, utilization,
 hold-fixing area, typical hold, skew and insertion, scan shift and
-four-state simulations). In run full-16 (release 1.2's RTL) at 8 threads
-it took 95 minutes: the flow 52 to the final database, the ECO stage 19,
-the sign-off command 12 and the own checks 11 (from file times).
+four-state simulations). In run full-20 (release 1.3) at 8 threads it
+took 82 minutes: the flow 34 to the final database, the ECO stage 22, the
+sign-off command 14 and the own checks 11 (from file times).
 
 `make power-estimate` simulates the workload on a database's netlist and
 reports its power at the typical corner by kind, unit and tree level
