@@ -87,3 +87,9 @@ Run views-7 was ``make views`` on full-20's database in its clone::
     LEF PINS PASS: 100 pins equal to scripts/views/release_1.1_pins.txt, shapes included
 
 Run faults-1.3 is in runs/own-faults.rst.
+
+Run release-13 was ``signoff run signoff/palermo_peq.toml --release`` in the
+project's folder at ``f21706c`` (documents after the release commit), with
+the build folder on full-20's databases::
+
+    SIGNOFF PASS palermo_peq: 30 passed; not applicable: frozen, rebuilt, levels, faults

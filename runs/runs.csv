@@ -66,3 +66,5 @@ eco-19b,5c2d3fd ECO stage on full-19's routed database,ECO stage and three own t
 full-20,5c2d3fd,make signoff from a clean clone with an empty build folder (SIGNOFF PASS 29 with the lock compared; every own check passes; power 23.238 mW),+0.078,,+0.093,0,0,830692,runs/full-19.rst
 views-7,5c2d3fd,make views on full-20's database (views check PASS; LEF PINS PASS 100 pins equal to release 1.1's),,,,,,,runs/full-19.rst
 faults-1.3,5c2d3fd checks with the plants written again,tests/faults/run.sh on full-20's databases (nine of ten faults caught; ram_clock plant stops the clock report with an error; FAULTS FAIL),,,,,,,runs/own-faults.rst
+ci-f21706c,f21706c,.ci/run from a clean clone with an empty HOME (passed in 411 s; lock N/A outside the project folder),,,,,,,README.md
+release-13,f21706c on full-20's database,signoff run --release in the project folder (SIGNOFF PASS 30),,,,,,,runs/full-19.rst

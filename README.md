@@ -32,7 +32,7 @@ Status
 | 1.0 | `e54edbb` | run full-11: `make signoff` from a clean checkout, SIGNOFF PASS (29 passed), `--release` PASS, views-3 checked | first release |
 | 1.1 | `cf62e27` | run full-12: `make eco-signoff` from a clean checkout, SIGNOFF PASS of `signoff/palermo_peq_eco.toml` (30 passed, `frozen` included), `--release` PASS (31 passed), views-5 checked; extra DRC groups without a marker (drc-extra-3) | the read-only register `SATURATED` (0x0F), as an ECO on release 1.0's routed database |
 | 1.2 | `27fb06f` | run full-18: `make signoff`, SIGNOFF PASS (28 passed) and every own check passed; `signoff run --release` SIGNOFF PASS (30 passed); views-6 checked, LEF pins equal release 1.1's | power recovery (23 clock gates, a tree of smaller cells, spare cells) and three repairs: the events of headers that `rst_mom_n` clears, resynchronization inside a cut burst, FIFO writes split by a reset assertion |
-| 1.3 | `5c2d3fd` | run full-20: `make signoff` from a clean checkout with an empty build folder, SIGNOFF PASS (29 passed) and every own check passed; views-7 checked, LEF pins equal release 1.1's | three repairs of the dropped counts that the gate FIFO's read-back hands on after a `clk_mom` reset, in a new layout; the ECO stage removes tree buffers that drive nothing |
+| 1.3 | `5c2d3fd` | run full-20: `make signoff` from a clean checkout with an empty build folder, SIGNOFF PASS (29 passed) and every own check passed; `signoff run --release` SIGNOFF PASS (30 passed, release-13); views-7 checked, LEF pins equal release 1.1's | three repairs of the dropped counts that the gate FIFO's read-back hands on after a `clk_mom` reset, in a new layout; the ECO stage removes tree buffers that drive nothing |
 
 Release 1.0 is signed off at `e54edbb`, release 1.1 at `cf62e27`,
 release 1.2 at `27fb06f` and release 1.3 at `5c2d3fd`. The repository
@@ -148,7 +148,10 @@ Closed, for release 1.3 (run full-20) unless another run is named:
 
 - `make signoff` of run full-20: `SIGNOFF PASS palermo_peq: 29 passed; not
   applicable: frozen, rebuilt, levels, faults, record`, with the lock
-  compared (59 locked files unchanged), and every own check passed
+  compared (59 locked files unchanged), and every own check passed;
+  `signoff run signoff/palermo_peq.toml --release` in the project's folder
+  on full-20's database: `SIGNOFF PASS palermo_peq: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults` (run release-13)
 - setup, hold, recovery and removal in both modes at every corner: worst
   setup +0.078 ns (slow, func), worst hold +0.093 ns (fast, func)
 - skew and insertion per clock with shift and the RAM clock pins included,
@@ -309,8 +312,8 @@ then two jobs side by side: `signoff run signoff/palermo_peq.toml --only
 lock,design,bench,coverage,mutants`, and the flow through detailed
 placement with `signoff run --early` on the placed database and the
 floorplan rule script (`scripts/check_floorplan.tcl`). The flow runs in a
-make of its own beside the bench. `.ci/run` from a clean clone of `7f86ec1`
-with an empty `HOME` passed here in 6 minutes 39 seconds (run ci-7f86ec1;
+make of its own beside the bench. `.ci/run` from a clean clone of `f21706c`
+with an empty `HOME` passed here in 6 minutes 51 seconds (run ci-f21706c;
 the clone lay outside the project's folder, so its lock check read N/A).
 
 `make signoff` rebuilds the design from the RTL to GDS, runs the ECO stage
