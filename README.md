@@ -207,9 +207,9 @@ Open:
   on release 1.1 caught 24 of 30 and 14 of 20, below the 85% bar, and its
   survivors are argued from the RTL, not proved (doc/plan.rst)
 - at three lanes the lane regression fails case mom_full, on release 1.2's
-  RTL as well: its timing estimate takes every solve as a 64-word one,
-  which at that lane count does not hold for its 8-word burst (listed
-  miss, runs/repairs-1.3.rst)
+  RTL as well, likely because its timing estimate takes every solve as a
+  64-word one, which at that lane count does not hold for its 8-word burst
+  (not traced in a waveform; listed miss, runs/repairs-1.3.rst)
 - no case reaches a shadow word that is an info word, a stale shadow at a
   header's position (before the repair), or a restored dropped count that
   saturates at 255 (the one uncovered branch in the formatter's counts)
